@@ -1,0 +1,253 @@
+.. ============================================================================
+.. interface.rst    pansharp ports, protocols and registers
+.. ============================================================================
+
+===========================
+pansharp interface
+===========================
+
+1. Ports
+========
+
+The table lists every port of the pansharp macro. Input and output delays are
+counted from the mean clock arrival at the port registers.
+
+=============  =====  =====  ======  =====================================================
+Port           Dir    Width  Clock   Function
+=============  =====  =====  ======  =====================================================
+clk            in     1              core clock, 8.70 ns
+pclk           in     1              APB clock, 20 ns, asynchronous to clk
+rst_n          in     1              core reset, asserted low, asynchronous
+presetn        in     1              APB reset, asserted low, asynchronous
+pan_valid      in     1      clk     pan pixel offered
+pan_ready      out    1      clk     pan pixel accepted when both are high
+pan_data       in     12     clk     pan pixel, unsigned
+pan_eol        in     1      clk     last pixel of a line
+pan_eos        in     1      clk     last pixel of the stripe
+ms_valid       in     1      clk     MS pixel offered
+ms_ready       out    1      clk     MS pixel accepted when both are high
+ms_data        in     48     clk     four bands, band b in bits 12b + 11 to 12b
+out_valid      out    1      clk     sharpened pixel offered
+out_ready      in     1      clk     sharpened pixel taken when both are high
+out_data       out    48     clk     four bands, band b in bits 12b + 11 to 12b
+out_eol        out    1      clk     last pixel of an output line
+out_eos        out    1      clk     last pixel of the output stripe
+paddr          in     12     pclk    APB address, byte offset
+psel           in     1      pclk    APB select
+penable        in     1      pclk    APB access phase
+pwrite         in     1      pclk    APB write
+pwdata         in     32     pclk    APB write data
+pstrb          in     4      pclk    APB byte strobes
+pprot          in     3      pclk    APB protection, ignored
+prdata         out    32     pclk    APB read data
+pready         out    1      pclk    APB ready
+pslverr        out    1      pclk    APB error
+irq            out    1      pclk    interrupt, asserted high, level
+test_mode      in     1              held low in operation, high in scan test
+scan_en        in     1              scan shift enable, low in operation
+scan_in        in     9              scan chain inputs, chains 0 to 7 on clk, 8 on pclk
+scan_out       out    9              scan chain outputs
+=============  =====  =====  ======  =====================================================
+
+2. Streams
+==========
+
+2.1 Handshake
+-------------
+
+All three streams transfer a word in every clk cycle in which valid and ready
+are both high. A source must hold its word and valid until the transfer. The
+engine may lower a ready at any time. pan and MS are independent: neither
+source may wait for the other's transfer.
+
+2.2 Pan input
+-------------
+
+Pan pixels arrive in raster order, line after line, 256 to a line. pan_eol is
+high on column 255 of every line and pan_eos on the last pixel of the stripe.
+The engine counts lines and columns itself and checks the markers against its
+counts. A stripe is 256 columns wide and H lines high, where H is a multiple of
+4 from 12 to 65,532.
+
+The table gives the outcome of each marker case. Every error case raises a
+marker error event (section 4.4), which sets MARKER_ERROR in IRQ_STATUS and
+increments ERROR_COUNT.
+
+=======================================================  =========================================
+Case                                                     Outcome
+=======================================================  =========================================
+pan_eol high on column 255                               normal
+pan_eol low on column 255, or high on another column     error, the marker is ignored
+pan_eos high on column 255 of line H - 1 with H legal    the stripe ends after this pixel
+pan_eos high on column 255 of a line that makes H        error, the marker is ignored and the
+illegal (not a multiple of 4, or below 12)               stripe goes on
+pan_eos high on another column                           error, the marker is ignored
+line 65,531 ends without pan_eos                         error, the stripe ends there
+=======================================================  =========================================
+
+Before the first pixel of a stripe is accepted, the engine takes a snapshot of
+the committed configuration (section 4.3). The engine accepts the first pixel
+of a new stripe only after the last output pixel of the previous stripe has
+been written to its output buffer.
+
+2.3 MS input
+------------
+
+MS pixels arrive in raster order, 64 to a row and M = H/4 rows to a stripe,
+with no markers. The engine counts them. MS row R of a stripe must be offered
+in full before the engine reaches pan line 4R + 9 of that stripe, or the
+engine stalls until it is. The engine accepts MS row R no earlier than the
+start of pan line 4R + 1, and MS pixels of the next stripe only after the
+next stripe has started. Within those bounds MS may run ahead of pan or lag
+behind it.
+
+2.4 Sharpened output
+--------------------
+
+Output pixels leave in raster order, one for every pan pixel, with out_eol on
+column 255 of every line and out_eos on the last pixel of the stripe. The
+first output pixel of a stripe leaves after the fill. With pan_valid and
+out_ready held high and MS on time, output pixel p of a stripe is transferred
+in the same cycle as pan pixel p + 5463, and outputs leave one per cycle from
+the first to the last of the stripe.
+
+3. Clocks and resets
+====================
+
+3.1 Clocks
+----------
+
+clk runs the pixel pipeline and pclk the APB registers. They are
+asynchronous. All crossings use two-flop synchronizers or data held stable by a
+synchronized handshake.
+
+3.2 Resets
+----------
+
+rst_n and presetn are asserted asynchronously and released through two-stage
+synchronizers in their own domains. While test_mode is high the synchronizers
+are bypassed, so scan controls the resets.
+
+The table gives what each reset does.
+
+================  ====================================================================
+Event             Outcome
+================  ====================================================================
+rst_n asserted    The pipeline empties and every stripe, buffer and counter of the
+                  clk domain returns to reset. pan_ready and ms_ready fall with the
+                  reset and stay low until two clk cycles after its release.
+                  out_valid falls with the reset. A partly sent stripe is abandoned,
+                  and both sources must restart at a stripe start. The pclk side
+                  sets CORE_RESET in IRQ_STATUS and holds STATUS.CORE_IN_RESET
+                  while the core is in reset. No stripe or error event is reported
+                  for the abandoned stripe.
+presetn asserted  Every APB register returns to its default, the committed set too.
+                  pready is low until two pclk cycles after the release. A stripe in
+                  flight runs on, on its own snapshot. A snapshot that was being taken
+                  is taken again after the release, from the default set, and counted
+                  then. An event that the core had raised and the pclk side had not
+                  yet acknowledged is acknowledged after the release without being
+                  recorded again.
+================  ====================================================================
+
+4. Registers
+============
+
+4.1 Access
+----------
+
+Registers are 32 bits wide at byte offsets that are multiples of 4. Every
+access completes in the access phase with pready high, without wait states.
+An access to an offset that the map does not list, or to any offset with
+paddr[1:0] non-zero, completes with pslverr high; a read of it returns 0 and a
+write changes nothing. Writes to read-only registers are ignored without
+error. pstrb selects the bytes that a write changes. pprot is ignored.
+
+4.2 Map
+-------
+
+The table lists the registers.
+
+======  ==================  ======  ============  ==================================================
+Offset  Name                Access  Reset         Function
+======  ==================  ======  ============  ==================================================
+0x000   ID                  RO      0x5053_0001   block identifier
+0x004   CTRL                WO      0x0000_0000   bit 0 COMMIT: copy the shadow set to the
+                                                  committed set; reads return 0
+0x008   STATUS              RO      0x0000_0000   bit 0 CORE_IN_RESET, bit 1 BUSY (a stripe is
+                                                  in flight), bit 2 COMMIT_PENDING
+0x00C   IRQ_STATUS          W1C     0x0000_0000   bit 0 STRIPE_DONE, bit 1 MARKER_ERROR,
+                                                  bit 2 CORE_RESET
+0x010   IRQ_ENABLE          RW      0x0000_0000   bits 2 to 0 enable the bits of IRQ_STATUS
+0x014   GAIN_LIMIT          RW      0x0000_4000   bits 15 to 0, shadow, gain limit (4.0)
+0x018   VAR_FLOOR           RW      0x0000_0040   bits 31 to 0, shadow, variance floor
+0x01C   DEFAULT_GAIN        RW      0x0000_1000   bits 15 to 0, shadow, gain below the floor (1.0)
+0x020   SNAPSHOT_COUNT      RO      0x0000_0000   bits 15 to 0, snapshots taken, wraps
+0x024   STRIPE_COUNT        RO      0x0000_0000   bits 15 to 0, stripes completed, wraps
+0x028   ERROR_COUNT         RO      0x0000_0000   bits 15 to 0, marker errors, saturates at 65,535
+======  ==================  ======  ============  ==================================================
+
+irq is high while any bit of IRQ_STATUS is set together with its bit of
+IRQ_ENABLE.
+
+4.3 Configuration and snapshot
+------------------------------
+
+Software writes GAIN_LIMIT, VAR_FLOOR and DEFAULT_GAIN, which are shadow
+registers, and then writes CTRL.COMMIT. The commit copies all three at once
+into the committed set. Before accepting the first pan pixel of each stripe
+the core takes a snapshot of the committed set through a request and
+acknowledge handshake, and the stripe runs on that snapshot. Each snapshot
+increments SNAPSHOT_COUNT.
+
+The table gives the outcome where requests meet on one resource.
+
+===========================================================  =================================================
+Case                                                         Outcome
+===========================================================  =================================================
+COMMIT while no snapshot is being taken                      the committed set changes at once
+COMMIT while a snapshot is being taken                       COMMIT_PENDING is set; the commit takes effect
+                                                             when the snapshot's handshake completes, so that
+                                                             stripe runs on the set committed before
+shadow write during a snapshot                               the shadow changes; the snapshot is not affected
+presetn during a snapshot                                    the core discards what it captured and takes the
+                                                             snapshot again after the release
+rst_n during a snapshot                                      the snapshot is abandoned and not counted
+stripe start while pclk is stopped                           the engine waits for the snapshot
+===========================================================  =================================================
+
+The core keeps a captured set as provisional until its synchronized
+acknowledge has stayed high for three more clk cycles. If the acknowledge
+falls first, the set is discarded and captured again after a new acknowledge.
+
+4.4 Events
+----------
+
+Each event of the core (stripe done, marker error) is passed to the pclk side
+as a level request answered by a level acknowledge, and counts when the pclk
+side sees its request rise. An event of a kind whose request is still
+outstanding is merged into it. IRQ_STATUS bits are set by events and cleared
+by writing 1.
+
+The table gives the outcome where an event meets a register access or a reset.
+
+===========================================================  =================================================
+Case                                                         Outcome
+===========================================================  =================================================
+event and a W1C clear of its bit in the same pclk cycle       the bit stays set
+W1C of a bit that is not set                                  no effect
+rst_n while an event is outstanding                           the request falls; nothing is recorded
+presetn while an event is outstanding                         after the release the request is acknowledged
+                                                              and not recorded; counting resumes once the
+                                                              synchronizer, filled for two pclk cycles, has
+                                                              shown the request low
+===========================================================  =================================================
+
+5. Test
+=======
+
+Every flip-flop is on a scan chain. Chains 0 to 7 run on clk and chain 8 on
+pclk, so no chain crosses a clock domain. scan_en high shifts every chain and
+opens every clock gate. test_mode high bypasses the reset synchronizers and
+holds the SRAMs disabled while scan_en is high. In operation test_mode and
+scan_en must be low.

@@ -1,0 +1,408 @@
+.. ============================================================================
+.. plan.rst    pansharp specification, floorplan and clocking
+.. ============================================================================
+
+=============================
+pansharp engine specification
+=============================
+
+1. Design
+=========
+
+pansharp sharpens one 256-column stripe of a pan image with the matching
+four-band multispectral (MS) image. The MS grid is four times coarser than the
+pan grid in both directions. For every pan pixel the engine returns one
+four-band 12-bit pixel. The method is generalized Laplacian pyramid injection
+with a local regression gain. The pan image is low-passed and decimated twice
+to the MS grid, a 5 x 5 regression of each MS band on the decimated pan gives
+one gain per band and MS pixel, and each band receives its expanded MS value
+plus its gain times the pan detail.
+
+The engine is a flat hard macro on IHP SG13G2 clocked at 115 MHz (8.70 ns).
+It holds eight RM_IHPSG13_1P_512x64_c2_bm_bist single-port SRAMs and about
+33,000 standard cells. Configuration and status are reached over APB4 on its
+own 50 MHz clock. The ports and registers are specified in the interface
+specification (doc/interface.rst), and the contract with the chip top in the
+integration notes.
+
+Every unit moves on one advance enable, so the whole pipeline moves one pan
+column per advance and stops as one when any port stalls. After the fill the
+engine returns one pixel per cycle (115 Mpixel/s).
+
+2. Function
+===========
+
+The function is defined below bit for bit. The Python reference model
+(model/pansharp_model.py) computes exactly this, and every output of the RTL
+and of every netlist must equal it.
+
+2.1 Stripe geometry
+-------------------
+
+A stripe has W = 256 columns and H lines, where H is a multiple of 4 from 12
+to 65,532. Pan pixel P(r, c) has line r in 0 to H-1 and column c in 0 to 255.
+The MS image has M = H/4 rows and 64 columns, and MS pixel (m, n) of band b is
+MS_b(m, n). Band b of an MS or output word occupies bits 12b+11 to 12b.
+
+Level-1 sample (i, j) sits on pan pixel (2i, 2j), and level-2 sample (m, n)
+and MS pixel (m, n) sit on pan pixel (4m, 4n).
+
+Every filter, window and interpolation extends its data symmetrically about
+the edge sample, at all four stripe edges. For an index x on an axis of N
+samples the mirrored index is
+
+.. code-block:: text
+
+   mirror(x, N) = -x              for x < 0
+                = 2(N - 1) - x    for x > N - 1
+                = x               otherwise
+
+No index reaches further than N - 1 beyond an edge, so one reflection always
+suffices.
+
+2.2 Pyramid
+-----------
+
+Both levels use the same symmetric 7-tap filter h(t), t = -3 to 3, with 10
+fractional bits.
+
+.. code-block:: text
+
+   h(-3..3) = 7, 65, 247, 386, 247, 65, 7     (sum 1024)
+
+The coefficients are the sampled Gaussian of standard deviation 1.06 input
+samples, normalized to 1024 and rounded so that the sum is exact. Its response
+is 0.25 at a quarter of the input sampling rate, which is the Nyquist
+frequency of the decimated grid. That matches the stated pan MTF of 0.25 at
+Nyquist for each factor-of-two step. Every coefficient is positive, so no
+result leaves the 12-bit range.
+
+Each level filters vertically first, keeps the full sum, filters horizontally
+and rounds once, half up.
+
+.. code-block:: text
+
+   V1(i, c) = sum_t h(t) * P(mirror(2i + t, H), c)                  22 bits
+   L1(i, j) = (sum_t h(t) * V1(i, mirror(2j + t, 256)) + 2^19) >> 20   12 bits
+   V2(m, j) = sum_t h(t) * L1(mirror(2m + t, H/2), j)
+   L2(m, n) = (sum_t h(t) * V2(m, mirror(2n + t, 128)) + 2^19) >> 20   12 bits
+
+for i in 0 to H/2 - 1, j in 0 to 127, m in 0 to M - 1 and n in 0 to 63.
+
+2.3 Regression
+--------------
+
+For MS pixel (m, n) the window is the 25 pixels (mirror(m + u, M),
+mirror(n + v, 64)) for u and v in -2 to 2. Mirrored pixels count as often as
+they appear. Over the window, with L = L2 and B = MS_b:
+
+.. code-block:: text
+
+   Sp    = sum L               17 bits
+   Spp   = sum L * L           29 bits
+   Sm_b  = sum B               17 bits
+   Smp_b = sum B * L           29 bits
+   var   = 25 * Spp - Sp^2          32 bits, unsigned
+   cov_b = 25 * Smp_b - Sm_b * Sp   33 bits, two's complement
+
+var and cov_b are 625 times the variance and the covariances. All sums are
+exact integers. For 25 values in 0 to 4095, var is at most 625 * 4095^2 / 4,
+which is below 2^32, and the magnitude of cov_b is no larger, which fits 33
+signed bits.
+
+2.4 Expansion
+-------------
+
+Output pixel (r, c) has m = r >> 2, k = r & 3, n = c >> 2 and j = c & 3. Its
+neighbours are rows m and m1 = mirror(m + 1, M) and columns n and
+n1 = mirror(n + 1, 64). Each quantity X among MS_b, L2, var and cov_b is
+interpolated vertically, then horizontally, and kept at 16 times its scale.
+
+.. code-block:: text
+
+   Xv(x) = (4 - k) * X(m, x) + k * X(m1, x)       for x in n, n1
+   Xe    = (4 - j) * Xv(n) + j * Xv(n1)
+
+MSe_b and L2e are at most 16 bits, vare 36 bits and cove_b 37 signed bits.
+Where k = 0 the row m1 takes no part, and the hardware reads row m alone.
+
+2.5 Gain
+--------
+
+Three configuration values take part, as captured at the start of the stripe:
+GAIN_LIMIT and DEFAULT_GAIN (16 bits, unsigned, 12 fractional bits) and
+VAR_FLOOR (32 bits, in the units of var).
+
+Where vare = 0 or vare < 16 * VAR_FLOOR, every band's gain is DEFAULT_GAIN, as
+written. Otherwise the variance is normalized and its reciprocal taken.
+
+.. code-block:: text
+
+   p     = index of the most significant one of vare          0 to 35
+   s     = p - 15                                             -15 to 20
+   v     = vare >> s  (s >= 0),  vare << -s  (s < 0)          2^15 <= v < 2^16
+   y0    = SEED(v[14:8])                                      16 bits
+   x     = v * y0                                             32 bits, unsigned
+   d     = (2^31 - x) >>> 8                                   17 bits, signed
+   y1    = y0 + ((y0 * d) >>> 23)
+   recip = y1 clamped to 0 .. 65535
+
+SEED(a) = floor(2^31 / (32768 + 256a + 128) + 1/2) for a in 0 to 127, so
+SEED(0) = 65281 and SEED(127) = 32832. The shifts written >>> are arithmetic
+(toward minus infinity). recip approximates 2^31 / v.
+
+Each band's gain, unsigned with 12 fractional bits:
+
+.. code-block:: text
+
+   cove_b <= 0:   g_b = 0
+   otherwise:     q   = cove_b >> (s + 4)  (s + 4 >= 0),  cove_b << -(s + 4)  (s + 4 < 0)
+                  c_b = min(q, 65535)
+                  g_b = min((c_b * recip) >> 15, GAIN_LIMIT)
+
+A clamped c_b always gives a gain above 16, which the limit caps, because
+recip is at least 32768.
+
+2.6 Injection
+-------------
+
+.. code-block:: text
+
+   detail = 16 * P(r, c) - L2e                          17 bits, signed
+   sum_b  = MSe_b * 4096 + g_b * detail                 scale 2^16
+   out_b  = min(max((sum_b + 32768) >>> 16, 0), 4095)
+
+The rounding is half up, toward plus infinity, for negative sums too.
+
+2.7 Band lanes
+--------------
+
+The parameter LANES (2 or 4, default 4) sets how many bands the regression,
+expansion, gain and injection units carry. With 4 every band is computed in
+one pass. With 2 the engine expects every stripe twice. The first pass returns
+bands 0 and 1 and the second bands 2 and 3, with the other two bands of
+out_data at zero, so throughput halves. A core reset returns the engine to
+the first pass. The testbench and sign-off run LANES = 4.
+
+3. Line timing
+==============
+
+3.1 Advances and positions
+--------------------------
+
+An advance is a cycle in which the whole pipeline moves. Advances are counted
+from 0 at the start of each stripe. Advance F consumes pan pixel F, that is
+pan pixel (F >> 8, F & 255), while F < 256 H. The engine then keeps advancing
+with no pan input for the drain, and the lines r >= H that it then runs
+through are called virtual lines. Front-end position (r, c) names advance
+256 r + c, for virtual lines too, and a column c above 255 names column
+c - 256 of line r + 1.
+
+The back end runs 5,440 advances (21 lines and 64 columns) behind the front
+end. Back-end position (r, c) is front-end position (r + 21, c + 64). The
+alignment ring delays pan by exactly that much.
+
+Output pixel (r, c) is written into the output buffer in advance
+256 r + c + 5460, so every pixel has a latency of exactly 5,460 advances from
+the advance that consumes its pan pixel. The stripe's last advance is
+256 H + 5459. The next stripe starts only after it, so the fill and the drain
+each take 5,460 advances and two stripes never share a unit.
+
+When pan_valid and out_ready stay high and no MS row is late, pan pixel
+p + 5463 and output pixel p are transferred in the same cycle, from the fourth
+pan pixel of a stripe until its last. The three cycles above 5,460 are the two
+entries that the pan buffer holds in steady state and the output register.
+
+3.2 Look-ahead
+--------------
+
+Output line 4m + 1 needs the statistics of MS row m + 1, which need level-2
+row m + 3, level-1 row 2m + 9 and pan line 4m + 21. The horizontal look-ahead
+is 20 columns by the same count. The 21 lines and 64 columns of delay cover
+both and leave the units their pipeline latencies.
+
+3.3 Unit schedule
+-----------------
+
+Each unit produces its results in fixed advances, given below as front-end
+positions. The stated advance is the one in which the value is held in the
+unit's output register.
+
+The table lists the unit outputs and when they are valid.
+
+================================  ===============================================  ===========================
+Output                            Valid in advance                                 Rows
+================================  ===============================================  ===========================
+level-1 sample L1(i, j)           (2i + 3, 2j + 3) + 6                             i = 0 to H/2 - 1
+level-2 sample L2(m, n)           (4m + 9, 4n + 9) + 12                            m = 0 to M - 1
+u_exp word 0 of row m             written within lines 4m + 14 to 4m + 16          m = 0 to M - 1
+u_exp words 1 to 3 of row m       written from (4m + 17, 0) to (4m + 18, 40)       m = 0 to M - 1
+u_exp reads of row m              from (4m + 18, 48) to (4m + 25, 63)              m = 0 to M - 1
+delayed pan P(r, c)               (r + 21, c + 64) + 4                             r = 0 to H - 1
+statistics operands of (r, c)     (r + 21, c + 64) + 7   (gain stage 0)            r = 0 to H - 1
+output pixel (r, c)               (r + 21, c + 64) + 20  (output buffer write)     r = 0 to H - 1
+================================  ===============================================  ===========================
+
+The gain path runs from gain stage 0, which holds the registered statistics
+read, to the output buffer write, in exactly 13 advances. The 40-advance
+window for the statistics of row m + 1 after the last pan pixel of line
+4m + 21 keeps the writer 8 advances ahead of the first read of that row.
+
+3.4 Stalls
+----------
+
+The advance is a register. It is computed from the registered occupancy of
+the pan buffer and of the output buffer, the MS row count and the stripe
+state. The advance stops when
+
+* the front end is on a real line and the pan buffer would be empty,
+* the output buffer could overflow,
+* the next advance is front-end position (4R + 9, 0) for R in 0 to M - 1 and
+  MS row R is not yet fully written into u_win, or
+* the stripe is starting and its configuration snapshot is not complete.
+
+The pan buffer and the output buffer hold three entries each, two for the
+handshake and one for the advance already committed, so neither stalls a
+steady stream.
+
+4. Memories
+===========
+
+Each memory is one RM_IHPSG13_1P_512x64_c2_bm_bist. A read issued in an
+advance appears at the wrapper's registered output in the next advance and
+stays there until the next read of that memory. The SRAM output is registered
+directly at the macro pins, because its clock-to-output time is about 6.4 ns
+at the slow corner.
+
+The table gives each memory's content.
+
+=================  ==============================================================
+Instance           Content
+=================  ==============================================================
+u_ring0, u_ring1   pan alignment ring of 5,440 pixels, 16 pixels in 3 words
+u_hist             level-1 history, eight lines of 128 samples, 4 samples a word
+u_win              six rows of level-2 pan and MS, and column-sum word 0
+u_csum             column-sum words 1 to 3
+u_exp0 to u_exp2   one MS row each of MS, level-2 pan and statistics, 4 words a column
+=================  ==============================================================
+
+4.1 Alignment ring
+------------------
+
+Word w (0 to 47) of pan line L holds pixels 16(w div 3) to 16(w div 3) + 15
+of that line, bits 64(w mod 3) + 63 to 64(w mod 3) of the group's 192-bit
+vector, in which pixel x of the group occupies bits 12x + 11 to 12x. The word
+is stored in u_ring((w + L) mod 2) at address (24 L + (w >> 1)) mod 512. The
+ring holds 1,024 words, and the 5,440-pixel delay uses 1,020 of them.
+
+4.2 Level-1 history
+-------------------
+
+Level-1 row i occupies slot i mod 8 of u_hist, word 32 (i mod 8) + (j >> 2),
+sample j in bits 12 (j & 3) + 11 to 12 (j & 3).
+
+4.3 Regression rows and column sums
+-----------------------------------
+
+MS row R and level-2 row R occupy slot R mod 6 of u_win, word 64 (R mod 6) + n,
+with MS in bits 47 to 0 and level-2 pan in bits 59 to 48. The column sums of
+the four rows before the row in the burst occupy word 384 + n of u_win and
+words 64 (w - 1) + n of u_csum for w = 1 to 3.
+
+4.4 Expansion rows
+------------------
+
+MS row m occupies u_exp(m mod 3). Word 4n holds MS and level-2 pan in the
+layout of u_win. Words 4n + 1 to 4n + 3 hold the 164-bit vector
+{cov_3, cov_2, cov_1, cov_0, var}, word 4n + w holding bits 64(w - 1) + 63 to
+64(w - 1).
+
+5. Units
+========
+
+5.1 Hierarchy
+-------------
+
+The table lists the instances of the top level. Every unit is one module in
+one file, named after the unit (u_regr is pansharp_regr in
+rtl/pansharp_regr.sv).
+
+==============  =====================  =====================================================
+Instance        Module                 Function
+==============  =====================  =====================================================
+u_in            pansharp_in            pan buffer (3 entries), MS FIFO (4 entries)
+u_seq           pansharp_seq           counters, advance, stripe state, markers, snapshot
+                                       request, events; holds u_ring_ctrl
+u_seq           pansharp_ring_ctrl     ring packing, addressing and schedule, level-1 taps,
+.u_ring_ctrl                           delayed pan
+u_pyr1          pansharp_pyr1          level-1 filter
+u_pyr2          pansharp_pyr2          level-1 history schedule, level-2 filter
+u_regr          pansharp_regr          MS writer, window rows, column sums, statistics,
+                                       expansion row writes
+u_expn          pansharp_expn          expansion reader and interpolation
+u_gain          pansharp_gain          normalization, reciprocal, gains
+u_inj           pansharp_inj           injection, rounding, saturation, output buffer
+u_regs          pansharp_regs          APB registers, snapshot and event crossings
+u_ring0 ...     pansharp_sram          SRAM wrapper around u_macro
+u_exp2
+==============  =====================  =====================================================
+
+The wrappers pansharp_sram, pansharp_clock_gate, pansharp_sync and
+pansharp_reset_sync hold every SRAM, clock gate and synchronizer. Registers
+that move with the advance are written with the advance as their enable, and
+synthesis turns each such enable into an sg13g2_slgcp_1 clock gate at the root
+of its bank.
+
+5.2 Sequencer outputs
+---------------------
+
+u_seq drives the signals below to every unit from registers. In a cycle with
+advance high the position is the one consumed in that cycle. While advance is
+low it is the position of the next advance.
+
+==============  =====  ===================================================================
+Signal          Width  Meaning
+==============  =====  ===================================================================
+advance         1      the pipeline moves in this cycle
+fe_line         17     front-end line r, 0 to H + 21
+fe_col          8      front-end column c
+fe_real         1      r < H, so a pan pixel is consumed
+stripe_start    1      high with the stripe's first advance
+height_known    1      pan_eos has been consumed, so last_line is valid
+last_line       16     H - 1
+pan_pixel       12     the pan pixel consumed in this advance, valid with fe_real
+==============  =====  ===================================================================
+
+5.3 Unit interfaces
+-------------------
+
+The table lists the signals between units. Each is valid in the advance
+given, as a front-end position plus a number of advances, and held by a
+register through any stall.
+
+===================  ============  ==========================================================
+Signal               From, to      Valid
+===================  ============  ==========================================================
+column_taps[83:0]    ring, pyr1    (r, c) + 2 for odd r from 3 to H + 1: tap t (bits
+column_taps_valid                  12t + 11 to 12t) is P(mirror(r - 6 + t, H), c)
+l1_valid, l1_data    pyr1, pyr2    L1(i, j) in (2i + 3, 2j + 3) + 6
+l2_valid, l2_data    pyr2, regr    L2(m, n) in (4m + 9, 4n + 9) + 12
+exp_write,           regr, expn    one write of u_exp(exp_select) at exp_address in the
+exp_select[1:0],                   advance where exp_write is high; section 3.3 bounds
+exp_address[7:0],                  when each row is written
+exp_data[63:0]
+ms_rows[13:0]        regr, seq     MS rows of the stripe fully written into u_win
+delayed_pan[11:0]    ring, inj     P(r, c) in (r + 21, c + 64) + 4
+out_count[1:0]       inj, seq      entries in the output buffer, registered
+===================  ============  ==========================================================
+
+5.4 SRAM wrapper
+----------------
+
+pansharp_sram takes one access request per cycle (enable, write, address,
+data, bit mask). Scheduled accesses are made only in advances. A read issued in
+advance n is held in the wrapper's output register from advance n + 2 until
+the end of the advance that follows the next read. The register loads
+A_DOUT at the end of the first advance after the read, because the macro's
+output holds only until its next access. Writes never change the output.
+The MS writer is the one requester that writes outside advances.
