@@ -134,7 +134,9 @@ GAIN_LIMIT and DEFAULT_GAIN (16 bits, unsigned, 12 fractional bits) and
 VAR_FLOOR (32 bits, in the units of var).
 
 Where vare = 0 or vare < 16 * VAR_FLOOR, every band's gain is DEFAULT_GAIN, as
-written. Otherwise the variance is normalized and its reciprocal taken.
+written and without the limit, whatever the sign of its covariance. The
+comparison takes 36 bits, because 16 * VAR_FLOOR can exceed 32 bits. Otherwise
+the variance is normalized and its reciprocal taken.
 
 .. code-block:: text
 
@@ -161,7 +163,8 @@ Each band's gain, unsigned with 12 fractional bits:
                   g_b = min((c_b * recip) >> 15, GAIN_LIMIT)
 
 A clamped c_b always gives a gain above 16, which the limit caps, because
-recip is at least 32768.
+recip is at least 32768. y1 always lies in 32768 to 65535, so the clamp of
+recip never acts, and d fits 16 signed bits.
 
 2.6 Injection
 -------------
