@@ -11,6 +11,7 @@
     "rtl/pansharp_pyr1.sv",
     "rtl/pansharp_pyr2.sv",
     "rtl/pansharp_regr.sv",
+    "rtl/pansharp_expn_interp.sv",
     "rtl/pansharp_expn.sv",
     "rtl/pansharp_gain.sv",
     "rtl/pansharp_inj.sv",
@@ -19,25 +20,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.7, "target_ns": 8.7},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pansharp_tb",
-    "files": ["tb/pansharp_tb.sv"],
+    "files": [
+      "tb/pansharp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +case=workload"]
+    "plusargs": [
+      "+test=workload +case=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pansharp_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/pansharp.func.sdc"]},
-  "goal": {"figure": "bench_output_pixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/pansharp.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_output_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -96,10 +96,11 @@ been written to its output buffer.
 MS pixels arrive in raster order, 64 to a row and M = H/4 rows to a stripe,
 with no markers. The engine counts them. MS row R of a stripe must be offered
 in full before the engine reaches pan line 4R + 9 of that stripe, or the
-engine stalls until it is. The engine accepts MS row R no earlier than the
+engine stalls until it is. The engine stores MS row R no earlier than the
 start of pan line 4R + 1, and MS pixels of the next stripe only after the
-next stripe has started. Within those bounds MS may run ahead of pan or lag
-behind it.
+next stripe has started. Its MS FIFO holds four pixels, so at most the first
+four pixels of a row, or of the next stripe, are accepted ahead of those
+points. Within those bounds MS may run ahead of pan or lag behind it.
 
 2.4 Sharpened output
 --------------------

@@ -34,7 +34,6 @@ module pansharp_seq #(
   output logic        stripe_start,
   output logic        height_known,
   output logic [15:0] last_line,
-  output logic [11:0] pan_pixel,
   output logic        band_pass,
 
   // ring memories
@@ -81,6 +80,7 @@ module pansharp_seq #(
   logic [16:0] end_line;
   logic        pop_now;
   logic        stripe_end_now;
+  logic [11:0] pan_pixel;
 
   assign end_line = {1'b0, last_line} + 17'(DRAIN_LINES);
   assign last_advance = advance && height_known && (fe_line == end_line) && (fe_col == LAST_COLUMN);
