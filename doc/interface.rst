@@ -85,10 +85,12 @@ pan_eos high on another column                           error, the marker is ig
 line 65,531 ends without pan_eos                         error, the stripe ends there
 =======================================================  =========================================
 
-Before the first pixel of a stripe is accepted, the engine takes a snapshot of
-the committed configuration (section 4.3). The engine accepts the first pixel
-of a new stripe only after the last output pixel of the previous stripe has
-been written to its output buffer.
+Before the first pixel of a stripe enters the pipeline, the engine takes a
+snapshot of the committed configuration (section 4.3). The first pixel of a
+new stripe enters the pipeline only after the last output pixel of the
+previous stripe has been written to the output buffer. Until then up to three
+pixels of the new stripe wait in the pan buffer, so pan_ready can stay high
+for the first three pixels of a stripe while the previous one drains.
 
 2.3 MS input
 ------------

@@ -271,9 +271,8 @@ steady stream.
 4. Memories
 ===========
 
-Each memory is one RM_IHPSG13_1P_512x64_c2_bm_bist. A read issued in an
-advance appears at the wrapper's registered output in the next advance and
-stays there until the next read of that memory. The SRAM output is registered
+Each memory is one RM_IHPSG13_1P_512x64_c2_bm_bist. A read issued in advance
+n appears at the wrapper's registered output in advance n + 2 (section 5.4). The SRAM output is registered
 directly at the macro pins, because its clock-to-output time is about 6.4 ns
 at the slow corner.
 

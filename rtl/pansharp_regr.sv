@@ -923,17 +923,23 @@ module pansharp_regr #(
     assign statistics_word[1] = {result[0][29:0], held_first};
     assign statistics_word[2] = {28'd0, held_second};
   end else begin : g_two_lanes
-    logic held_first;
+    // lanes 0 and 1 stand for bands 2 band_pass and 2 band_pass + 1, in
+    // the places of those bands
+    logic [32:0] held_first;
+    logic [32:0] held_second;
 
     always_ff @(posedge clk) begin
       if (advance && stat_use_first) begin
-        held_first <= result[1][32];
+        held_first <= result[1];
+      end
+      if (advance && stat_use_second) begin
+        held_second <= result[0];
       end
     end
 
-    assign statistics_word[0] = {result[1][31:0], result[0][31:0]};
-    assign statistics_word[1] = {30'd0, result[0], held_first};
-    assign statistics_word[2] = 64'd0;
+    assign statistics_word[0] = {band_pass ? 32'd0 : result[1][31:0], result[0][31:0]};
+    assign statistics_word[1] = band_pass ? {held_first[29:0], 34'd0} : {30'd0, result[0], held_first[32]};
+    assign statistics_word[2] = band_pass ? {28'd0, held_second, held_first[32:30]} : 64'd0;
   end
 
   // words 1 to 3 of statistics row R - 2, word 0 of row R - 1
