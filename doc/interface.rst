@@ -128,8 +128,10 @@ synchronized handshake.
 ----------
 
 rst_n and presetn are asserted asynchronously and released through two-stage
-synchronizers in their own domains. While test_mode is high the synchronizers
-are bypassed, so scan controls the resets.
+synchronizers in their own domains. The synchronizers have no scan bypass, and
+their four flops are the only ones outside the scan chains. In scan test both
+reset pins are held high, so the resets stay released through shift and
+capture.
 
 The table gives what each reset does.
 
@@ -212,7 +214,11 @@ COMMIT while no snapshot is being taken                      the committed set c
 COMMIT while a snapshot is being taken                       COMMIT_PENDING is set; the commit takes effect
                                                              when the snapshot's handshake completes, so that
                                                              stripe runs on the set committed before
-shadow write during a snapshot                               the shadow changes; the snapshot is not affected
+shadow write during a snapshot                               the shadow changes; the snapshot is not affected,
+                                                             but a pending commit copies the shadow as it
+                                                             stands when the handshake ends, so software
+                                                             waits for COMMIT_PENDING to clear before
+                                                             writing the next set
 presetn during a snapshot                                    the core discards what it captured and takes the
                                                              snapshot again after the release
 rst_n during a snapshot                                      the snapshot is abandoned and not counted
@@ -249,8 +255,18 @@ presetn while an event is outstanding                         after the release 
 5. Test
 =======
 
-Every flip-flop is on a scan chain. Chains 0 to 7 run on clk and chain 8 on
-pclk, so no chain crosses a clock domain. scan_en high shifts every chain and
-opens every clock gate. test_mode high bypasses the reset synchronizers and
-holds the SRAMs disabled while scan_en is high. In operation test_mode and
-scan_en must be low.
+Every flip-flop but the four of the reset synchronizers is on a scan chain.
+Chains 0 to 7 run on clk and chain 8 on pclk, so no chain crosses a clock
+domain. scan_en high shifts every chain and opens every clock gate. test_mode
+high holds the SRAMs disabled while scan_en is high, so shift patterns never
+write them. rst_n and presetn must be high throughout scan test. In operation
+test_mode and scan_en must be low.
+
+The table lists the pin settings of the two modes.
+
+=========  =========  =======  =====  =======
+Mode       test_mode  scan_en  rst_n  presetn
+=========  =========  =======  =====  =======
+func       0          0        any    any
+shift      1          1        1      1
+=========  =========  =======  =====  =======

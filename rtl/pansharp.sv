@@ -59,14 +59,12 @@ module pansharp #(
   pansharp_reset_sync u_core_reset (
     .clk          (clk),
     .reset_n      (rst_n),
-    .test_mode    (test_mode),
     .reset_n_sync (core_rst_n)
   );
 
   pansharp_reset_sync u_apb_reset (
     .clk          (pclk),
     .reset_n      (presetn),
-    .test_mode    (test_mode),
     .reset_n_sync (apb_rst_n)
   );
 

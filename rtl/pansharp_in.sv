@@ -50,21 +50,23 @@ module pansharp_in (
   assign pan_count_next = pan_kept + {1'b0, pan_push};
 
   // Entry 0 is the head, and a pop shifts the others down, so the head
-  // leaves a register with no select in front of the sequencer.
+  // leaves a register with no select in front of the sequencer. The first
+  // free entry takes the port word whenever pan_ready is high, so pan_valid,
+  // which arrives late, reaches only the count.
   always_ff @(posedge clk) begin
-    if (pan_push && (pan_kept == 2'd0)) begin
+    if (pan_ready && (pan_kept == 2'd0)) begin
       pan_entry[0] <= pan_word;
     end else if (pan_pop) begin
       pan_entry[0] <= pan_entry[1];
     end
 
-    if (pan_push && (pan_kept == 2'd1)) begin
+    if (pan_ready && (pan_kept == 2'd1)) begin
       pan_entry[1] <= pan_word;
     end else if (pan_pop) begin
       pan_entry[1] <= pan_entry[2];
     end
 
-    if (pan_push && (pan_kept == 2'd2)) begin
+    if (pan_ready && (pan_kept == 2'd2)) begin
       pan_entry[2] <= pan_word;
     end
   end
@@ -97,8 +99,10 @@ module pansharp_in (
   assign ms_push = ms_valid && ms_ready;
   assign ms_count_next = ms_count + {2'b00, ms_push} - {2'b00, ms_pop};
 
+  // The free entry at the write pointer takes the port word whenever
+  // ms_ready is high, and ms_valid only moves the pointer.
   always_ff @(posedge clk) begin
-    if (ms_push) begin
+    if (ms_ready) begin
       ms_entry[ms_write_pointer] <= ms_data;
     end
   end

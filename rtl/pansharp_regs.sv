@@ -81,6 +81,8 @@ module pansharp_regs (
   logic        core_running_seen;
 
   // core to APB
+  // The snapshot request restarts from low after presetn, so a request that
+  // the core dropped as the reset cleared the acknowledge is not taken again.
   pansharp_sync #(.RESET_VALUE(1'b0)) u_snapshot_request_sync (
     .clk   (pclk),
     .rst_n (presetn_sync),
@@ -88,37 +90,40 @@ module pansharp_regs (
     .q     (snapshot_request_seen)
   );
 
-  pansharp_sync #(.RESET_VALUE(1'b0)) u_stripe_request_sync (
+  // The other synchronizers into this domain are left out of presetn and keep
+  // sampling through it, so they hold real values from the first cycle after
+  // the release.
+  pansharp_sync u_stripe_request_sync (
     .clk   (pclk),
-    .rst_n (presetn_sync),
+    .rst_n (1'b1),
     .d     (event_cross_request[STRIPE_DONE]),
     .q     (stripe_request_seen)
   );
 
-  pansharp_sync #(.RESET_VALUE(1'b0)) u_error_request_sync (
+  pansharp_sync u_error_request_sync (
     .clk   (pclk),
-    .rst_n (presetn_sync),
+    .rst_n (1'b1),
     .d     (event_cross_request[MARKER_ERROR]),
     .q     (error_request_seen)
   );
 
-  pansharp_sync #(.RESET_VALUE(1'b0)) u_reset_request_sync (
+  pansharp_sync u_reset_request_sync (
     .clk   (pclk),
-    .rst_n (presetn_sync),
+    .rst_n (1'b1),
     .d     (reset_cross_request),
     .q     (reset_request_seen)
   );
 
-  pansharp_sync #(.RESET_VALUE(1'b0)) u_busy_sync (
+  pansharp_sync u_busy_sync (
     .clk   (pclk),
-    .rst_n (presetn_sync),
+    .rst_n (1'b1),
     .d     (busy_level),
     .q     (busy_seen)
   );
 
-  pansharp_sync #(.RESET_VALUE(1'b0)) u_running_sync (
+  pansharp_sync u_running_sync (
     .clk   (pclk),
-    .rst_n (presetn_sync),
+    .rst_n (1'b1),
     .d     (rst_n),
     .q     (core_running_seen)
   );
@@ -251,7 +256,8 @@ module pansharp_regs (
     end
   end
 
-  // busy, from one register
+  // core_busy is decoded from the sequencer state, so it is registered once
+  // here to give its synchronizer a single, glitch-free source.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_level <= 1'b0;
@@ -264,7 +270,6 @@ module pansharp_regs (
   // APB side: access
   // ==========================================================================
 
-  logic        ready_fill;
   logic        select_id;
   logic        select_ctrl;
   logic        select_status;
@@ -280,15 +285,11 @@ module pansharp_regs (
   logic        write_access;
   logic [31:0] write_mask;
 
-  // pready rises on the second edge after the reset release, when every
-  // synchronizer into this domain holds a sampled value.
   always_ff @(posedge pclk or negedge presetn_sync) begin
     if (!presetn_sync) begin
-      ready_fill <= 1'b0;
-      pready     <= 1'b0;
+      pready <= 1'b0;
     end else begin
-      ready_fill <= 1'b1;
-      pready     <= ready_fill;
+      pready <= 1'b1;
     end
   end
 
@@ -385,7 +386,7 @@ module pansharp_regs (
   logic        snapshot_counted;
 
   // After presetn a request that is already high is acknowledged but not
-  // counted. Counting starts once the filled synchronizer has shown it low.
+  // counted. Counting starts once the synchronizer has shown it low.
   always_ff @(posedge pclk or negedge presetn_sync) begin
     if (!presetn_sync) begin
       event_cross_acknowledge    <= 3'b000;

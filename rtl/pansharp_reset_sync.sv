@@ -1,18 +1,20 @@
 // ============================================================================
-// pansharp_reset_sync.sv    reset synchronizer with scan bypass
+// pansharp_reset_sync.sv    reset synchronizer, asserted at once
 // ============================================================================
 
 module pansharp_reset_sync (
   input  logic clk,
   input  logic reset_n,
-  input  logic test_mode,
   output logic reset_n_sync
 );
 
   logic stage1;
   logic stage2;
 
-  // asserted at once, released on the second edge
+  // Asserted at once and released on the second edge. There is no scan
+  // bypass: a bypass puts a port into every asynchronous clear, and synthesis
+  // then keeps an enable multiplexer in front of every register instead of a
+  // clock gate. In scan test the reset pins are held high.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       stage1 <= 1'b0;
@@ -23,7 +25,6 @@ module pansharp_reset_sync (
     end
   end
 
-  // In scan test the pin drives the reset directly, so the tester controls it.
-  assign reset_n_sync = test_mode ? reset_n : stage2;
+  assign reset_n_sync = stage2;
 
 endmodule
