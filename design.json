@@ -55,7 +55,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload"
+      "+test=workload +case=workload",
+      "+test=stalls +case=edges +seed=1",
+      "+test=stalls +case=mixed_heights +seed=2",
+      "+test=core_reset +case=short_stripe,workload",
+      "+test=apb_reset +case=race",
+      "+test=config_race +case=race",
+      "+test=markers +case=edges",
+      "+test=ms_timing +case=workload",
+      "+test=cases +case=saturation,flat_floor,negative_cov",
+      "+test=cases +case=gain_limit,short_stripe +stall +seed=5",
+      "+test=registers +case=short_stripe"
     ]
   },
   "spec": "doc/plan.rst",

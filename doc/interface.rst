@@ -71,7 +71,7 @@ counts. A stripe is 256 columns wide and H lines high, where H is a multiple of
 
 The table gives the outcome of each marker case. Every error case raises a
 marker error event (section 4.4), which sets MARKER_ERROR in IRQ_STATUS and
-increments ERROR_COUNT.
+increments ERROR_COUNT. Errors merged into one event (section 4.4) count once.
 
 =======================================================  =========================================
 Case                                                     Outcome
@@ -85,8 +85,10 @@ pan_eos high on another column                           error, the marker is ig
 line 65,531 ends without pan_eos                         error, the stripe ends there
 =======================================================  =========================================
 
-Before the first pixel of a stripe enters the pipeline, the engine takes a
-snapshot of the committed configuration (section 4.3). The first pixel of a
+The engine takes a snapshot of the committed configuration (section 4.3) as
+soon as the first pixel of a stripe is in the pan buffer and the previous
+stripe has finished, and the pixel enters the pipeline once the snapshot is
+complete. The first pixel of a
 new stripe enters the pipeline only after the last output pixel of the
 previous stripe has been written to the output buffer. Until then up to three
 pixels of the new stripe wait in the pan buffer, so pan_ready can stay high
@@ -140,14 +142,15 @@ Event             Outcome
 ================  ====================================================================
 rst_n asserted    The pipeline empties and every stripe, buffer and counter of the
                   clk domain returns to reset. pan_ready and ms_ready fall with the
-                  reset and stay low until two clk cycles after its release.
+                  reset and rise on the third rising clk edge after rst_n rises.
                   out_valid falls with the reset. A partly sent stripe is abandoned,
                   and both sources must restart at a stripe start. The pclk side
                   sets CORE_RESET in IRQ_STATUS and holds STATUS.CORE_IN_RESET
                   while the core is in reset. No stripe or error event is reported
                   for the abandoned stripe.
 presetn asserted  Every APB register returns to its default, the committed set too.
-                  pready is low until two pclk cycles after the release. A stripe in
+                  pready is low until the third rising pclk edge after presetn
+                  rises, on which it rises. A stripe in
                   flight runs on, on its own snapshot. A snapshot that was being taken
                   is taken again after the release, from the default set, and counted
                   then. An event that the core had raised and the pclk side had not
@@ -193,7 +196,13 @@ Offset  Name                Access  Reset         Function
 ======  ==================  ======  ============  ==================================================
 
 irq is high while any bit of IRQ_STATUS is set together with its bit of
-IRQ_ENABLE.
+IRQ_ENABLE, in the same pclk cycle. Reads of the shadow registers return the
+shadow values, and bits that the map does not name read 0 and ignore writes.
+STATUS.BUSY is high from the snapshot request of a stripe to its last advance,
+seen through a synchronizer. IRQ_STATUS.CORE_RESET is set once for each core
+reset that the pclk side sees while presetn is released. A core reset at
+power-up, or one already in progress when presetn is released, is not
+recorded.
 
 4.3 Configuration and snapshot
 ------------------------------
@@ -245,7 +254,8 @@ Case                                                         Outcome
 ===========================================================  =================================================
 event and a W1C clear of its bit in the same pclk cycle       the bit stays set
 W1C of a bit that is not set                                  no effect
-rst_n while an event is outstanding                           the request falls; nothing is recorded
+rst_n while an event is outstanding                           the request falls; the event is recorded at most
+                                                              once, and only if the pclk side had seen it
 presetn while an event is outstanding                         after the release the request is acknowledged
                                                               and not recorded; counting resumes once the
                                                               synchronizer, filled for two pclk cycles, has
