@@ -23,7 +23,7 @@ module pansharp_pyr1 (
     for (int index = 0; index < 7; index++)
       tap[index] = column_taps[12 * index +: 12];
 
-  // stage 1: symmetric pairs times 7, 65, 247 and 386
+  // stage 1, weighted symmetric pairs
   logic [19:0] vertical_outer;
   logic [21:0] vertical_inner;
   logic        vertical_valid;
@@ -34,7 +34,7 @@ module pansharp_pyr1 (
       vertical_inner <= 22'd247 * 22'(tap[2] + 13'(tap[4])) + 22'd386 * 22'(tap[3]);
     end
 
-  // stage 2: column sum into the horizontal window
+  // stage 2, column sum into the window
   logic [21:0] window [7];
   logic [2:0]  window_valid;
 
@@ -83,7 +83,7 @@ module pansharp_pyr1 (
   assign pair_middle = 23'(mirror_right ? window[3] : window[1]) + 23'(mirror_left ? window[1] : window[5]);
   assign pair_inner  = 23'(window[2]) + 23'(mirror_left ? window[2] : window[4]);
 
-  // stage 3: weighted pairs
+  // stage 3, weighted pairs
   logic [29:0] horizontal_outer;
   logic [31:0] horizontal_inner;
   logic        horizontal_valid;
@@ -94,7 +94,7 @@ module pansharp_pyr1 (
       horizontal_inner <= 32'd247 * 32'(pair_inner) + 32'd386 * 32'(window[3]);
     end
 
-  // stage 4: sum and round half up
+  // stage 4, sum and round half up
   logic [11:0] rounded_sample;
 
   assign rounded_sample = 12'((32'(horizontal_outer) + horizontal_inner + 32'h0008_0000) >> 20);

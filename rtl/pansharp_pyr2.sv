@@ -38,7 +38,7 @@ module pansharp_pyr2 (
 
   assign line_over_last = signed'({1'b0, fe_line}) - signed'({2'b00, last_line});
 
-  // level-2 lines 4m + 9 for m = 0 to M - 1
+  // filter line flags
   logic filter_line;
   logic filter_top;
   logic filter_second;
@@ -49,7 +49,8 @@ module pansharp_pyr2 (
   assign filter_second = fe_line == 17'd13;
   assign filter_bottom = height_known && line_over_last == 18'sd6;
 
-  // the last columns of a filter line spill into the next line
+  // previous line flags
+  // The last columns of a filter line are finished early in the next line.
   logic previous_line;
   logic previous_top;
   logic previous_bottom;
@@ -70,7 +71,9 @@ module pansharp_pyr2 (
   // History writes
   // ==========================================================================
 
-  // L1(i, j) arrives at (2i + 3, 2j + 9), in the next line for j >= 124
+  // arrival position
+  // L1(i, j) arrives at (2i + 3, 2j + 9), which is in the next line for
+  // j >= 124.
   logic [6:0]  arrival_column;
   logic [1:0]  arrival_sample;
   logic [4:0]  arrival_word;
@@ -102,6 +105,7 @@ module pansharp_pyr2 (
   assign read_tap     = phase - 3'd1;
   assign row_base     = fe_line[3:1] + 3'd1;
 
+  // row base is 2m - 3 modulo 8
   always_comb begin
     read_slot = row_base + read_tap;
     if (filter_top)
@@ -112,6 +116,7 @@ module pansharp_pyr2 (
       read_slot = row_base + 3'd3;
   end
 
+  // fourth sample of a word
   logic write_request;
 
   assign write_request = l1_valid && arrival_sample == 2'd3;
@@ -147,7 +152,8 @@ module pansharp_pyr2 (
   // Read tags and row buffers
   // ==========================================================================
 
-  // two words a row, so word u + 1 can land while word u is in use
+  // Each row keeps two words, because word u + 1 lands while word u is
+  // still in use.
   typedef struct packed {
     logic       valid;
     logic [2:0] tap;

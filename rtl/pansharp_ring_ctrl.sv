@@ -50,7 +50,7 @@ module pansharp_ring_ctrl (
 
   assign line_over_last = signed'({1'b0, fe_line}) - signed'({2'b00, last_line});
 
-  // tap lines: odd lines 3 to H + 1
+  // tap line flags
   logic current_tap_line;
   logic current_top;
   logic current_second;
@@ -70,7 +70,7 @@ module pansharp_ring_ctrl (
   assign next_second   = fe_line == 17'd4;
   assign next_bottom   = height_known && line_over_last == 18'sd1;
 
-  // back-end lines 0 to H - 1, one line lower before group 4 (or 3)
+  // back-end line in range
   logic delay_line_valid;
   logic delay_line_valid_early;
 
@@ -239,7 +239,8 @@ module pansharp_ring_ctrl (
   assign write_line     = fe_line[5:0] - 6'(write_previous && group == 4'd0);
   assign write_valid    = write_previous ? group_real && !stripe_start : fe_real;
 
-  // delayed target: the back end runs 21 lines and 4 groups behind
+  // delayed-pan target
+  // The back end runs 21 lines and 4 groups behind the front end.
   logic       delay_next;
   logic       delay_borrow;
   logic [3:0] delay_group;
@@ -252,7 +253,9 @@ module pansharp_ring_ctrl (
   assign delay_line   = fe_line[5:0] - 6'd21 - 6'(delay_borrow);
   assign delay_valid  = delay_borrow ? delay_line_valid_early : delay_line_valid;
 
-  // two requests a slot, A and B, each sent to its SRAM by parity
+  // request pair
+  // Each slot carries up to two requests, A and B, and the parity of word
+  // plus line sends each to its SRAM.
   logic       request_a_enable;
   logic       request_b_enable;
   logic [5:0] request_a_line;
@@ -331,7 +334,8 @@ module pansharp_ring_ctrl (
     if (advance && write_request)
       write_data <= write_word;
 
-  // requests only reach the macros in advances
+  // The wrapper passes enable straight to the macro, so requests are gated
+  // with advance here.
   assign ring0_enable  = ring0_request && advance;
   assign ring1_enable  = ring1_request && advance;
   assign ring0_write   = write_flag;
