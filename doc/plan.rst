@@ -319,6 +319,83 @@ layout of u_win. Words 4n + 1 to 4n + 3 hold the 164-bit vector
 {cov_3, cov_2, cov_1, cov_0, var}, word 4n + w holding bits 64(w - 1) + 63 to
 64(w - 1).
 
+4.5 Schedules
+-------------
+
+Every SRAM access is decided one advance ahead from the position counters,
+issued in an advance, and never collides with another access to the same
+memory. Only the MS writer uses u_win outside advances, in stalls and in the
+free slots below. Offsets are advances within the period given.
+
+The table gives the ring schedule, by fe_col[3:0] in the 16-advance period of
+one pixel group. Tap pairs are two lines of opposite parity, so each pair
+uses both memories in one advance.
+
+=======  ========================================================
+Offset   Access
+=======  ========================================================
+0, 2, 3  tap word 2 of the current group, tap pairs (0, 1), (2, 3), (4, 5)
+1        write of word 2 of the previous group
+4 to 6   tap word 0 of the next group (the next line after group 15)
+7        write of word 0
+8        delayed-pan word 2
+9 to 11  tap word 1 of the next group
+12       write of word 1
+13, 14   delayed-pan words 0 and 1 of the next group
+15       free
+=======  ========================================================
+
+Each tap line keeps one 192-bit group buffer, because every word is read
+between the last use of the old word and the first use of the new one. The
+first write that can overwrite a group comes at least 15 advances after its
+last delayed-pan read.
+
+The table gives the u_hist schedule, by fe_col[2:0] in each 8-advance period.
+
+=======  ========================================================
+Offset   Access
+=======  ========================================================
+0        write of a completed 4-sample word
+1        free
+2 to 7   reads of taps 0 to 5, on lines 4m + 9 only
+=======  ========================================================
+
+The table gives the u_win, u_csum and u_exp schedule of the burst of
+level-2 row R, by t mod 4, where t counts advances from (4R + 9, 0).
+
+=======  ===================================  =================  ====================
+t mod 4  u_win                                u_csum             u_exp
+=======  ===================================  =================  ====================
+0        column-sum word 0                    free               statistics word 2
+1        free for MS                          column-sum word 2  statistics word 3
+2        write of L2(R, n), bits 59 to 48     column-sum word 1  free
+3        row R, or M - 2 or M - 3 at the      column-sum word 3  statistics word 1
+         bottom edge
+=======  ===================================  =================  ====================
+
+The burst spans t = 19 to 275 on u_win and u_csum and t = 39 to 293 on
+u_exp. The last statistics word of row m is written at (4m + 18, 37). The
+rebuild of the column sums runs 8 advances a column from (4R + 10, 64) to
+(4R + 12, 71): four row reads of u_win, the column-sum writes (word 0 to
+u_win, words 1 to 3 to u_csum) and the copy of word 0 of row R - 1 to u_exp.
+
+The expansion reader reads word w of column x of back-end line r at
+front-end position (r + 21, 63 + 4x + w), from u_exp(m mod 3) and, on lines
+with k > 0, from u_exp(m1 mod 3) as well.
+
+The table gives the peak occupancy of each memory, as accesses over slots in
+the busiest line of its schedule.
+
+================  =========  ======================================
+Memory            Occupancy  Line
+================  =========  ======================================
+u_ring0, u_ring1  75%        odd lines with level-1 taps
+u_hist            88%        lines 4m + 9
+u_win             75%        burst lines, plus MS writes in the rest
+u_csum            75%        burst lines
+u_exp0 to u_exp2  100%       every line, one word a cycle
+================  =========  ======================================
+
 5. Units
 ========
 
@@ -408,3 +485,136 @@ the end of the advance that follows the next read. The register loads
 A_DOUT at the end of the first advance after the read, because the macro's
 output holds only until its next access. Writes never change the output.
 The MS writer is the one requester that writes outside advances.
+
+6. Clocks, resets and modes
+===========================
+
+clk is the core clock, 8.70 ns in the functional mode, and pclk the APB
+clock, 20 ns, asynchronous to clk. Both run at 40 ns in scan shift. Every
+crossing between them is a two-flop synchronizer or data held stable under a
+synchronized handshake, as listed in the sign-off configuration.
+
+Registers that move with the advance load only in advances. Synthesis turns
+each group of them into an sg13g2_slgcp_1 clock gate whose enable is the
+advance or a qualified advance, so the advance reaches every register bank
+through a clock gate. Each SRAM has its own gate in its wrapper, opened only
+for an access. scan_en opens every gate.
+
+The reset synchronizers assert at once and release on the second clock
+edge. They carry no scan bypass, because a port in every asynchronous clear
+keeps synthesis from turning the enables into clock gates (run record
+synth-01). Their four flops stay off the scan chains, and the reset pins are
+held high in scan test.
+
+The table gives the two modes.
+
+=======  ====================  ==========================================
+Mode     Clocks                Pins
+=======  ====================  ==========================================
+func     clk 8.70 ns,          test_mode 0, scan_en 0
+         pclk 20 ns
+shift    clk and pclk 40 ns    test_mode 1, scan_en 1, rst_n and presetn 1
+=======  ====================  ==========================================
+
+Eight scan chains run on clk and one on pclk, so no chain crosses a domain,
+and no chain ends on the first stage of a synchronizer.
+
+7. Floorplan
+============
+
+The SRAMs form four rows of two, in R0 or MX so that their Metal4 supply
+pins stay upright and only Metal5 straps cross them. Every row faces its
+pins, all on one long edge, to a logic band. Band A lies between the top row
+and the upper middle row, and band B between the lower middle row and the
+bottom row. The two middle rows stand back to back with a 2 um gap, and every
+pin edge has a 10 um keep-out for the pin escapes.
+
+The table gives the placement of the SRAMs.
+
+========  ======  ============  ===========
+Instance  Column  Row           Orientation
+========  ======  ============  ===========
+u_ring0   west    top           R0
+u_ring1   west    upper middle  MX
+u_hist    west    lower middle  R0
+u_win     west    bottom        MX
+u_exp0    east    top           R0
+u_exp1    east    upper middle  MX
+u_exp2    east    lower middle  R0
+u_csum    east    bottom        MX
+========  ======  ============  ===========
+
+A 50 um channel at the west edge and a 60 um spine between the SRAM columns
+are the only vertical passages through the SRAM rows, and carry routes, clock
+trunk buffers and repeaters only. The east column holds u_gain, u_inj and
+u_regs. Each unit has a placement region in the band of the SRAMs it uses:
+u_in (pan part), u_seq and u_pyr1 in band A west, u_expn in band A east,
+u_in (MS part), u_pyr2 and u_regr in band B, and u_gain, u_inj and u_regs in
+the east column. Pan pins lie on the west edge beside band A and MS pins
+beside band B, the output pins on the east edge, and the APB, interrupt,
+clock and reset pins on the north edge, with clk at the spine. Test pins lie
+on the south edge.
+
+The power grid is Metal1 rails, Metal5 horizontal straps over the whole core,
+which also feed the SRAMs, and TopMetal1 vertical straps, with the block's
+supply pins on TopMetal1. Signals use Metal1 to Metal5. TopMetal2 belongs to
+the chip top.
+
+8. Sizes and margins
+====================
+
+The outline follows from the scan netlist at the start of placement. The
+table gives the derivation for the synthesis of commit c5114f3, with flops
+counted at the size of their scan twins.
+
+=============================  =============
+Quantity                       Value
+=============================  =============
+Standard cells                 56,716
+Standard-cell area             1.035 mm2
+SRAM area (8 x 150,102 um2)    1.201 mm2
+Utilization target             54%
+Core area                      4.146 mm2
+Core (1.6 : 1)                 2,574.7 x 1,610.3 um
+Logic band height (A and B)    about 422 um
+East column width              about 895 um
+=============================  =============
+
+Utilization is counted as the layout tools and the sign-off command count it:
+standard cells and SRAMs over the core. The SRAMs take 29% of the core, so the
+standard cells fill about 35% of the area that the SRAMs leave.
+
+The timing budget of the SRAM read path is the one that binds the memories.
+The table gives it at the slow corner.
+
+===================================  =========
+Item                                 Time (ns)
+===================================  =========
+Period                               8.70
+Clock uncertainty                    0.26
+SRAM clock to A_DOUT                 6.4 to 6.6
+Setup of the read data register      about 0.3
+SRAM clock early against the flops   about 0.4
+Margin left                          about 1.5
+===================================  =========
+
+The insertion delay budget is 2.7 ns at the slow corner from the clk pin to
+every flop and SRAM clock pin: trunk 1.2 ns, clock gate 0.3 ns, local tree
+0.9 ns and 0.3 ns of margin. The static IR-drop budget is 3% of the supply on
+each rail.
+
+9. Verification and sign-off
+============================
+
+The reference model and the case files come first, and the testbench is
+written from this specification and the interface specification. Every run
+compares each output with the model bit for bit. The workload run streams two
+64-line stripes with both inputs always valid and the sink always ready, and
+prints FIGURE output_pixels_per_cycle over the span from the first to the
+last output of a stripe. It also gives the activity for power.
+
+Sign-off is the installed sign-off command on signoff/pansharp.toml, which
+includes the locked limits. The block is flat, so flat timing across a
+hierarchy does not apply. Scan shift through every chain, the four-state
+reset simulation, insertion delay, utilization and the floorplan checks are
+the project's own scripts.
