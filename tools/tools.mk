@@ -1,0 +1,99 @@
+# ============================================================================
+# tools.mk    synthesis, layout and equivalence tool commands
+# ============================================================================
+
+KIT_REF      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTER  := RM_IHPSG13_1P_512x64_c2_bm_bist
+SLOW_LIBS    := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+
+SYNTHESIS    := gatesyn
+LAYOUT       := laypnr -exit -no_splash -threads $(FLOW_THREADS)
+EQUIVALENCE  := eqcheck
+EQUIV_WALL_S ?= 1800
+
+# $(call synthesize,OUT_DIR,LANES): the netlist OUT_DIR/pansharp.v
+define synthesize
+	mkdir -p $(1)
+	SYNTH_DIR=$(abspath $(1)) LANES=$(2) RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) \
+	FLOW_THREADS=$(FLOW_THREADS) $(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1 \
+	    || { tail -40 $(1)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(1)/synth.log
+endef
+
+# $(call layout,SCRIPT,LOG): one flow stage
+define layout
+	mkdir -p $(FLOW_DIR)/logs
+	$(LAYOUT) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The placed netlist is proved equal to the RTL in two steps: the RTL
+# against the synthesized netlist, guided by the hints that synthesis wrote,
+# then that netlist against the placed one, register by register. One job
+# from the RTL to the placed netlist did not finish in 30 minutes, because
+# the repaired multipliers no longer match the hints.
+#
+# eqcheck refuses inputs behind a symbolic link or in its own folder, so it
+# runs in the real build folder with its inputs one level below. The scan
+# outputs leave the reference and copies of both netlists, and scan_en is
+# held low, so the proofs cover the functional mode.
+EQUIV_DIR  = $(realpath $(FLOW_DIR))/equivalence
+STRIP_SCAN = perl -0pe 's/(module\s+pansharp\s*\([^;]*?)\s*,?\s*\bscan_out\b/$$1/s;' \
+                  -e 's/\boutput\s+\[8:0\]\s+scan_out;/wire [8:0] scan_out;/'
+EQUIV_LIBS = "liberty_files: ['$(word 1,$(SLOW_LIBS))', '$(word 2,$(SLOW_LIBS))']"
+EQUIV_RUN  = "clock: ['clk', 'pclk']" "control_rule: off" "constants: {scan_en: 0}" \
+             "threads: $(FLOW_THREADS)" "budget_wall_s: $(EQUIV_WALL_S)"
+
+$(FLOW_DIR)/equivalence/pass: $(FLOW_DIR)/4_place.v $(FLOW_DIR)/synth/pansharp.v $(RTL_FILES)
+	rm -rf $(FLOW_DIR)/equivalence
+	mkdir -p $(FLOW_DIR)/equivalence/in
+	$(SYNTHESIS) ref --top pansharp -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(FLOW_DIR)/equivalence/ref.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/equivalence/ref.log; exit 1; }
+	$(STRIP_SCAN) $(FLOW_DIR)/synth/pansharp.v > $(EQUIV_DIR)/in/synth.v
+	$(STRIP_SCAN) $(FLOW_DIR)/4_place.v > $(EQUIV_DIR)/in/placed.v
+	cp -r $(FLOW_DIR)/synth/hints $(EQUIV_DIR)/in/hints
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/synth.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: 'pansharp'" \
+	    "verilog_design2_top: 'pansharp'" \
+	    $(EQUIV_LIBS) \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "reset: {rst_n: 0, presetn: 0}" \
+	    "reset_cycles: 2" \
+	    "clock_gates: as_enables" \
+	    "hints: ['in/hints']" \
+	    $(EQUIV_RUN) \
+	    "report_json: 'rtl_synth.json'" \
+	    "log_file: 'rtl_synth.log'" > $(EQUIV_DIR)/rtl_synth.yaml
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/synth.v']" \
+	    "  - ['in/placed.v']" \
+	    "verilog_design1_top: 'pansharp'" \
+	    "verilog_design2_top: 'pansharp'" \
+	    $(EQUIV_LIBS) \
+	    "mode: strict" \
+	    $(EQUIV_RUN) \
+	    "report_json: 'synth_placed.json'" \
+	    "log_file: 'synth_placed.log'" > $(EQUIV_DIR)/synth_placed.yaml
+	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config rtl_synth.yaml > rtl_synth.out 2>&1 \
+	    || { tail -20 rtl_synth.out; exit 1; }
+	grep -h "Verdict" $(EQUIV_DIR)/rtl_synth.out
+	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config synth_placed.yaml > synth_placed.out 2>&1 \
+	    || { tail -20 synth_placed.out; exit 1; }
+	grep -h "Verdict" $(EQUIV_DIR)/synth_placed.out
+	touch $@
