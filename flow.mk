@@ -1,0 +1,91 @@
+# ============================================================================
+# flow.mk    synthesis and layout through placement, with their checks
+# ============================================================================
+
+FLOW_DIR      ?= build/flow
+FLOW_THREADS  ?= 8
+LANES         ?= 4
+RTL_FILES     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+SDC_FUNC      := constraints/pansharp.func.sdc
+SDC_SHIFT     := constraints/pansharp.shift.sdc
+SDC_FILES     := $(SDC_FUNC) $(SDC_SHIFT) constraints/pansharp.common.sdc
+FLOW_SCRIPTS  := flow/settings.tcl flow/setup.tcl
+
+include tools/tools.mk
+
+# A stage that fails a check leaves no database for the next one.
+.DELETE_ON_ERROR:
+
+export FLOW_DIR FLOW_THREADS SDC_FUNC
+export NETLIST = $(FLOW_DIR)/synth/pansharp.v
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/synth/pansharp.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	$(call synthesize,$(FLOW_DIR)/synth,$(LANES))
+
+# The two-lane build is counted only, for the size plan.
+$(FLOW_DIR)/synth_lanes2/pansharp.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	$(call synthesize,$(FLOW_DIR)/synth_lanes2,2)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/synth/pansharp.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/logs/1_floorplan.log)
+
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_replace.tcl $(FLOW_SCRIPTS)
+	$(call layout,flow/scan_replace.tcl,$(FLOW_DIR)/logs/2_scan.log)
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl $(FLOW_SCRIPTS)
+	$(call layout,flow/pdn.tcl,$(FLOW_DIR)/logs/3_pdn.log)
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/port_registers.tcl \
+                         flow/scan_stitch.tcl $(FLOW_SCRIPTS)
+	$(call layout,flow/place.tcl,$(FLOW_DIR)/logs/4_place.log)
+
+$(FLOW_DIR)/4_place.v $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/check_floorplan.txt: $(FLOW_DIR)/4_place.odb scripts/check_floorplan.tcl
+	CHECK_START_DEF=$(FLOW_DIR)/3_pdn.def CHECK_PLACED_DEF=$(FLOW_DIR)/4_place.def \
+	    $(LAYOUT) scripts/check_floorplan.tcl > $@.log 2>&1 \
+	    || { grep -E "^(pass|FAIL)|^floorplan check|Error" $@.log; exit 1; }
+	grep -E "^(pass|FAIL)|^floorplan check" $@.log | tee $@
+
+$(FLOW_DIR)/early.txt: $(FLOW_DIR)/4_place.def $(SDC_FILES)
+	signoff run signoff/pansharp.toml --early $(FLOW_DIR)/4_place.def > $@.log 2>&1 \
+	    || { tail -40 $@.log; exit 1; }
+	tail -3 $@.log | tee $@
+
+# A picture of the placed design, drawn by OpenROAD without a display.
+$(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: synth synth-lanes2 floorplan scan pdn place picture check-floorplan equivalence early flow-ci
+
+synth:           $(FLOW_DIR)/synth/pansharp.v
+synth-lanes2:    $(FLOW_DIR)/synth_lanes2/pansharp.v
+floorplan:       $(FLOW_DIR)/1_floorplan.odb
+scan:            $(FLOW_DIR)/2_scan.odb
+pdn:             $(FLOW_DIR)/3_pdn.odb
+place:           $(FLOW_DIR)/4_place.odb
+picture:         $(FLOW_DIR)/4_place.png
+check-floorplan: $(FLOW_DIR)/check_floorplan.txt
+equivalence:     $(FLOW_DIR)/equivalence/pass
+early:           $(FLOW_DIR)/early.txt
+
+flow-ci: place check-floorplan early equivalence

@@ -1,0 +1,148 @@
+# ============================================================================
+# settings.tcl    layout settings by flow stage
+# ============================================================================
+
+set flow_dir      $::env(FLOW_DIR)
+set netlist       $::env(NETLIST)
+set sdc_func      $::env(SDC_FUNC)
+set threads       $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+set kit           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master   RM_IHPSG13_1P_512x64_c2_bm_bist
+
+set tech_lef      $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef      $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_lef      $kit/sg13g2_sram/lef/$sram_master.lef
+
+set slow_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+
+set site          CoreSite
+
+# Delay cells are left to hold repair, and the kit's own flow bars dfrbp_2.
+set dont_use {
+    sg13g2_dlygate* sg13g2_dlh* sg13g2_dll*
+    sg13g2_lgcp_1 sg13g2_sighold
+    sg13g2_ebufn* sg13g2_einvn*
+    sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+    sg13g2_dfrbp_2
+}
+
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+
+# Resistance (kohm/um) and capacitance (pF/um) of each layer, from the kit's
+# own fit to extraction. Metal1 carries a token capacitance because the fit
+# gives a negative one.
+set layer_rc {
+    Metal1  8.54576e-03  1e-10
+    Metal2  2.53519e-03  1.69121e-04
+    Metal3  1.54329e-03  1.82832e-04
+    Metal4  6.31424e-04  1.66454e-04
+    Metal5  6.84051e-04  8.57431e-05
+}
+set signal_wire_layer  Metal3
+set clock_wire_layer   Metal4
+
+# Signals never rise above Metal5, and TopMetal2 is kept for the top.
+set signal_layers      Metal2-Metal5
+set clock_layers       Metal4-Metal5
+
+# Track pitches in x and y that match the cell grid on Metal1 to Metal5.
+set track_pitch_x      0.48
+set track_pitch_y      0.42
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization        0.54
+set aspect_ratio       1.6
+
+# Core margins on the site and row grids
+set core_margin_x      10.08
+set core_margin_y      11.34
+
+set west_channel       50.0
+set spine_width        60.0
+set sram_gap           2.0
+set pin_keepout        10.0
+set sram_halo          1.0
+set band_extension     250.0
+
+# Scan flops are larger than the flops that synthesis maps, and the outline
+# is sized for the scan netlist.
+set scan_twins {
+    sg13g2_dfrbp_1    sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2    sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1   sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
+}
+
+# Cells by unit name, in the band whose SRAMs they use. An SRAM wrapper goes
+# to the band that its pins face. A cell goes to the first region that names
+# it, so the MS part of u_in comes ahead of the rest of that unit, and the
+# top level falls to band A west with the sequencer.
+set unit_regions {
+    band_b       {u_in.ms* u_pyr2.* u_regr.* u_hist.* u_win.* u_exp2.* u_csum.*}
+    band_a_east  {u_expn.* u_exp0.* u_exp1.*}
+    east_column  {u_gain.* u_inj.* u_regs.*}
+    band_a_west  {u_in.* u_seq.* u_pyr1.* u_ring0.* u_ring1.* *}
+}
+
+# Pins stand at least this far apart, which spreads each interface along
+# its stretch of edge and its port registers with it.
+set pin_spacing        8.0
+set pin_layer_h        Metal3
+set pin_layer_v        Metal2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Straps come in pairs, one VDD and one VSS in each pitch. The Metal5 pitch
+# (eight rows) is short enough that a VDD strap crosses the 38.8 um
+# periphery supply of every SRAM as well as its array supply. Metal5 straps
+# are centred between two rails, clear of the rail-to-TopMetal1 via stacks.
+set rail_width         0.44
+set metal5_width       2.0
+set metal5_pitch       30.24
+set metal5_offset      1.89
+set topmetal1_width    4.0
+set topmetal1_pitch    60.0
+set topmetal1_offset   15.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set core_chains        8
+set apb_chain          8
+set scan_strip_width   60.0
+
+# First stages of the synchronizers
+set sync_first_stages  {*.stage1$*}
+
+# The reset synchronizers stay off the chains, because the reset pins are
+# held high through scan test.
+set scan_exempt        {u_core_reset.* u_apb_reset.*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.62
+set place_seed         1
+set setup_margin       0.0
+
+# Every port register stands within this distance of its pin.
+set port_register_reach 100.0
