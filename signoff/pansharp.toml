@@ -5,10 +5,15 @@
 include = "signoff/pansharp.limits.toml"
 design  = "design.json"
 
+# The layout under judgement; -D layout=... points a working run at an
+# earlier stage.
+[vars]
+layout = "build/flow/final/pansharp"
+
 [files]
 synth = "build/flow/synth/pansharp.v"
-def   = "build/flow/final/pansharp.def"
-gds   = "build/flow/final/pansharp.gds"
+def   = "$layout.def"
+gds   = "$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -40,3 +45,35 @@ reason = "scan flops and their chains are added in the layout; the RTL ties scan
 what   = "unread_input"
 names  = ["pprot"]
 reason = "APB protection is ignored, as the interface specification states"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.snapshot_cross_request", "u_regs.event_cross_request", "u_regs.reset_cross_request"]
+reason = "level requests of four-phase handshakes from the core to the APB side, each held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.busy_level"]
+reason = "slow status level for STATUS.BUSY, registered once in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.stage2"]
+reason = "synchronized core reset sampled as a level for STATUS.CORE_IN_RESET"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.snapshot_cross_acknowledge", "u_regs.event_cross_acknowledge"]
+reason = "level acknowledges of four-phase handshakes from the APB side to the core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.committed_gain_limit", "u_regs.committed_var_floor", "u_regs.committed_default_gain"]
+reason = "committed set held stable from the snapshot request until its acknowledge falls, captured on the synchronized acknowledge"
