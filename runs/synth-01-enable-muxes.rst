@@ -2,9 +2,9 @@
 .. synth-01-enable-muxes.rst    first synthesis, enables left as multiplexers
 .. ============================================================================
 
-====================================================
+=====================================================
 synth-01: first synthesis keeps every enable as a mux
-====================================================
+=====================================================
 
 1. Run
 ======
