@@ -97,3 +97,15 @@ $(FLOW_DIR)/equivalence/pass: $(FLOW_DIR)/4_place.v $(FLOW_DIR)/synth/pansharp.v
 	    || { tail -20 synth_placed.out; exit 1; }
 	grep -h "Verdict" $(EQUIV_DIR)/synth_placed.out
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# The kit's SRAM model is taken in its functional form, and a netlist runs
+# on the kit's cell models with their specify blocks off.
+SIMULATE         = poppy sim --threads $(CHECK_THREADS) -DFUNCTIONAL
+
+# $(call simulate,TOP,LOG,FILES AND PLUSARGS): one four-state run
+simulate         = $(SIMULATE) --top $(1) $(3) > $(2) 2>&1
+simulate_netlist = $(SIMULATE) -nospecify --top $(1) $(3) > $(2) 2>&1
