@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/pansharp.toml
 SIGNOFF_DIR    := build/signoff
 
 include flow.mk
+include checks.mk
 
 .PHONY: all ci function model-check signoff
 
@@ -27,4 +28,4 @@ function:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-check function flow-ci
+ci: model-check function flow-ci scan-shift reset-xcheck utilization

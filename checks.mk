@@ -1,0 +1,102 @@
+# ============================================================================
+# checks.mk    scan shift, reset X check and utilization
+# ============================================================================
+
+CHECKS_DIR     ?= build/checks
+CHECK_THREADS  ?= 4
+SIGNOFF_CONFIG ?= signoff/pansharp.toml
+
+SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MASTER).v
+
+# flow.mk exports NETLIST as the synthesized netlist for the layout stages,
+# so only a NETLIST given on the command line selects the netlist checked
+# here. Such a netlist is never a prerequisite, to keep make from rebuilding
+# the layout from it.
+ifeq ($(origin NETLIST),command line)
+CHECK_NETLIST  := $(NETLIST)
+NETLIST_DEPS   :=
+else
+CHECK_NETLIST  := $(FLOW_DIR)/4_place.v
+NETLIST_DEPS   := $(CHECK_NETLIST)
+endif
+
+define require_simulator
+$(if $(value simulate_netlist),,$(error no simulator command: tools/tools.mk defines no simulate_netlist))
+endef
+
+.PHONY: scan-shift reset-xcheck utilization
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# Chain lengths come from the stitch report of the placement stage, which
+# also covers the netlists of the later stages.
+SCAN_REPORT ?= $(FLOW_DIR)/logs/4_place.log
+SCAN_DIR    := $(CHECKS_DIR)/scan_shift
+
+scan-shift: $(NETLIST_DEPS) tb/scan_shift_tb.sv scripts/scan_shift.tcl
+	$(require_simulator)
+	mkdir -p $(SCAN_DIR)
+	tclsh scripts/scan_shift.tcl lengths $(SCAN_REPORT) $(CHECK_NETLIST) $(SCAN_DIR)/lengths.args
+	$(call simulate_netlist,pansharp_scan_shift_tb,$(SCAN_DIR)/shift.log, \
+	    $(SIM_MODELS) $(CHECK_NETLIST) tb/scan_shift_tb.sv $$(cat $(SCAN_DIR)/lengths.args)) \
+	    || { grep -E "^chain|SCAN FAIL" $(SCAN_DIR)/shift.log; \
+	         grep -i -m 10 error $(SCAN_DIR)/shift.log | grep -v "SCAN FAIL"; exit 1; }
+	grep -E "^chain [0-9]+: [0-9]+ flops|^SCAN" $(SCAN_DIR)/shift.log
+	grep -q "^SCAN PASS" $(SCAN_DIR)/shift.log || { echo "no SCAN PASS in $(SCAN_DIR)/shift.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Reset X check
+# ----------------------------------------------------------------------------
+
+# The RTL is checked unless NETLIST is given. XCHECK_ARGS takes plusargs,
+# such as +x_input=rst_n, which must fail.
+XCHECK_ARGS ?=
+XCHECK_DIR  := $(CHECKS_DIR)/reset_xcheck
+
+ifeq ($(origin NETLIST),command line)
+XCHECK_RUN   := simulate_netlist
+XCHECK_FILES  = $(CHECK_NETLIST)
+XCHECK_LOG   := $(XCHECK_DIR)/netlist.log
+else
+XCHECK_RUN   := simulate
+XCHECK_FILES  = $(RTL_FILES)
+XCHECK_LOG   := $(XCHECK_DIR)/rtl.log
+endif
+
+reset-xcheck: tb/reset_xcheck.sv
+	$(require_simulator)
+	mkdir -p $(XCHECK_DIR)
+	$(call $(XCHECK_RUN),pansharp_reset_xcheck,$(XCHECK_LOG), \
+	    $(SIM_MODELS) $(XCHECK_FILES) tb/reset_xcheck.sv $(XCHECK_ARGS)) \
+	    || { grep -E "^unknown|XCHECK FAIL" $(XCHECK_LOG); \
+	         grep -i -m 10 error $(XCHECK_LOG) | grep -v "XCHECK FAIL"; exit 1; }
+	grep -E "^unknown|^XCHECK" $(XCHECK_LOG)
+	grep -q "^XCHECK PASS" $(XCHECK_LOG) || { echo "no XCHECK PASS in $(XCHECK_LOG)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+# Only the utilization line of the floorplan check is used here, so a
+# failure of its other rules, which check-floorplan judges, is ignored.
+# The figures agree only before filler and decap cells are inserted,
+# because the sign-off figure leaves them out.
+PLACED_DEF            ?= $(FLOW_DIR)/4_place.def
+START_DEF             ?= $(FLOW_DIR)/3_pdn.def
+UTILIZATION_TOLERANCE ?= 0.1
+UTILIZATION_DIR       := $(CHECKS_DIR)/utilization
+
+utilization: $(PLACED_DEF) $(START_DEF) scripts/check_floorplan.tcl scripts/utilization.tcl
+	mkdir -p $(UTILIZATION_DIR)
+	-CHECK_START_DEF=$(START_DEF) CHECK_PLACED_DEF=$(PLACED_DEF) \
+	    $(LAYOUT) scripts/check_floorplan.tcl > $(UTILIZATION_DIR)/floorplan.log 2>&1
+	signoff run $(SIGNOFF_CONFIG) --only placement -D layout=$(basename $(PLACED_DEF)) \
+	    --out $(CHECKS_DIR)/placement > $(UTILIZATION_DIR)/signoff.log 2>&1 \
+	    || { tail -20 $(UTILIZATION_DIR)/signoff.log; exit 1; }
+	tclsh scripts/utilization.tcl $(UTILIZATION_DIR)/floorplan.log \
+	    $(CHECKS_DIR)/placement/report.json $(UTILIZATION_TOLERANCE) $(PLACED_DEF)
