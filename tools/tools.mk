@@ -109,3 +109,6 @@ SIMULATE         = poppy sim --threads $(CHECK_THREADS) -DFUNCTIONAL
 # $(call simulate,TOP,LOG,FILES AND PLUSARGS): one four-state run
 simulate         = $(SIMULATE) --top $(1) $(3) > $(2) 2>&1
 simulate_netlist = $(SIMULATE) -nospecify --top $(1) $(3) > $(2) 2>&1
+
+# laypnr options that OpenROAD's commands lack, sourced by the layout settings
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
