@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/pansharp.toml
 SIGNOFF_DIR    := build/signoff
 
 include flow.mk
+include backend.mk
 include checks.mk
 
 .PHONY: all ci function model-check signoff

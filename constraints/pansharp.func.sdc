@@ -92,8 +92,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # The scan ports carry data only while scan_en is high. In operation they
 # have no budget, and a bound of a quarter of the core period keeps every
-# chain end timed.
-set_max_delay [expr {$core_period / 4.0}] -from [get_ports scan_in*]
+# chain end timed. The bound counts from the register pins, because the
+# clock tree's insertion delay belongs to no budget of these ports.
+set_max_delay [expr {$core_period / 4.0}] -ignore_clock_latency -from [get_ports scan_in*]
 
 # The same bound holds the chain outputs in operation.
-set_max_delay [expr {$core_period / 4.0}] -to [get_ports scan_out*]
+set_max_delay [expr {$core_period / 4.0}] -ignore_clock_latency -to [get_ports scan_out*]

@@ -127,6 +127,12 @@ proc check_constrained {report} {
             set name [string trim $line]
             set objects [get_pins -quiet $name]
             if {![llength $objects]} { set objects [get_ports -quiet $name] }
+
+            # An input that drives nothing (pprot) has no path to constrain.
+            if {[llength $objects] && [get_property $objects direction] eq "input"
+                && ![llength [all_fanout -from $objects -flat -endpoints_only]]} {
+                continue
+            }
             if {![llength $objects] || ![llength [find_timing_paths -to $objects -path_delay max]]} {
                 lappend open_ends $name
             }

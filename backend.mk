@@ -1,0 +1,92 @@
+# ============================================================================
+# backend.mk    clock tree, routing, ECO, finish, GDS and views
+# ============================================================================
+
+KIT_LIBS         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KLAYOUT_TECH     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+STREAM_LEFS      := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+                    $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+STREAM_CELLS     := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                    $(KIT_LIBS)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+
+BACKEND_SCRIPTS  := $(FLOW_SCRIPTS) flow/config_backend.tcl
+FINAL_DIR        := $(FLOW_DIR)/final
+VIEWS_DIR        := $(FLOW_DIR)/views
+FINISH_SPEF      := $(FLOW_DIR)/parasitics/8_finish
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
+	$(call layout,flow/cts.tcl,$(FLOW_DIR)/logs/5_cts.log)
+
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
+	$(call layout,flow/route.tcl,$(FLOW_DIR)/logs/6_route.log)
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(BACKEND_SCRIPTS)
+	$(call layout,flow/eco.tcl,$(FLOW_DIR)/logs/7_eco.log)
+
+$(FLOW_DIR)/8_finish.odb $(FINAL_DIR)/pansharp.odb $(FINAL_DIR)/pansharp.def &: \
+        $(FLOW_DIR)/7_eco.odb flow/finish.tcl $(BACKEND_SCRIPTS)
+	$(call layout,flow/finish.tcl,$(FLOW_DIR)/logs/8_finish.log)
+	cat $(FLOW_DIR)/reports/finish_summary.txt
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+$(FINAL_DIR)/pansharp.gds: $(FINAL_DIR)/pansharp.def flow/gds.py
+	klayout -zz -r flow/gds.py \
+	    -rd design=$(FINAL_DIR)/pansharp.def -rd gds=$@ -rd top=pansharp \
+	    -rd tech=$(KLAYOUT_TECH) -rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)" \
+	    > $(FLOW_DIR)/logs/9_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/9_gds.log; exit 1; }
+	tail -1 $(FLOW_DIR)/logs/9_gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each Liberty model is written in a session of its own corner.
+$(VIEWS_DIR)/pansharp_slow_1p08V_125C.lib: export VIEW_PART := slow
+$(VIEWS_DIR)/pansharp_slow_1p08V_125C.lib: $(FINAL_DIR)/pansharp.odb flow/views.tcl $(SDC_FILES)
+	$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/10_views_slow.log)
+
+$(VIEWS_DIR)/pansharp_fast_1p32V_m40C.lib: export VIEW_PART := fast
+$(VIEWS_DIR)/pansharp_fast_1p32V_m40C.lib: $(FINAL_DIR)/pansharp.odb flow/views.tcl $(SDC_FILES)
+	$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/10_views_fast.log)
+
+$(VIEWS_DIR)/pansharp.lef $(VIEWS_DIR)/pansharp.v $(VIEWS_DIR)/pansharp.gds &: export VIEW_PART := layout
+$(VIEWS_DIR)/pansharp.lef $(VIEWS_DIR)/pansharp.v $(VIEWS_DIR)/pansharp.gds &: \
+        $(FINAL_DIR)/pansharp.odb $(FINAL_DIR)/pansharp.gds flow/views.tcl $(SDC_FILES)
+	$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/10_views_layout.log)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/insertion_delay.txt: $(FINAL_DIR)/pansharp.odb scripts/insertion_delay.tcl
+	INSERTION_DB=$(FINAL_DIR)/pansharp.odb INSERTION_SPEF=$(FINISH_SPEF)/slow.spef \
+	    $(LAYOUT) scripts/insertion_delay.tcl > $@.log 2>&1 || { grep -E "^(pass|FAIL)|Error" $@.log; exit 1; }
+	grep -E "^(pass|FAIL)|_ns|lead" $@.log | tee $@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: cts route eco finish gds views insertion-delay signoff-full
+
+cts:             $(FLOW_DIR)/5_cts.odb
+route:           $(FLOW_DIR)/6_route.odb
+eco:             $(FLOW_DIR)/7_eco.odb
+finish:          $(FLOW_DIR)/8_finish.odb
+gds:             $(FINAL_DIR)/pansharp.gds
+views:           $(VIEWS_DIR)/pansharp.lef \
+                 $(VIEWS_DIR)/pansharp_slow_1p08V_125C.lib \
+                 $(VIEWS_DIR)/pansharp_fast_1p32V_m40C.lib
+insertion-delay: $(FLOW_DIR)/insertion_delay.txt
+
+# The sign-off configuration reads the hand-off DEF and GDS of build/flow.
+signoff-full: gds insertion-delay
+	signoff run signoff/pansharp.toml

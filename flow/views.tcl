@@ -1,0 +1,77 @@
+# ============================================================================
+# views.tcl    hand-off views of the finished block
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] config_backend.tcl]
+
+set_thread_count $threads
+
+# Each Liberty model is written in a session that loads its own corner
+# alone. With both loaded, the fast model takes the slow clock-to-output.
+set part       $::env(VIEW_PART)
+set final_dir  [file join $flow_dir final]
+set views_dir  [file join $flow_dir views]
+set spef_dir   [file join $flow_dir parasitics 8_finish]
+file mkdir $views_dir
+
+# ----------------------------------------------------------------------------
+# Constraints without port drivers
+# ----------------------------------------------------------------------------
+
+# A model timed with the slow library's port drivers counts that driver
+# into every arc, which the top then counts again.
+set model_sdc_dir [file join $views_dir model_sdc]
+file mkdir $model_sdc_dir
+foreach sdc [glob [file join [file dirname $sdc_func] pansharp.*.sdc]] {
+    set source [open $sdc]
+    set lines [split [read $source] \n]
+    close $source
+    set copy [open [file join $model_sdc_dir [file tail $sdc]] w]
+    puts -nonewline $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
+    close $copy
+}
+set model_sdc [file join $model_sdc_dir [file tail $sdc_func]]
+
+# ----------------------------------------------------------------------------
+# Liberty model of one corner
+# ----------------------------------------------------------------------------
+
+if {$part in {slow fast}} {
+    foreach lib [set ${part}_libs] {
+        read_liberty $lib
+    }
+    read_db [file join $final_dir pansharp.odb]
+    read_spef [file join $spef_dir $part.spef]
+    set ::clock_tree_built 1
+    read_sdc $model_sdc
+    set_propagated_clock [all_clocks]
+
+    set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $part]
+    write_timing_model -library_name pansharp_$corner_name -cell_name pansharp \
+        [file join $views_dir pansharp_$corner_name.lib]
+    report_clock_latency -clock clk
+
+# ----------------------------------------------------------------------------
+# Abstract, netlist, parasitics and constraints
+# ----------------------------------------------------------------------------
+
+} elseif {$part eq "layout"} {
+    read_db [file join $final_dir pansharp.odb]
+
+    # Every layer that the block uses is blocked over its whole area, so the
+    # top routes across it on TopMetal2 alone.
+    write_abstract_lef -bloat_occupied_layers [file join $views_dir pansharp.lef]
+    write_verilog -remove_cells $fill_cells [file join $views_dir pansharp.v]
+
+    foreach corner {slow fast} {
+        file copy -force [file join $spef_dir $corner.spef] [file join $views_dir pansharp_$corner.spef]
+    }
+    foreach sdc [glob [file join [file dirname $sdc_func] pansharp.*.sdc]] {
+        file copy -force $sdc [file join $views_dir [file tail $sdc]]
+    }
+    file copy -force [file join $final_dir pansharp.gds] [file join $views_dir pansharp.gds]
+
+} else {
+    error "VIEW_PART is $part, not layout, slow or fast"
+}
