@@ -64,6 +64,24 @@ estimate_parasitics -placement
 # Every switching port gets its own buffer. scan_en is held by case analysis,
 # which port buffering passes over, so its tree comes from design repair.
 buffer_ports
+
+# The reset pins reach only the clears of their synchronizers, and timing
+# repair takes such a port buffer out as useless. Each reset pin keeps a
+# buffer of its own, held against later repair.
+foreach port_name {rst_n presetn} {
+    set port_net [[[ord::get_db_block] findBTerm $port_name] getNet]
+    set port_buffer {}
+    foreach load [$port_net getITerms] {
+        if {[string match sg13g2_buf* [[[$load getInst] getMaster] getName]]} {
+            set port_buffer [$load getInst]
+        }
+    }
+    if {$port_buffer eq ""} {
+        set port_buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$port_net getName] \
+            -buffer_name ${port_name}_buffer -net_name ${port_name}_buffered]
+    }
+    set_dont_touch [get_cells [$port_buffer getName]]
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
