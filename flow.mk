@@ -48,6 +48,8 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/port_register
                          flow/scan_stitch.tcl $(FLOW_SCRIPTS)
 	$(call layout,flow/place.tcl,$(FLOW_DIR)/logs/4_place.log)
 
+$(FLOW_DIR)/3_pdn.def: $(FLOW_DIR)/3_pdn.odb
+
 $(FLOW_DIR)/4_place.v $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb
 
 # ----------------------------------------------------------------------------

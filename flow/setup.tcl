@@ -129,8 +129,9 @@ proc check_constrained {report} {
             if {![llength $objects]} { set objects [get_ports -quiet $name] }
 
             # An input that drives nothing (pprot) has no path to constrain.
-            if {[llength $objects] && [get_property $objects direction] eq "input"
-                && ![llength [all_fanout -from $objects -flat -endpoints_only]]} {
+            set port [[ord::get_db_block] findBTerm $name]
+            if {$port ne "NULL" && [$port getIoType] eq "INPUT"
+                && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
                 continue
             }
             if {![llength $objects] || ![llength [find_timing_paths -to $objects -path_delay max]]} {
