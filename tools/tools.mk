@@ -112,3 +112,14 @@ simulate_netlist = $(SIMULATE) -nospecify --top $(1) $(3) > $(2) 2>&1
 
 # laypnr options that OpenROAD's commands lack, sourced by the layout settings
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# ----------------------------------------------------------------------------
+# Presence
+# ----------------------------------------------------------------------------
+
+.PHONY: tools-check
+
+tools-check:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
