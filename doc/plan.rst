@@ -555,6 +555,16 @@ beside band B, the output pins on the east edge, and the APB, interrupt,
 clock and reset pins on the north edge, with clk at the spine. Test pins lie
 on the south edge.
 
+East of the SRAM columns no row walls the bands off, so the regions of band A
+east and band B reach 250 um into the east column. With the regions as fences
+the first global placement filled band A west to 65%, and the extension
+relieves it (run record place-01). The regions hold the units through the
+first global placement only, because a region is closed to every other cell
+and the repair and clock-tree buffers belong to none. Hard blockages keep the
+west channel and the spine free of logic during legalization and are removed
+before the clock tree is built. Port registers are placed first, at the edge
+of their band, within 100 um of their pins.
+
 The power grid is Metal1 rails, Metal5 horizontal straps over the whole core,
 which also feed the SRAMs, and TopMetal1 vertical straps, with the block's
 supply pins on TopMetal1. Signals use Metal1 to Metal5. TopMetal2 belongs to

@@ -44,6 +44,17 @@ proc keep_round {} {
         > [file join $::report_dir eco_limits.txt]
 }
 
+# A round wins on negative slack first, then on slew, capacitance and fanout
+# violations, then on total negative slack.
+proc better_round {score best} {
+    lassign $score slack limits tns
+    lassign $best best_slack best_limits best_tns
+    if {$slack > $best_slack + 0.001} { return 1 }
+    if {$slack < $best_slack - 0.001} { return 0 }
+    if {$limits != $best_limits} { return [expr {$limits > $best_limits}] }
+    return [expr {$tns > $best_tns}]
+}
+
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
@@ -60,9 +71,8 @@ for {set round 0} {1} {incr round} {
     puts $summary [format "%-6d %8.3f %9.3f %8.3f %6d %6d %6d" $round $setup $tns $hold $slews $caps $fanouts]
     flush $summary
 
-    set score [list [expr {min($setup, 0.0) + min($hold, 0.0)}] $tns]
-    if {$best_round eq "" || [lindex $score 0] > [lindex $best_score 0] + 0.001 ||
-        ([lindex $score 0] >= [lindex $best_score 0] - 0.001 && [lindex $score 1] > [lindex $best_score 1])} {
+    set score [list [expr {min($setup, 0.0) + min($hold, 0.0)}] [expr {-($slews + $caps + $fanouts)}] $tns]
+    if {$best_round eq "" || [better_round $score $best_score]} {
         set best_round $round
         set best_score $score
         keep_round
