@@ -30,3 +30,32 @@ function:
 # ----------------------------------------------------------------------------
 
 ci: model-check function flow-ci scan-shift reset-xcheck utilization
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS  ?= 14
+FINAL_NETLIST := $(FLOW_DIR)/views/pansharp.v
+
+# The block is rebuilt from an empty folder to the hand-off views. The
+# sign-off command and the project's own checks then all run, and the target
+# fails if any of them fails.
+signoff:
+	rm -rf $(FLOW_DIR) $(CHECKS_DIR) $(SIGNOFF_DIR)/full
+	$(MAKE) gds views
+	$(MAKE) -k signoff-checks
+
+.PHONY: signoff-checks final-scan-shift final-reset-xcheck signoff-full
+
+signoff-checks: insertion-delay check-floorplan utilization reset-xcheck \
+                final-scan-shift final-reset-xcheck signoff-full
+
+final-scan-shift:
+	$(MAKE) scan-shift NETLIST=$(FINAL_NETLIST)
+
+final-reset-xcheck:
+	$(MAKE) reset-xcheck NETLIST=$(FINAL_NETLIST)
+
+signoff-full:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/full
