@@ -29,7 +29,7 @@ function:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-check function flow-ci scan-shift reset-xcheck utilization
+ci: model-check function unit-checks flow-ci scan-shift reset-xcheck utilization
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -48,7 +48,7 @@ signoff:
 
 .PHONY: signoff-checks final-scan-shift final-reset-xcheck signoff-full
 
-signoff-checks: insertion-delay check-floorplan utilization reset-xcheck \
+signoff-checks: insertion-delay check-floorplan utilization reset-xcheck unit-checks \
                 final-scan-shift final-reset-xcheck signoff-full
 
 final-scan-shift:

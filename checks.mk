@@ -100,3 +100,35 @@ utilization: $(PLACED_DEF) $(START_DEF) scripts/check_floorplan.tcl scripts/util
 	    || { tail -20 $(UTILIZATION_DIR)/signoff.log; exit 1; }
 	tclsh scripts/utilization.tcl $(UTILIZATION_DIR)/floorplan.log \
 	    $(CHECKS_DIR)/placement/report.json $(UTILIZATION_TOLERANCE) $(PLACED_DEF)
+
+# ----------------------------------------------------------------------------
+# Unit checks
+# ----------------------------------------------------------------------------
+
+# Every bench run is repeated with checks bound into u_pyr1 and the SRAM
+# wrappers. The sign-off bench may not reach inside the design, so these
+# checks run here. UNIT_RTL_FILES can point at a changed copy of the RTL.
+UNIT_DIR       := $(CHECKS_DIR)/unit_checks
+UNIT_RTL_FILES ?= $(RTL_FILES)
+BENCH_RUNS     := $(shell python3 -c "import json; print(' '.join(run.replace(' ', '@') for run in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: unit-checks
+
+unit-checks: tb/pansharp_tb.sv tb/pansharp_bind.sv design.json
+	$(require_simulator)
+	mkdir -p $(UNIT_DIR)
+	@status=0; index=0; \
+	for run in $(BENCH_RUNS); do \
+	    index=$$((index + 1)); \
+	    log=$(UNIT_DIR)/run$$index.log; \
+	    if $(call simulate,pansharp_tb,$$log,$(SIM_MODELS) $(UNIT_RTL_FILES) \
+	           tb/pansharp_tb.sv tb/pansharp_bind.sv $$(echo $$run | tr @ ' ')) \
+	       && grep -q "^BENCH PASS" $$log; then \
+	        echo "pass  run $$index: $$run" | tr @ ' '; \
+	    else \
+	        echo "FAIL  run $$index: $$run" | tr @ ' '; \
+	        grep -m 2 -E "ERROR|BENCH FAIL" $$log; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
