@@ -76,7 +76,10 @@ set west_channel       50.0
 set spine_width        60.0
 set sram_gap           2.0
 set pin_keepout        10.0
-set sram_halo          1.0
+# Cells are kept 4 um from the ends of every SRAM. With 1 um, the wells of the
+# cells at its ends broke the kit's NWell and nBuLay spacing rules (NW.b1,
+# NBL.c, NBL.d), which ask for up to 3.2 um.
+set sram_halo          4.0
 set band_extension     250.0
 
 # Scan flops are larger than the flops that synthesis maps, and the outline
