@@ -87,19 +87,28 @@ The table lists every finding.
      - medium
      - A region for each unit, the MS FIFO in band B west, and the
        interpolation in band A east.
-     - placement run record and the floorplan check
+     - run record place-01 (band fill with the regions as fences, and the
+       250 um extension) and the floorplan check, whose region, channel and
+       port-register rules pass on every placed block
    * - DR-09
      - Back-to-back SRAMs abut and break Metal2 spacing and well rules.
      - medium
-     - A gap between back-to-back pairs and a keep-out along every pin edge.
-     - DRC of the first GDS and the floorplan check
+     - A gap of 2 um between back-to-back pairs, a keep-out of 10 um along
+       every pin edge, and rows cut 4 um from the SRAM ends.
+     - DRC of the sign-off command. The first complete run (run record
+       route-02) found no marker at the gap or the pin edges, but NWell and
+       nBuLay spacing markers at the SRAM ends, where the rows were cut
+       only 1 um away. Run record route-03 gives the result with 4 um. The
+       floorplan check holds the gap and the keep-outs.
    * - DR-10
      - The plan counted utilization over the core less the macros, while the
        tools count cells and macros over the core.
      - medium
      - Utilization is counted as the tools count it, 54% at the start of
        placement.
-     - the floorplan check against signoff's utilisation_pct
+     - the utilization check, which holds the floorplan check's figure to
+       the sign-off command's on the placed block (55.13% and 55.13%), and
+       the floorplan check, 53.92% at the start of placement
    * - DR-11
      - A core reset alone cuts an output stripe that has no start marker,
        so a compressor that is not reset joins it to the next stripe, and

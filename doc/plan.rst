@@ -628,3 +628,12 @@ includes the locked limits. The block is flat, so flat timing across a
 hierarchy does not apply. Scan shift through every chain, the four-state
 reset simulation, insertion delay, utilization and the floorplan checks are
 the project's own scripts.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit 5337ddb, the last change to rtl/. The runs of
+the first full pass called for no RTL change. The outline is fixed from the
+freeze on: die 2,594.88 x 1,632.96 um, core 2,574.72 x 1,610.28 um at an
+offset of (10.08, 11.34) um. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded with it.

@@ -50,6 +50,16 @@ set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_width  [snap_up [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 
+# The outline has been fixed since RTL freeze. A netlist that would derive
+# another one is reported, and the frozen outline is kept.
+lassign $frozen_core frozen_width frozen_height
+if {abs($core_width - $frozen_width) > 0.005 || abs($core_height - $frozen_height) > 0.005} {
+    puts [format "outline: the netlist gives a core of %.2f x %.2f um, the frozen core %.2f x %.2f um is kept" \
+        $core_width $core_height $frozen_width $frozen_height]
+}
+set core_width  $frozen_width
+set core_height $frozen_height
+
 # Four rows of SRAMs leave two logic bands of equal height, band B above the
 # bottom row and band A below the top row.
 set band_height [expr {($core_height - 4 * $sram_height - $sram_gap) / 2.0}]

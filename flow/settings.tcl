@@ -82,6 +82,9 @@ set pin_keepout        10.0
 set sram_halo          4.0
 set band_extension     250.0
 
+# Core outline fixed at RTL freeze, width and height in um
+set frozen_core        {2574.72 1610.28}
+
 # Scan flops are larger than the flops that synthesis maps, and the outline
 # is sized for the scan netlist.
 set scan_twins {
