@@ -13,12 +13,10 @@ The first synthesis of the full RTL at LANES = 4 (commit d3dbaf0, then
 c5114f3 for the fix) used the project's synthesis script with clock gating
 requested. The cell count came out at more than twice the plan's estimate.
 
-.. code-block:: text
-
-   cells 74103
-   registers 8744
-   [SEQ-011] module pansharp: 6 clock gates for 32 bits, of which 32 keep a
-   multiplexer; no gate for 216 bits in small sets ...
+The netlist had 74,103 cells and 8,744 registers, and synthesis reported 6
+clock gates for 32 register bits, each of them still behind its enable
+multiplexer. The log lines are kept with the synthesis excerpts in
+tools/excerpts.rst, section 1.
 
 The cell usage showed 13,051 sg13g2_a22oi_1 and 10,908 sg13g2_inv_1, the
 multiplexer and inverter in front of every register that loads on the advance.
