@@ -10,7 +10,7 @@ STREAM_LEFS      := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
 STREAM_CELLS     := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                     $(KIT_LIBS)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
-BACKEND_SCRIPTS  := $(FLOW_SCRIPTS) flow/config_backend.tcl
+BACKEND_SCRIPTS  := $(FLOW_SCRIPTS) flow/config_backend.tcl flow/extract.tcl
 FINAL_DIR        := $(FLOW_DIR)/final
 VIEWS_DIR        := $(FLOW_DIR)/views
 FINISH_SPEF      := $(FLOW_DIR)/parasitics/8_finish
@@ -66,10 +66,14 @@ $(VIEWS_DIR)/pansharp.lef $(VIEWS_DIR)/pansharp.v $(VIEWS_DIR)/pansharp.gds &: \
 # Checks
 # ----------------------------------------------------------------------------
 
+# The limit holds at slow. The fast corner is timed in a session of its own
+# and reported for the top's hold balance.
 $(FLOW_DIR)/insertion_delay.txt: $(FINAL_DIR)/pansharp.odb scripts/insertion_delay.tcl
-	INSERTION_DB=$(FINAL_DIR)/pansharp.odb INSERTION_SPEF=$(FINISH_SPEF)/slow.spef \
+	INSERTION_DB=$(FINAL_DIR)/pansharp.odb INSERTION_SPEF=$(FINISH_SPEF)/slow.spef INSERTION_CORNER=slow \
 	    $(LAYOUT) scripts/insertion_delay.tcl > $@.log 2>&1 || { grep -E "^(pass|FAIL)|Error" $@.log; exit 1; }
-	grep -E "^(pass|FAIL)|_ns|lead" $@.log | tee $@
+	INSERTION_DB=$(FINAL_DIR)/pansharp.odb INSERTION_SPEF=$(FINISH_SPEF)/fast.spef INSERTION_CORNER=fast \
+	    $(LAYOUT) scripts/insertion_delay.tcl > $@.fast.log 2>&1 || { grep -E "^(pass|FAIL)|Error" $@.fast.log; exit 1; }
+	grep -hE "^(pass|FAIL)|corner|_ns|levels|lead" $@.log $@.fast.log | tee $@
 
 # The picture of the finished block in the README, drawn by OpenROAD
 # without a display and committed.

@@ -14,6 +14,11 @@ set cts_buffers           {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_cluster_size      8
 set cts_cluster_diameter  60
 set cts_ndr               half
+# Clock slew aimed at the registers at slow, in ns. With the libraries' own
+# aim of 92.5 ps, every clock gate drove a buffer level and the tree was 13
+# levels deep. Sign-off holds the clock pins to 150 ps at typical, where the
+# slew is about 0.7 of that at slow.
+set cts_max_slew          0.15
 
 # SRAM clock gates are moved to earlier tree nets so that A_CLK leads the
 # mean register arrival. This widens the SRAM read path and the address
@@ -23,6 +28,7 @@ set sram_clock_lead       0.4
 set sram_tap_radius       1200.0
 set sram_tap_wire_delay   0.00015
 set sram_tap_tolerance    0.08
+set sram_tap_buffer       sg13g2_buf_8
 
 # ----------------------------------------------------------------------------
 # Repair after the tree
@@ -78,6 +84,7 @@ set antenna_rounds        3
 # min rules from Magic read three times their capacitance, far from what
 # sign-off extracts.
 set rcx_rules             $kit_tech/librelane/openrcx/IHP_rcx_patterns.rules
+set extract_script        [file join [file dirname [info script]] extract.tcl]
 
 # Wire capacitance of each corner against nominal: maximum at slow and
 # minimum at fast.
@@ -87,12 +94,19 @@ set rc_spread {
 }
 
 # Extracts the routed design, writes CORNER.spef for each corner into the
-# folder, scaled by the spread, and annotates the timer with them.
+# folder, scaled by the spread, and annotates the timer with them. OpenROAD's
+# extractor runs on a DEF of the design, because the layout tool's own read
+# a median 4.6% more capacitance per net than sign-off's on run route-03 and
+# left the flow's slack 0.12 ns short of sign-off's.
 proc extract_routed {folder} {
     file mkdir $folder
-    extract_parasitics -ext_model_file $::rcx_rules
+    set def     [file join $folder routed.def]
     set nominal [file join $folder nominal.spef]
-    write_spef $nominal
+    write_def $def
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$nominal EXTRACT_RULES=$::rcx_rules \
+        openroad -exit -no_splash -threads $::threads \
+        $::extract_script > [file join $folder extract.log] 2>@1
+    file delete $def
     set source [open $nominal]
     set text [read $source]
     close $source

@@ -126,11 +126,14 @@ puts [format "clk mean register arrival at slow: %.3f ns" $register_mean]
 # SRAM clock taps
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock gate moves to a tree net of its own, within reach and with
-# a free load, whose arrival puts A_CLK closest to the lead ahead of the
-# mean register arrival. The wire to the tap is priced by its length. A
-# second pass corrects each gate by the delay that it then shows from its
-# tap to A_CLK.
+# Each SRAM clock gate is fed by a buffer of its own, which moves to a tree
+# net within reach and with a free load, whose arrival puts A_CLK closest to
+# the lead ahead of the mean register arrival. The buffer stands at the
+# tap's driver, so the long wire to the gate hangs on the buffer and does not
+# slow the registers below the tap. Wired straight to the tap, the gates
+# made the latest registers 0.1 ns later. The wire to a tap is priced by its
+# length. A second pass corrects each gate by the delay that it then shows
+# from its tap to A_CLK.
 set dbu        [$block getDbUnitsPerMicron]
 set sram_aim   [expr {$register_mean - $sram_clock_lead}]
 set port_box   [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -162,8 +165,8 @@ proc tap_distance {gate net} {
     return [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($::dbu)}]
 }
 
-# Moves a gate to the best free tree net for a delay of offset from the tap
-# to A_CLK, and returns that net.
+# Moves a gate's tap buffer to the best free tree net for a delay of offset
+# from the tap to A_CLK, and returns that net.
 proc move_to_tap {gate offset taken} {
     set best {}
     dict for {net place} $::candidates {
@@ -181,16 +184,39 @@ proc move_to_tap {gate offset taken} {
         error "no free clk tree net within $::sram_tap_radius um of [$gate getName]"
     }
     set net [lindex $best 1]
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $net
+    set buffer [dict get $::tap_buffers $gate]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    lassign [dict get $::candidates $net] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     return $net
 }
 
+set tap_buffers {}
+foreach {gate sram_name} $sram_gates {
+    set gate_name [$gate getName]
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell $sram_tap_buffer -load_pins [get_pins $gate_name/CLK] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_tap -net_name sram_tap
+    set buffer NULL
+    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $sram_tap_buffer} {
+        error "no tap buffer ahead of $gate_name"
+    }
+    dict set tap_buffers $gate $buffer
+}
+estimate_parasitics -placement
+
 set taps {}
 foreach {gate sram_name} $sram_gates {
+    set buffer [dict get $tap_buffers $gate]
     set offset [expr {[midpoint [clock_arrival $sram_name slow]] -
-                      [midpoint [clock_arrival [$gate getName]/CLK slow]]}]
+                      [midpoint [clock_arrival [$buffer getName]/A slow]]}]
     dict set taps $gate [move_to_tap $gate $offset [dict values $taps]]
 }
 estimate_parasitics -placement

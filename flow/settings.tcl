@@ -18,12 +18,27 @@ set tech_lef      $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef      $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_lef      $kit/sg13g2_sram/lef/$sram_master.lef
 
+# Cells are timed with the revision of the kit's cell library that sign-off
+# reads, the copy in the flow platform (0.1.3). The kit's own revision 0.1.4
+# gives pin capacitance as ranges, and timed with it the worst path of run
+# route-03 lost 0.38 ns, so the layout repaired paths that sign-off passes.
+# The SRAM views come from the kit, because the platform's copy gives a
+# capacitance limit with a unit error.
+set flow_home     /opt/orfs/flow
+if {[info exists ::env(FLOW_HOME)]} {
+    set flow_home $::env(FLOW_HOME)
+}
+set cell_lib_dir  $flow_home/platforms/ihp-sg13g2/lib
+
 set slow_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
 set fast_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+foreach lib [concat $slow_libs $fast_libs] {
+    if {![file readable $lib]} { error "missing Liberty file $lib" }
+}
 
 set site          CoreSite
 

@@ -1,10 +1,12 @@
 # ============================================================================
-# insertion_delay.tcl    clock insertion delay and skew at slow
+# insertion_delay.tcl    clock insertion delay, skew and depth by corner
 # ============================================================================
 
-# Reads the finished database with its slow-corner parasitics and times the
-# clock from each clock port to every register and SRAM clock pin. The run
-# exits 1 if any pin is later than the limit or a pin cannot be timed.
+# Reads the finished database with the parasitics of one corner and times
+# the clock from each clock port to every register and SRAM clock pin. The
+# limit holds at slow, and the fast corner is reported for the top's hold
+# balance. The run exits 1 if any pin is later than the limit at slow or a
+# pin cannot be timed.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
@@ -15,8 +17,16 @@ if {[info exists ::env(INSERTION_LIMIT)]} {
     set limit $::env(INSERTION_LIMIT)
 }
 
+set corner      slow
+if {[info exists ::env(INSERTION_CORNER)]} {
+    set corner $::env(INSERTION_CORNER)
+}
+if {$corner ni {slow fast}} {
+    error "unknown corner $corner"
+}
+
 set_thread_count $threads
-foreach lib $slow_libs {
+foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
 read_db $database
@@ -35,15 +45,16 @@ proc is_flop {inst} {
     return [expr {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
 }
 
-# Follows a clock port through buffers, inverters and clock gates. Returns
-# {flops {pin ...} macros {pin ...}} with pin names for the timer.
+# Follows a clock port through buffers, inverters and clock gates.
+# Returns {flops {pin ...} macros {pin ...} levels {count ...}} with pin
+# names for the timer and the number of buffers, inverters and clock gates
+# between the port and each register.
 proc clock_sinks {port} {
-    set sinks [dict create flops {} macros {}]
-    set pending [list [[$::block findBTerm $port] getNet]]
+    set sinks [dict create flops {} macros {} levels {}]
+    set pending [list [[$::block findBTerm $port] getNet] 0]
     set seen {}
     while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
+        set pending [lassign $pending net level]
         if {$net eq "NULL" || $net in $seen} continue
         lappend seen $net
         foreach iterm [$net getITerms] {
@@ -55,10 +66,11 @@ proc clock_sinks {port} {
                 dict lappend sinks macros $pin
             } elseif {[is_flop $inst]} {
                 dict lappend sinks flops $pin
+                dict lappend sinks levels $level
             } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
-                lappend pending [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+                lappend pending [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet] [expr {$level + 1}]
             } elseif {[string match sg13g2_slgcp_* $master]} {
-                lappend pending [[$inst findITerm GCLK] getNet]
+                lappend pending [[$inst findITerm GCLK] getNet] [expr {$level + 1}]
             } else {
                 error "$port reaches $pin of $master, which is neither a tree cell nor a sink"
             }
@@ -106,8 +118,15 @@ foreach clock {clk pclk} {
     set mean      [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
     set skew      [expr {[tcl::mathfunc::max {*}$flop_times] - $earliest}]
 
-    puts [format "%-5s registers %5d  SRAM pins %d" $clock [llength $flop_times] [llength $macro_times]]
-    puts [format "%-5s insertion_delay_ns  %.3f  (limit %.3f)" $clock $latest $limit]
+    set levels [dict get $sinks levels]
+    puts [format "%-5s corner %s  registers %d  SRAM pins %d" $clock $corner [llength $flop_times] [llength $macro_times]]
+    puts [format "%-5s tree_levels         %d to %d" $clock \
+        [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels]]
+    if {$corner eq "slow"} {
+        puts [format "%-5s insertion_delay_ns  %.3f  (limit %.3f)" $clock $latest $limit]
+    } else {
+        puts [format "%-5s insertion_delay_ns  %.3f" $clock $latest]
+    }
     puts [format "%-5s register_mean_ns    %.3f" $clock $mean]
     puts [format "%-5s register_skew_ns    %.3f  (%.3f to %.3f)" $clock $skew $earliest \
         [tcl::mathfunc::max {*}$flop_times]]
@@ -115,6 +134,7 @@ foreach clock {clk pclk} {
         puts [format "%-5s %-28s %.3f  lead %.3f" $clock $pin $time [expr {$mean - $time}]]
     }
 
+    if {$corner ne "slow"} continue
     set late_pins 0
     foreach pin [concat [dict get $sinks flops] [dict get $sinks macros]] time $all_times {
         if {$time > $limit} { incr late_pins }
