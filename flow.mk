@@ -74,10 +74,21 @@ $(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.def flow/picture.tcl
 	    || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Unit sizes
+# ----------------------------------------------------------------------------
+
+# The table of the specification's size section. SIZE_NETLIST can name
+# another synthesis, such as the two-lane one.
+SIZE_NETLIST ?= $(FLOW_DIR)/synth/pansharp.v
+
+unit-sizes: $(SIZE_NETLIST) scripts/unit_sizes.py
+	python3 scripts/unit_sizes.py $(SIZE_NETLIST) $(SLOW_LIBS)
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth synth-lanes2 floorplan scan pdn place picture check-floorplan equivalence early flow-ci
+.PHONY: synth synth-lanes2 unit-sizes floorplan scan pdn place picture check-floorplan equivalence early flow-ci
 
 synth:           $(FLOW_DIR)/synth/pansharp.v
 synth-lanes2:    $(FLOW_DIR)/synth_lanes2/pansharp.v
