@@ -594,6 +594,72 @@ Utilization is counted as the layout tools and the sign-off command count it:
 standard cells and SRAMs over the core. The SRAMs take 29% of the core, so the
 standard cells fill about 35% of the area that the SRAMs leave.
 
+The first size plan estimated 33,000 cells, and the synthesis holds 56,708
+standard cells and the eight SRAMs. The table gives each unit against its
+estimate. It is printed by ``make unit-sizes`` from the synthesized netlist
+and the kit's slow Liberty, here for the synthesis of commit 52e4fd2, which
+builds the frozen RTL of commit 5337ddb at LANES = 4. Registers are the flops,
+clock gates the sg13g2_slgcp_1 cells, and the scan area counts every flop at
+the size of its scan twin, as the outline does. The SRAM wrappers row holds
+the eight pansharp_sram instances without their macros, and the top level
+holds logic that synthesis moved across the unit borders.
+
+===================  ========  ======  =========  ===========  =====================  ==========  ===============
+Unit                 Estimate   Cells  Registers  Clock gates  Buffers and inverters  Area (um2)  Scan area (um2)
+===================  ========  ======  =========  ===========  =====================  ==========  ===============
+u_in                    1,000     393        245           41                     42      14,217           17,773
+u_seq                   4,000   4,431      1,683          286                    575     114,610          139,090
+u_pyr1                  3,000   2,746        276           46                    209      38,420           42,426
+u_pyr2                  3,000   4,322      1,056          178                    391      87,185          102,513
+u_regr                  6,500  15,204      1,841          311                  1,310     225,543          252,331
+u_expn                  4,500  11,431      1,725          290                  1,526     182,503          207,563
+u_gain                  6,500   9,579        472           64                  1,328     109,309          116,211
+u_inj                   2,500   6,089        554           94                    836      80,871           88,919
+u_regs                  1,000     626        294           43                     72      18,342           22,610
+SRAM wrappers           1,000   1,209        488           90                    338      32,019           39,103
+reset synchronizers         -       4          4            0                      0         196              254
+top level                   -     674          0            0                    243       5,884            5,884
+Standard cells         33,000  56,708      8,638        1,443                  6,870     909,099        1,034,677
+SRAMs (8)                   -       -          -            -                      -   1,200,819        1,200,819
+===================  ========  ======  =========  ===========  =====================  ==========  ===============
+
+The plan priced the cells correctly and misjudged what the units hold. A scan
+flop takes 63.5 um2 against the 64 um2 of the plan, and the other cells
+average 10.1 um2 against 11 um2. The netlist has 8,638 flops instead of about
+6,500, however, and 48,070 other cells instead of 26,500, so the scan area
+came to 1.035 mm2 rather than 0.71 mm2.
+
+Nearly all of the difference lies in the four units that the band lanes size.
+u_regr, u_expn, u_gain and u_inj hold 42,303 cells against 20,000, which is 94%
+of the 23,708 cells above the estimate. The two-lane synthesis of the same
+commit (``make synth-lanes2``) has 41,606 standard cells, so each lane costs
+about 7,550 cells. The estimate went wrong in each of these units as follows.
+
+* u_regr carries three 17 x 17 multipliers, shared between the row products
+  and the statistics, and the column sums of five columns for Sp, Spp and the
+  four lanes of Sm_b and Smp_b (1,050 register bits). It also holds ten
+  five-operand adders, which form the 230 bits of window sums afresh from
+  the five columns, three 33-bit moment units (25 S less the product) and
+  the packing of the sums into SRAM words.
+* u_expn carries ten interpolators (MS and covariance of each lane, level-2
+  pan and variance), each with a vertical and a horizontal weighted sum of up
+  to 37 bits. Their operands, holds and results take 1,725 flops, because the
+  ten quantities arrive from the SRAMs in different advances and must leave
+  together.
+* u_gain carries six multipliers (the reciprocal's seed product and its
+  refinement, and the four 16 x 16 gains), the seed table, the 36-bit
+  normalizing shift and one 37-bit covariance shift for each lane.
+* u_inj carries four signed 16 x 17 multipliers with their rounding and
+  saturation, the pan detail delayed by eight stages and the three-entry
+  output buffer.
+
+The other units stay near their estimates. u_seq includes the ring
+controller, whose six 192-bit group buffers of the level-1 taps take 1,152
+flops, and u_pyr2 keeps a 576-bit row buffer for the history taps. The 1,443
+clock gates and 6,870 buffers and inverters are 15% of the cells. The planned
+size is therefore about 57,000 cells at LANES = 4, with nothing padded or
+cut. LANES = 2 would come nearer the estimate but halves the throughput.
+
 The timing budget of the SRAM read path is the one that binds the memories.
 The table gives it at the slow corner.
 
