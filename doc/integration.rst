@@ -92,3 +92,238 @@ the pan buffer.
 Software writes the shadow registers and then CTRL.COMMIT. The committed set
 applies from the next stripe start. SNAPSHOT_COUNT tells which stripes have
 taken a snapshot, so software can match a stripe to its set.
+
+7. Outline and pins
+===================
+
+The block is a rectangle of 2,594.88 x 1,632.96 um (4.237 mm2) with its origin
+at the lower left corner of the die outline, as in the abstract LEF and the
+GDS. The core is 2,574.72 x 1,610.28 um at an offset of (10.08, 11.34) um. The
+pin edges below hold for the block placed in R0, long side east-west, with the
+pan and MS readers to its west and the compressor to its east.
+
+The table gives the pins of each interface, in die coordinates along their
+edge, as the floorplan of the route-03 layout placed them.
+
+==================  ==========================================  ======  ======  ======================
+Interface           Ports                                       Edge    Layer   Span (um)
+==================  ==========================================  ======  ======  ======================
+Pan in              pan_valid, pan_ready, pan_data, pan_eol,    west    Metal3  y 1,009.68 to 1,135.68
+                    pan_eos
+MS in               ms_valid, ms_ready, ms_data                 west    Metal3  y 203.28 to 614.88
+Sharpened out       out_valid, out_ready, out_data, out_eol,    east    Metal3  y 556.08 to 984.48
+                    out_eos
+Core clock, reset   clk, rst_n                                  north   Metal2  x 891.36 and 899.52
+APB4, interrupt     pclk, presetn, paddr, psel, penable,        north   Metal2  x 1,691.04 to 2,572.32
+                    pwrite, pwdata, pstrb, pprot, prdata,
+                    pready, pslverr, irq
+Test                test_mode, scan_en, scan_in, scan_out       south   Metal2  x 1,691.04 to 2,580.48
+==================  ==========================================  ======  ======  ======================
+
+Every pin is a 0.72 x 0.20 um shape on Metal3 (west and east) or 0.20 x 0.72 um
+on Metal2 (north and south), flush with the die edge, and pins stand at least
+8 um apart. Pin centres lie on a 0.48 um grid in x and a 0.42 um grid in y from
+the origin, the track pitches of the block, so the block keeps its pins on the
+top's tracks when its origin lies on the same grid. clk and rst_n sit above the
+spine between the SRAM columns, where the clock trunk starts. The abstract LEF
+gives the antenna areas of every pin.
+
+8. Power
+========
+
+The block has one supply pair, VDD and VSS, both on TopMetal1. Each net has 43
+vertical straps, 4 um wide at a 60 um pitch, and the two nets alternate every
+30 um. The VSS straps are centred at x = 25.08 + 60k um and the VDD straps at
+x = 55.08 + 60k um (k = 0 to 42), and both run from about y = 11 um to
+y = 1,622 um. The top's grid should land on them with TopVia2 from TopMetal2.
+
+Inside the block the grid is Metal1 rails and Metal5 horizontal straps 2 um
+wide at a 30.24 um pitch, which also feed the SRAMs through their Metal4
+supply pins. VDDARRAY of every SRAM is tied to VDD, and there is no other
+supply or power domain.
+
+The table gives the supply figures of run route-03 from the sign-off report.
+
+===========================================  ==================================
+Figure                                       Value
+===========================================  ==================================
+Power, workload run, typical (1.20 V, 25 C)  65.91 mW
+Static IR drop at that power                 VDD 0.084%, VSS 0.043%
+===========================================  ==================================
+
+These drops lie inside the block. The drop of the chip grid up to the block's
+pins adds to them, and the two together must fit the chip's budget.
+
+9. Routing over the block and fill
+==================================
+
+Signals inside the block use Metal1 to Metal5, and the grid uses Metal5 and
+TopMetal1. The abstract LEF blocks Metal1 to TopMetal1 over the whole outline,
+so the top may route across the block on TopMetal2 alone, and the GDS holds no
+TopMetal2 shape. The blockage covers the pins as well, so top-level wires must
+reach each pin from outside the outline on the pin's own layer. This abstract
+has not yet been used in a chip top.
+
+The rows hold plain filler cells (sg13g2_fill_1 to sg13g2_fill_8) and no decap
+cells. The GDS holds no metal, Activ or GatPoly fill, and the kit's density
+rules were not run on the block. The chip's fill must therefore be generated
+over the block's area in the merged GDS, and the density rules checked there.
+
+10. Clocks
+==========
+
+clk and pclk each enter at one pin and reach their registers through a
+buffered tree with sg13g2_slgcp_1 clock gates. The top balances every engine
+and the stripe reader to an insertion delay of 2.7 ns at slow, from the clk
+pin to every flop and SRAM clock pin. The SRAM clock pins are tapped ahead of
+the mean register arrival, which widens the SRAM read path and the address
+hold, so the earliest clk sinks are SRAMs.
+
+The table gives the insertion delay of the layout of run route-03, with the
+clock ideal at the pin and driven by an sg13g2_buf_4. The slow figures are the
+output of ``make insertion-delay`` in route-03. The fast figures come from the
+same script run with the fast libraries and parasitics on a rebuild of the
+route-03 layout at commit 52e4fd2, whose slow figures and flow timing matched
+route-03 exactly. No make target runs the fast measurement.
+
+===========================================  ================  ================
+Figure (ns)                                  Slow              Fast
+===========================================  ================  ================
+clk, latest flop or SRAM clock pin           2.459             1.106
+clk, flops, earliest to latest               2.087 to 2.459    0.906 to 1.106
+clk, mean flop arrival                       2.265             0.993
+clk, SRAM clock pins                         1.542 to 1.852    0.679 to 0.835
+SRAM clock lead on the mean flop arrival     0.41 to 0.72      0.16 to 0.31
+pclk, latest flop                            1.065             0.462
+pclk, flops, earliest to latest              0.967 to 1.065    0.415 to 0.462
+===========================================  ================  ================
+
+The Liberty models carry each tree as min_clock_tree_path and
+max_clock_tree_path arcs on clk and pclk, indexed by the slew at the pin. The
+top should time the block with those arcs, which include the effect of its own
+clock driver, rather than with the table.
+
+11. Port budgets, drivers and loads
+===================================
+
+The block was closed against the budgets below, which count from the mean
+clock arrival at the block's own registers. A top that balances the block's
+registers with the registers of the reader and the compressor therefore sees
+them as ordinary input and output delays. Minimum delays are 0 ns throughout.
+
+The table gives the budgets of the func mode.
+
+===================================  =====  ===============  ================
+Ports                                Clock  Input delay max  Output delay max
+===================================  =====  ===============  ================
+pan_valid, pan_data, pan_eol,        clk    3.5 ns           3.5 ns
+pan_eos, pan_ready
+ms_valid, ms_data, ms_ready          clk    3.5 ns           3.5 ns
+out_ready, out_valid, out_data,      clk    4.3 ns           4.3 ns
+out_eol, out_eos
+APB4 inputs, prdata, pready,         pclk   9.0 ns           9.0 ns
+pslverr, irq
+===================================  =====  ===============  ================
+
+The table gives the electrical conditions and margins that apply in both
+modes.
+
+===================================  ===========================================
+Item                                 Value
+===================================  ===========================================
+Driver of every input                sg13g2_buf_4, output X
+Load on every output                 0.015 pF
+Fanout limit                         8
+Clock uncertainty                    0.26 ns setup, 0.05 ns hold
+On-chip variation                    5% on cell and wire delays, early and late
+Port register placement              within 100 um of its pin
+===================================  ===========================================
+
+The block's margins were shown only for these conditions. The Liberty models
+hold the pin capacitances and delay tables of the finished block, so the top
+times the ports with its own drivers and loads. rst_n and presetn, and the
+scan ports in func, have no budget at the top.
+
+12. Reset and test pins
+=======================
+
+rst_n and presetn may be asserted at any time and from any domain. Each reaches
+only the asynchronous clears of its two-stage synchronizer, and the block
+bounds that path to 8.70 ns. The synchronizers carry no scan bypass, so both
+resets must stay high throughout scan test, shift and capture alike.
+
+test_mode and scan_en must be low in operation. The table gives the pin
+settings of the two timed modes.
+
+=======  =========  =======  =====  =======  ==========================
+Mode     test_mode  scan_en  rst_n  presetn  Clocks
+=======  =========  =======  =====  =======  ==========================
+func     0          0        any    any      clk 8.70 ns, pclk 20 ns
+shift    1          1        1      1        clk and pclk 40 ns (25 MHz)
+=======  =========  =======  =====  =======  ==========================
+
+test_mode and scan_en are constants in both modes, so no path from either pin
+is timed. The top drives them as static signals, and a change of scan_en
+between shift and capture is not covered by the block's timing. Capture, with
+test_mode high and scan_en low, is not timed as a mode of its own. test_mode
+high keeps every SRAM disabled while scan_en is high, and scan_en opens every
+clock gate.
+
+13. Scan chains
+===============
+
+Every flop except the four of the reset synchronizers is on one of nine
+chains. Chain n runs from scan_in[n] to scan_out[n]. Chains 0 to 7 shift on
+clk and chain 8 on pclk, so no chain crosses a clock domain. Every chain
+shifts on the rising edge, and no chain ends between the two stages of a
+synchronizer.
+
+The table gives the chain lengths of the placement of run route-03, from its
+stitch report.
+
+=======  =====  ======
+Chain    Clock  Flops
+=======  =====  ======
+0        clk    1,052
+1 to 7   clk    1,053 each
+8        pclk   211
+=======  =====  ======
+
+A full load or unload therefore takes 1,053 shift cycles, 42.1 us at the 40 ns
+shift period. In shift the scan inputs and outputs have budgets of 10 ns in and
+out, counted like the func budgets from the mean arrival of the chain's own
+clock, and the functional ports are only bounded to 10 ns. Route-03's final
+netlist shifted patterns through all nine chains in the project's scan shift
+simulation.
+
+14. Views
+=========
+
+``make views`` builds every hand-off view from the finished layout in
+build/flow/views, running the flow first where its results are missing.
+``make gds`` builds the GDS alone. The table lists the views, one file to a
+row.
+
+===============================  ===================================================
+File                             Content
+===============================  ===================================================
+pansharp.gds                     layout merged with the kit's cell and SRAM GDS,
+                                 without fill
+pansharp.lef                     abstract, every used layer blocked over the outline
+pansharp_slow_1p08V_125C.lib     timing model, func, slow (1.08 V, 125 C)
+pansharp_fast_1p32V_m40C.lib     timing model, func, fast (1.32 V, -40 C)
+pansharp.v                       final netlist, without filler cells
+pansharp_slow.spef               parasitics at slow, maximum wire capacitance
+pansharp_fast.spef               parasitics at fast, minimum wire capacitance
+pansharp.func.sdc                constraints of the func mode
+pansharp.shift.sdc               constraints of the shift mode
+pansharp.common.sdc              margins, port loads and crossings of both modes
+===============================  ===================================================
+
+Each timing model is written in a session that loads its own corner alone,
+from that corner's parasitics and from a copy of the constraints without the
+set_driving_cell lines, so the top does not count the input driver twice. The
+fast model uses the kit's SRAM library at 1.32 V and -55 C, the nearest that
+the kit gives to the cells' -40 C. The SDC files source the sign-off
+command's helper for the mean clock arrival, so they read only where that
+command is installed.
