@@ -644,8 +644,8 @@ about 7,550 cells. The estimate went wrong in each of these units as follows.
 * u_expn carries ten interpolators (MS and covariance of each lane, level-2
   pan and variance), each with a vertical and a horizontal weighted sum of up
   to 37 bits. Their operands, holds and results take 1,725 flops, because the
-  ten quantities arrive from the SRAMs in different advances and must leave
-  together.
+  covariances and the MS values are held back until the gain stages that use
+  them (stages 7 and 11).
 * u_gain carries six multipliers (the reciprocal's seed product and its
   refinement, and the four 16 x 16 gains), the seed table, the 36-bit
   normalizing shift and one 37-bit covariance shift for each lane.
