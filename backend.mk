@@ -48,14 +48,19 @@ $(FINAL_DIR)/pansharp.gds: $(FINAL_DIR)/pansharp.def flow/gds.py
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each Liberty model is written in a session of its own corner.
-$(VIEWS_DIR)/pansharp_slow_1p08V_125C.lib: export VIEW_PART := slow
-$(VIEWS_DIR)/pansharp_slow_1p08V_125C.lib: $(FINAL_DIR)/pansharp.odb flow/views.tcl $(SDC_FILES)
-	$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/10_views_slow.log)
+# Each Liberty model is written in a session of its own mode and corner.
+VIEW_MODES    := func shift
+VIEW_CORNERS  := slow_1p08V_125C fast_1p32V_m40C
+VIEW_MODELS   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+                     $(VIEWS_DIR)/pansharp_$(mode)_$(corner).lib))
 
-$(VIEWS_DIR)/pansharp_fast_1p32V_m40C.lib: export VIEW_PART := fast
-$(VIEWS_DIR)/pansharp_fast_1p32V_m40C.lib: $(FINAL_DIR)/pansharp.odb flow/views.tcl $(SDC_FILES)
-	$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/10_views_fast.log)
+$(VIEWS_DIR)/pansharp_%.lib:                  export VIEW_PART   := model
+$(VIEWS_DIR)/pansharp_func_%.lib:             export VIEW_MODE   := func
+$(VIEWS_DIR)/pansharp_shift_%.lib:            export VIEW_MODE   := shift
+$(VIEWS_DIR)/pansharp_%_slow_1p08V_125C.lib:  export VIEW_CORNER := slow
+$(VIEWS_DIR)/pansharp_%_fast_1p32V_m40C.lib:  export VIEW_CORNER := fast
+$(VIEWS_DIR)/pansharp_%.lib: $(FINAL_DIR)/pansharp.odb flow/views.tcl $(SDC_FILES)
+	$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/10_views_$*.log)
 
 $(VIEWS_DIR)/pansharp.lef $(VIEWS_DIR)/pansharp.v $(VIEWS_DIR)/pansharp.gds &: export VIEW_PART := layout
 $(VIEWS_DIR)/pansharp.lef $(VIEWS_DIR)/pansharp.v $(VIEWS_DIR)/pansharp.gds &: \
@@ -91,8 +96,6 @@ route:           $(FLOW_DIR)/6_route.odb
 eco:             $(FLOW_DIR)/7_eco.odb
 finish:          $(FLOW_DIR)/8_finish.odb
 gds:             $(FINAL_DIR)/pansharp.gds
-views:           $(VIEWS_DIR)/pansharp.lef \
-                 $(VIEWS_DIR)/pansharp_slow_1p08V_125C.lib \
-                 $(VIEWS_DIR)/pansharp_fast_1p32V_m40C.lib
+views:           $(VIEWS_DIR)/pansharp.lef $(VIEW_MODELS)
 insertion-delay: $(FLOW_DIR)/insertion_delay.txt
 

@@ -16,41 +16,39 @@ set spef_dir   [file join $flow_dir parasitics 8_finish]
 file mkdir $views_dir
 
 # ----------------------------------------------------------------------------
-# Constraints without port drivers
+# Liberty model of one mode and corner
 # ----------------------------------------------------------------------------
 
-# A model timed with the slow library's port drivers counts that driver
-# into every arc, which the top then counts again.
-set model_sdc_dir [file join $views_dir model_sdc]
-file mkdir $model_sdc_dir
-foreach sdc [glob [file join [file dirname $sdc_func] pansharp.*.sdc]] {
-    set source [open $sdc]
-    set lines [split [read $source] \n]
-    close $source
-    set copy [open [file join $model_sdc_dir [file tail $sdc]] w]
-    puts -nonewline $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
-    close $copy
-}
-set model_sdc [file join $model_sdc_dir [file tail $sdc_func]]
+if {$part eq "model"} {
+    set mode   $::env(VIEW_MODE)
+    set corner $::env(VIEW_CORNER)
 
-# ----------------------------------------------------------------------------
-# Liberty model of one corner
-# ----------------------------------------------------------------------------
+    # A model timed with the slow library's port drivers counts that driver
+    # into every arc, which the top then counts again. The constraints are
+    # copied without them, into a folder of this session's own.
+    set model_sdc_dir [file join $flow_dir model_sdc ${mode}_$corner]
+    file mkdir $model_sdc_dir
+    foreach sdc [glob [file join [file dirname $sdc_func] pansharp.*.sdc]] {
+        set source [open $sdc]
+        set lines [split [read $source] \n]
+        close $source
+        set copy [open [file join $model_sdc_dir [file tail $sdc]] w]
+        puts -nonewline $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
+        close $copy
+    }
 
-if {$part in {slow fast}} {
-    foreach lib [set ${part}_libs] {
+    foreach lib [set ${corner}_libs] {
         read_liberty $lib
     }
     read_db [file join $final_dir pansharp.odb]
-    read_spef [file join $spef_dir $part.spef]
+    read_spef [file join $spef_dir $corner.spef]
     set ::clock_tree_built 1
-    read_sdc $model_sdc
+    read_sdc [file join $model_sdc_dir pansharp.$mode.sdc]
     set_propagated_clock [all_clocks]
 
-    set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $part]
-    write_timing_model -library_name pansharp_$corner_name -cell_name pansharp \
-        [file join $views_dir pansharp_$corner_name.lib]
-    report_clock_latency -clock clk
+    set name pansharp_${mode}_[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+    write_timing_model -library_name $name -cell_name pansharp [file join $views_dir $name.lib]
+    report_clock_latency
 
 # ----------------------------------------------------------------------------
 # Abstract, netlist, parasitics and constraints
@@ -73,5 +71,5 @@ if {$part in {slow fast}} {
     file copy -force [file join $final_dir pansharp.gds] [file join $views_dir pansharp.gds]
 
 } else {
-    error "VIEW_PART is $part, not layout, slow or fast"
+    error "VIEW_PART is $part, not layout or model"
 }
