@@ -132,3 +132,55 @@ unit-checks: tb/pansharp_tb.sv tb/pansharp_bind.sv design.json
 	    fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract is held to the finished layout. ABSTRACT_LEF can point at
+# another abstract.
+ABSTRACT_LEF ?= $(VIEWS_DIR)/pansharp.lef
+
+.PHONY: check-abstract compare-views
+
+check-abstract: $(ABSTRACT_LEF) $(FINAL_DIR)/pansharp.def scripts/check_abstract.tcl
+	mkdir -p $(CHECKS_DIR)
+	ABSTRACT_LEF=$(ABSTRACT_LEF) ABSTRACT_DEF=$(FINAL_DIR)/pansharp.def \
+	    $(LAYOUT) scripts/check_abstract.tcl > $(CHECKS_DIR)/abstract.log 2>&1 \
+	    || { grep -E "^(pass|FAIL)|^abstract check|Error" $(CHECKS_DIR)/abstract.log; exit 1; }
+	grep -E "^(pass|FAIL)|^abstract check" $(CHECKS_DIR)/abstract.log
+
+# Each Liberty model and the abstract are read back in a session of their
+# own and timed as one instance under the mode's constraints, against the
+# routed block with its parasitics. MODELS_DIR can point at other models,
+# with VIEWS_CHECK_DIR apart so that the results of the two don't mix.
+MODELS_DIR       ?= $(VIEWS_DIR)
+VIEWS_CHECK_DIR  ?= $(CHECKS_DIR)/views
+VIEWS_TOLERANCE  ?= 0.010
+VIEWS_PAIRS      :=
+
+# $(call view_timing,MODE,CORNER,LIBRARY CORNER)
+define view_timing
+$(VIEWS_CHECK_DIR)/flat_$(1)_$(2).txt: $(FINAL_DIR)/pansharp.odb scripts/time_views.tcl $(SDC_FILES)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	VIEWS_ROLE=flat VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_RESULTS=$$@ \
+	    VIEWS_DB=$(FINAL_DIR)/pansharp.odb VIEWS_SPEF=$(FINISH_SPEF)/$(2).spef \
+	    $(LAYOUT) scripts/time_views.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+$(VIEWS_CHECK_DIR)/model_$(1)_$(2).txt: $(VIEWS_CHECK_DIR)/flat_$(1)_$(2).txt \
+        $(MODELS_DIR)/pansharp_$(1)_$(3).lib $(ABSTRACT_LEF) scripts/time_views.tcl $(SDC_FILES)
+	VIEWS_ROLE=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_RESULTS=$$@ \
+	    VIEWS_LIB=$(MODELS_DIR)/pansharp_$(1)_$(3).lib VIEWS_LEF=$(ABSTRACT_LEF) \
+	    VIEWS_REFERENCE=$(VIEWS_CHECK_DIR)/flat_$(1)_$(2).txt \
+	    $(LAYOUT) scripts/time_views.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+VIEWS_PAIRS += $(VIEWS_CHECK_DIR)/flat_$(1)_$(2).txt $(VIEWS_CHECK_DIR)/model_$(1)_$(2).txt
+endef
+
+$(foreach mode,func shift, \
+    $(eval $(call view_timing,$(mode),slow,slow_1p08V_125C)) \
+    $(eval $(call view_timing,$(mode),fast,fast_1p32V_m40C)))
+
+compare-views: $(VIEWS_PAIRS) scripts/compare_views.tcl
+	tclsh scripts/compare_views.tcl $(VIEWS_TOLERANCE) $(VIEWS_PAIRS) > $(VIEWS_CHECK_DIR)/comparison.txt; \
+	    status=$$?; cat $(VIEWS_CHECK_DIR)/comparison.txt; exit $$status

@@ -1,0 +1,140 @@
+# ============================================================================
+# compare_views.tcl    model against flat block, port slack and latency
+# ============================================================================
+
+# tclsh scripts/compare_views.tcl TOLERANCE_NS FLAT MODEL [FLAT MODEL ...]
+#
+# Reads the results of scripts/time_views.tcl in pairs, one pair for each
+# mode and corner, prints the comparison and exits 1 if a figure lies
+# outside its tolerance or a results file is missing or incomplete.
+
+lassign $argv tolerance
+set pairs [lrange $argv 1 end]
+if {![string is double -strict $tolerance] || [llength $pairs] == 0 || [llength $pairs] % 2} {
+    puts "usage: tclsh compare_views.tcl TOLERANCE_NS FLAT MODEL \[FLAT MODEL ...\]"
+    exit 2
+}
+
+proc load {path} {
+    set file [open $path]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    set header [lindex $lines 0]
+    if {![regexp {^# (flat|model) (\S+) (\S+)$} $header -> role mode corner]} {
+        error "$path does not begin with a results header"
+    }
+    set figures {}
+    foreach line [lrange $lines 1 end] {
+        set words [split $line]
+        dict set figures [join [lrange $words 0 end-1]] [lindex $words end]
+    }
+    return [list $role $mode $corner $figures]
+}
+
+proc figure {figures key path} {
+    if {![dict exists $figures $key]} { error "$path has no figure '$key'" }
+    return [dict get $figures $key]
+}
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+
+# Groups under a bound that ignores clock latency in the block. The model's
+# arcs count from the block's clock pin, so its slack differs from the flat
+# one by the latency of the register at the port, which must lie within the
+# clock's range: more slack on inputs and less on outputs.
+set latency_bound {
+    func {
+        rst_n          {clk   in}
+        presetn        {pclk  in}
+        scan_in_clk    {clk   in}
+        scan_in_pclk   {pclk  in}
+        scan_out_clk   {clk   out}
+        scan_out_pclk  {pclk  out}
+    }
+}
+
+set groups {pan_in pan_ready ms_in ms_ready out_ready out_out apb_in apb_out
+            rst_n presetn test_pins scan_in_clk scan_in_pclk scan_out_clk scan_out_pclk}
+
+# ----------------------------------------------------------------------------
+# Comparison
+# ----------------------------------------------------------------------------
+
+set failures 0
+set compared 0
+
+proc verdict {pass} {
+    if {!$pass} { incr ::failures }
+    incr ::compared
+    return [expr {$pass ? "pass" : "FAIL"}]
+}
+
+proc ps {value} {
+    return [format %+.1f [expr {$value * 1000.0}]]
+}
+
+puts [format "%-6s %-5s %-6s %-14s %9s %9s %9s %9s  %s" \
+    mode corner check item flat no_crpr model diff_ps rule]
+
+foreach {flat_path model_path} $pairs {
+    if {[catch {
+        lassign [load $flat_path] flat_role mode corner flat
+        lassign [load $model_path] model_role model_mode model_corner model
+        if {$flat_role ne "flat" || $model_role ne "model" || $mode ne $model_mode || $corner ne $model_corner} {
+            error "$flat_path and $model_path are not the flat and model results of one mode and corner"
+        }
+
+        # Clock insertion delay. The model's clock tree delay at the top
+        # carries no derate, so it is held to the flat figure without derates.
+        foreach clock {clk pclk} {
+            foreach side {min max} {
+                set flat_value [figure $flat "latency_underated $clock $side" $flat_path]
+                set model_value [figure $model "latency_underated $clock $side" $model_path]
+                set difference [expr {$model_value - $flat_value}]
+                puts [format "%-6s %-5s %-6s %-14s %9s %9s %9s %9s  %s" $mode $corner latency "$clock $side" \
+                    [figure $flat "latency $clock $side" $flat_path] $flat_value $model_value [ps $difference] \
+                    "[verdict [expr {abs($difference) <= $tolerance}]] underated within $tolerance"]
+            }
+        }
+
+        # Port groups against the flat block without common path credit
+        foreach check {setup hold} {
+            foreach group $groups {
+                set flat_value [figure $flat "flat $check $group" $flat_path]
+                set plain_value [figure $flat "flat_no_crpr $check $group" $flat_path]
+                set model_value [figure $model "model $check $group" $model_path]
+                if {$plain_value eq "none" || $model_value eq "none"} {
+                    if {$plain_value ne $model_value} {
+                        puts [format "%-6s %-5s %-6s %-14s %9s %9s %9s %9s  %s" $mode $corner $check $group \
+                            $flat_value $plain_value $model_value - "[verdict 0] timed in one view only"]
+                    }
+                    continue
+                }
+                set difference [expr {$model_value - $plain_value}]
+                if {[dict exists $latency_bound $mode $group]} {
+                    lassign [dict get $latency_bound $mode $group] clock direction
+                    set low [figure $flat "latency $clock min" $flat_path]
+                    set high [figure $flat "latency $clock max" $flat_path]
+                    set shift [expr {$direction eq "in" ? $difference : -$difference}]
+                    set pass [expr {$shift >= $low - $tolerance && $shift <= $high + $tolerance}]
+                    set rule "[verdict $pass] $clock latency [format %.3f $low] to [format %.3f $high]"
+                } else {
+                    set rule "[verdict [expr {abs($difference) <= $tolerance}]] within $tolerance"
+                }
+                puts [format "%-6s %-5s %-6s %-14s %9s %9s %9s %9s  %s" $mode $corner $check $group \
+                    $flat_value $plain_value $model_value [ps $difference] $rule]
+            }
+        }
+    } message]} {
+        incr failures
+        puts "FAIL  $message"
+    }
+}
+
+if {$failures || !$compared} {
+    puts "view comparison: $failures of $compared figures outside tolerance or not compared"
+    exit 1
+}
+puts "view comparison: $compared figures within tolerance"
