@@ -102,6 +102,20 @@ utilization: $(PLACED_DEF) $(START_DEF) scripts/check_floorplan.tcl scripts/util
 	    $(CHECKS_DIR)/placement/report.json $(UTILIZATION_TOLERANCE) $(PLACED_DEF)
 
 # ----------------------------------------------------------------------------
+# Margins
+# ----------------------------------------------------------------------------
+
+# The worst setup and hold endpoints of the last whole sign-off run, by class.
+MARGINS_RUN ?= $(SIGNOFF_DIR)/full
+
+.PHONY: margins
+
+margins: scripts/margins.py
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/margins.py $(MARGINS_RUN) > $(CHECKS_DIR)/margins.rst
+	cat $(CHECKS_DIR)/margins.rst
+
+# ----------------------------------------------------------------------------
 # Unit checks
 # ----------------------------------------------------------------------------
 
