@@ -71,12 +71,21 @@ $(FLOW_DIR)/insertion_delay.txt: $(FINAL_DIR)/pansharp.odb scripts/insertion_del
 	    $(LAYOUT) scripts/insertion_delay.tcl > $@.log 2>&1 || { grep -E "^(pass|FAIL)|Error" $@.log; exit 1; }
 	grep -E "^(pass|FAIL)|_ns|lead" $@.log | tee $@
 
-# The picture of the finished block in the README, drawn by OpenROAD
-# without a display and committed.
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Pictures of the finished block, committed with the documents: the small
+# one for the README with every layer, the large one without the supply nets
+# and fill, and the cells coloured by unit.
+doc/figures/layout_small.png: $(FINAL_DIR)/pansharp.def flow/picture.tcl
+	$(call picture,$<,$@,all,690)
+
 doc/figures/layout.png: $(FINAL_DIR)/pansharp.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/logs/layout_picture.log; exit 1; }
+	$(call picture,$<,$@,signals,$(PICTURE_WIDTH))
+
+doc/figures/units.png: $(FINAL_DIR)/pansharp.def $(FLOW_DIR)/3_pdn.def flow/unit_picture.py
+	$(call unit_picture,$<,$@,$(FLOW_DIR)/reports/final_units.txt)
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -84,7 +93,7 @@ doc/figures/layout.png: $(FINAL_DIR)/pansharp.def flow/picture.tcl
 
 .PHONY: cts route eco finish gds views insertion-delay layout-picture
 
-layout-picture:  doc/figures/layout.png
+layout-picture:  doc/figures/layout_small.png doc/figures/layout.png doc/figures/units.png
 
 cts:             $(FLOW_DIR)/5_cts.odb
 route:           $(FLOW_DIR)/6_route.odb

@@ -67,11 +67,42 @@ $(FLOW_DIR)/early.txt: $(FLOW_DIR)/4_place.def $(SDC_FILES)
 	    || { tail -40 $@.log; exit 1; }
 	tail -3 $@.log | tee $@
 
-# A picture of the placed design, drawn by OpenROAD without a display.
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+PICTURE_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PICTURE_LEFS  := $(PICTURE_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+                 $(PICTURE_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                 $(PICTURE_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+PICTURE_WIDTH := 1600
+
+# $(call picture,DEF,PNG,VIEW,WIDTH): OpenROAD's picture of a DEF, all or signals
+define picture
+	mkdir -p $(FLOW_DIR)/logs
+	PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_VIEW=$(3) PICTURE_WIDTH=$(4) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/$(notdir $(2)).log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/$(notdir $(2)).log; exit 1; }
+endef
+
+# $(call unit_picture,DEF,PNG,REPORT): cells coloured by unit, with the table
+# of units and zones. KLayout draws text only with its GUI libraries loaded,
+# so it runs with -z on the offscreen platform; with -zz it crashed in the
+# font lookup.
+define unit_picture
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/unit_picture.py \
+	    -rd design=$(1) -rd floorplan=$(FLOW_DIR)/3_pdn.def -rd lefs="$(PICTURE_LEFS)" \
+	    -rd picture=$(2) -rd report=$(3) -rd width=$(PICTURE_WIDTH) \
+	    > $(FLOW_DIR)/logs/$(notdir $(2)).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(notdir $(2)).log; exit 1; }
+	tail -1 $(FLOW_DIR)/logs/$(notdir $(2)).log
+endef
+
 $(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	$(call picture,$<,$@,signals,$(PICTURE_WIDTH))
+
+$(FLOW_DIR)/4_place_units.png: $(FLOW_DIR)/4_place.def $(FLOW_DIR)/3_pdn.def flow/unit_picture.py
+	$(call unit_picture,$<,$@,$(FLOW_DIR)/reports/place_units.txt)
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -85,7 +116,7 @@ floorplan:       $(FLOW_DIR)/1_floorplan.odb
 scan:            $(FLOW_DIR)/2_scan.odb
 pdn:             $(FLOW_DIR)/3_pdn.odb
 place:           $(FLOW_DIR)/4_place.odb
-picture:         $(FLOW_DIR)/4_place.png
+picture:         $(FLOW_DIR)/4_place.png $(FLOW_DIR)/4_place_units.png
 check-floorplan: $(FLOW_DIR)/check_floorplan.txt
 equivalence:     $(FLOW_DIR)/equivalence/pass
 early:           $(FLOW_DIR)/early.txt
