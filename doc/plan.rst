@@ -547,28 +547,145 @@ u_csum    east    bottom        MX
 A 50 um channel at the west edge and a 60 um spine between the SRAM columns
 are the only vertical passages through the SRAM rows, and carry routes, clock
 trunk buffers and repeaters only. The east column holds u_gain, u_inj and
-u_regs. Each unit has a placement region in the band of the SRAMs it uses:
-u_in (pan part), u_seq and u_pyr1 in band A west, u_expn in band A east,
-u_in (MS part), u_pyr2 and u_regr in band B, and u_gain, u_inj and u_regs in
-the east column. Pan pins lie on the west edge beside band A and MS pins
-beside band B, the output pins on the east edge, and the APB, interrupt,
-clock and reset pins on the north edge, with clk at the spine. Test pins lie
-on the south edge.
+u_regs. Each unit has a placement region in the band of the SRAMs it uses,
+and an SRAM wrapper is placed in the band that its pins face. Section 7.1
+gives the region of every unit. Pan pins lie on the west edge beside band A
+and MS pins beside band B, the output pins on the east edge, and the APB,
+interrupt, clock and reset pins on the north edge, with clk at the spine.
+Test pins lie on the south edge.
 
 East of the SRAM columns no row walls the bands off, so the regions of band A
 east and band B reach 250 um into the east column. With the regions as fences
-the first global placement filled band A west to 65%, and the extension
-relieves it (run record place-01). The regions hold the units through the
-first global placement only, because a region is closed to every other cell
-and the repair and clock-tree buffers belong to none. Hard blockages keep the
-west channel and the spine free of logic during legalization and are removed
-before the clock tree is built. Port registers are placed first, at the edge
-of their band, within 100 um of their pins.
+the first global placement filled band A west to 65%, band B to 54% and band
+A east to 53%, and bands A east and B were then extended into the east column
+(run record place-01). The regions hold the units through the first global placement only,
+because a region is closed to every other cell and the repair and clock-tree
+buffers belong to none. Hard blockages keep the west channel and the spine
+free of logic during legalization and are removed before the clock tree is
+built. Port registers are placed first, at the edge of their band, within
+100 um of their pins.
 
 The power grid is Metal1 rails, Metal5 horizontal straps over the whole core,
 which also feed the SRAMs, and TopMetal1 vertical straps, with the block's
 supply pins on TopMetal1. Signals use Metal1 to Metal5. TopMetal2 belongs to
 the chip top.
+
+7.1 Placement of the units
+--------------------------
+
+The figures and tables of this section come from the finished layout of a
+rebuild with the settings of run route-03 at commit 52e4fd2, which gave the
+same flow slack as route-03 (setup +0.173 ns at slow, hold +0.045 ns at
+fast). ``make layout-picture`` draws them from the final DEF. Coordinates are
+in um from the lower left corner of the core. A cell belongs to the unit that
+its instance name begins with, and the cells that the layout tools add are
+counted as clock tree or repair buffers. Fill cells are not counted.
+
+.. figure:: figures/units.png
+   :width: 100%
+
+   Placed cells by unit, with the regions of the first global placement
+   (dashed) and the pins (black), finished layout of the route-03 settings.
+
+.. figure:: figures/layout.png
+   :width: 100%
+
+   Finished layout of the route-03 settings without the supply nets and the
+   fill cells.
+
+The table gives the region, size and extent of every unit. The extent holds
+every cell of the unit, so a few cells that repair moved can widen it, and
+the median gives the centre of the unit.
+
+==============  ========================  ======  ==========  ===========  ===========  ============
+Unit            Region                    Cells   Area (um2)  x (um)       y (um)       Median x, y
+==============  ========================  ======  ==========  ===========  ===========  ============
+u_in            band_a_west, band_b (MS)  419     17,944      31-835       204-1,406    76, 542
+u_seq           band_a_west               4,432   138,685     48-836       1,009-1,406  549, 1,223
+u_ring0         band_a_west               300     6,124       44-841       1,017-1,421  458, 1,404
+u_ring1         band_a_west               299     6,116       44-841       994-1,247    451, 1,011
+u_pyr1          band_a_west               2,710   42,101      48-833       1,009-1,406  143, 1,155
+u_hist          band_b                    293     5,104       44-841       548-616      435, 595
+u_pyr2          band_b                    4,254   101,978     71-1,825     212-601      367, 369
+u_win           band_b                    479     7,702       44-841       189-525      448, 244
+u_regr          band_b                    15,005  251,302     623-1,898    204-1,089    1,265, 429
+u_csum          band_b                    292     5,342       737-1,688    189-491      1,284, 206
+u_exp0          band_a_east               321     6,347       889-1,686    1,009-1,421  1,274, 1,404
+u_exp1          band_a_east               318     6,271       889-1,687    994-1,100    1,278, 1,011
+u_exp2          band_b                    321     6,381       898-1,686    586-616      1,276, 595
+u_expn          band_a_east               11,328  206,842     895-1,937    1,005-1,406  1,444, 1,208
+u_gain          east_column               9,350   114,084     1,684-2,417  601-1,610    2,174, 1,366
+u_inj           east_column               5,920   87,888      1,239-2,575  544-1,100    2,085, 951
+u_regs          east_column               629     22,776      1,683-2,425  597-1,610    1,830, 1,525
+Top level       band_a_west               585     5,309       138-1,881    204-1,512    778, 1,049
+Clock tree      none                      3,735   43,429      40-2,575     204-1,610    1,130, 1,060
+Repair buffers  none                      8,566   70,992      0-2,575      0-1,610      1,000, 1,015
+==============  ========================  ======  ==========  ===========  ===========  ============
+
+The zones below divide the core at the edges of the SRAM rows and columns and
+at the east end of the band regions (x = 1,934 um). The reach is the part of
+the east column that the band regions take. Density is the area of the cells
+placed in a zone over the zone less its SRAMs, keep-outs included. The table
+gives every zone of the bands and of the east column. The west channel and
+the spine hold at most 9% in any zone.
+
+=============  =============  ===========  ===========  ==========  ======  =======  ====================
+Level          Column         x (um)       y (um)       Free (um2)  Cells   Density  Main units
+=============  =============  ===========  ===========  ==========  ======  =======  ====================
+Top SRAMs      reach          1,680-1,934  1,419-1,610  48,600      1,597   53.3%    u_gain, u_regs
+Top SRAMs      east column    1,934-2,575  1,419-1,610  122,565     3,203   34.6%    u_gain
+Band A         west SRAMs     50-835       997-1,419    330,972     11,565  69.7%    u_seq, u_pyr1
+Band A         east SRAMs     896-1,680    997-1,419    330,972     10,696  54.9%    u_expn
+Band A         reach          1,680-1,934  997-1,419    107,163     3,425   54.1%    u_expn
+Band A         east column    1,934-2,575  997-1,419    270,252     8,251   36.0%    u_gain, u_inj
+Middle SRAMs   reach          1,680-1,934  612-997      97,709      810     20.3%    u_inj
+Middle SRAMs   east column    1,934-2,575  612-997      246,411     4,044   22.7%    u_inj
+Band B         west SRAMs     50-835       191-612      330,282     9,681   54.1%    u_pyr2, u_regr
+Band B         east SRAMs     896-1,680    191-612      330,282     13,606  65.2%    u_regr
+Band B         reach          1,680-1,934  191-612      106,939     2,448   39.6%    u_regr
+Band B         east column    1,934-2,575  191-612      269,689     38      0.3%     repair buffers
+Bottom SRAMs   reach          1,680-1,934  0-191        48,600      15      0.3%     repair buffers
+Bottom SRAMs   east column    1,934-2,575  0-191        122,565     11      0.2%     repair buffers
+=============  =============  ===========  ===========  ==========  ======  =======  ====================
+
+Over the regions of the first global placement the finished layout reaches
+73.1% in band_a_west, 57.1% in band_a_east, 59.6% in band_b and 19.8% in
+east_column, against a placement target density of 62%. Two zones lie above
+that target, band A west and the east half of band B, and they hold the worst
+setup endpoints of the flow (u_regr.product[1][32] at +0.173 ns and
+u_seq.advance at +0.299 ns).
+
+7.2 East column
+---------------
+
+The east column holds logic only north of y = 612 um. The part south of that
+level and east of band B's region (x = 1,934 um), with the strip under the
+reach of band B, covers 0.441 mm2 and holds no logic. That is 10.6% of the
+core and 15% of the area that the SRAMs leave. The area holds 64 cells
+(1,354 um2, 0.3%), 47 of them repair buffers and 11 of u_inj, and the routes
+to the test pins on the south edge cross it. The output pins reach down to y = 545 um,
+into its north end.
+
+The area stays empty for the following reasons:
+
+- The east_column region (1.233 mm2) holds u_gain, u_inj and u_regs with
+  0.225 mm2 of cells, 18% of it. At the target density of 62% the three units
+  need about 0.36 mm2.
+- Global placement sets them next to the logic and pins they connect to:
+  u_expn in band A east, the APB pins on the north edge and the output pins on
+  the east edge between y = 545 and 973 um. Nothing they connect to lies
+  further south except the test pins.
+- band_b ends at x = 1,934 um. u_regr, the only unit at that end of band B,
+  fills the reach to 39.6%, because its input from u_pyr2 and its SRAM
+  wrappers lie to the west.
+- The regions are released after the first global placement, and the later
+  steps move cells only locally.
+
+The outline is frozen, so the area is spare room of the block rather than a
+cost in size. No figure of route-03 shows a cost from it, because routing
+ends without overflow or DRC marker and every slack is positive. Band A west,
+the densest zone, cannot use it, because the SRAM rows and the spine enclose
+that band.
 
 8. Sizes and margins
 ====================
