@@ -573,10 +573,9 @@ the chip top.
 7.1 Placement of the units
 --------------------------
 
-The figures and tables of this section come from the finished layout of a
-rebuild with the settings of run route-03 at commit 52e4fd2, which gave the
-same flow slack as route-03 (setup +0.173 ns at slow, hold +0.045 ns at
-fast). ``make layout-picture`` draws them from the final DEF. Coordinates are
+The figures and tables of this section come from the finished layout of run
+route-04. ``make layout-picture`` draws them from the final DEF and writes
+the tables' figures to the report final_units.txt of the flow. Coordinates are
 in um from the lower left corner of the core. A cell belongs to the unit that
 its instance name begins with, and the cells that the layout tools add are
 counted as clock tree or repair buffers. Fill cells are not counted.
@@ -585,13 +584,13 @@ counted as clock tree or repair buffers. Fill cells are not counted.
    :width: 100%
 
    Placed cells by unit, with the regions of the first global placement
-   (dashed) and the pins (black), finished layout of the route-03 settings.
+   (dashed) and the pins (black), finished layout of run route-04.
 
 .. figure:: figures/layout.png
    :width: 100%
 
-   Finished layout of the route-03 settings without the supply nets and the
-   fill cells.
+   Finished layout of run route-04 without the supply nets and the fill
+   cells.
 
 The table gives the region, size and extent of every unit. The extent holds
 every cell of the unit, so a few cells that repair moved can widen it, and
@@ -600,26 +599,26 @@ the median gives the centre of the unit.
 ==============  ========================  ======  ==========  ===========  ===========  ============
 Unit            Region                    Cells   Area (um2)  x (um)       y (um)       Median x, y
 ==============  ========================  ======  ==========  ===========  ===========  ============
-u_in            band_a_west, band_b (MS)  419     17,944      31-835       204-1,406    76, 542
-u_seq           band_a_west               4,432   138,685     48-836       1,009-1,406  549, 1,223
-u_ring0         band_a_west               300     6,124       44-841       1,017-1,421  458, 1,404
-u_ring1         band_a_west               299     6,116       44-841       994-1,247    451, 1,011
-u_pyr1          band_a_west               2,710   42,101      48-833       1,009-1,406  143, 1,155
-u_hist          band_b                    293     5,104       44-841       548-616      435, 595
-u_pyr2          band_b                    4,254   101,978     71-1,825     212-601      367, 369
-u_win           band_b                    479     7,702       44-841       189-525      448, 244
-u_regr          band_b                    15,005  251,302     623-1,898    204-1,089    1,265, 429
-u_csum          band_b                    292     5,342       737-1,688    189-491      1,284, 206
-u_exp0          band_a_east               321     6,347       889-1,686    1,009-1,421  1,274, 1,404
-u_exp1          band_a_east               318     6,271       889-1,687    994-1,100    1,278, 1,011
-u_exp2          band_b                    321     6,381       898-1,686    586-616      1,276, 595
-u_expn          band_a_east               11,328  206,842     895-1,937    1,005-1,406  1,444, 1,208
-u_gain          east_column               9,350   114,084     1,684-2,417  601-1,610    2,174, 1,366
-u_inj           east_column               5,920   87,888      1,239-2,575  544-1,100    2,085, 951
-u_regs          east_column               629     22,776      1,683-2,425  597-1,610    1,830, 1,525
-Top level       band_a_west               585     5,309       138-1,881    204-1,512    778, 1,049
-Clock tree      none                      3,735   43,429      40-2,575     204-1,610    1,130, 1,060
-Repair buffers  none                      8,566   70,992      0-2,575      0-1,610      1,000, 1,015
+u_in            band_a_west, band_b (MS)  419     17,937      34-835       204-1,406    76, 542
+u_seq           band_a_west               4,433   138,620     48-1,518     1,009-1,406  548, 1,223
+u_ring0         band_a_west               300     6,122       44-841       1,017-1,421  457, 1,404
+u_ring1         band_a_west               299     6,116       44-841       994-1,247    452, 1,011
+u_pyr1          band_a_west               2,734   42,279      42-835       1,009-1,406  142, 1,155
+u_hist          band_b                    293     5,104       38-843       548-616      436, 599
+u_pyr2          band_b                    4,227   101,772     70-1,825     212-1,096    365, 369
+u_win           band_b                    477     7,679       44-841       189-522      448, 244
+u_regr          band_b                    14,911  250,289     623-1,898    204-1,089    1,267, 429
+u_csum          band_b                    292     5,340       733-1,688    189-495      1,284, 206
+u_exp0          band_a_east               323     6,314       889-1,686    1,009-1,421  1,274, 1,404
+u_exp1          band_a_east               318     6,271       889-1,687    994-1,104    1,278, 1,011
+u_exp2          band_b                    319     6,369       901-1,686    582-616      1,276, 599
+u_expn          band_a_east               11,297  206,473     894-1,936    1,005-1,406  1,444, 1,208
+u_gain          east_column               9,307   113,707     1,684-2,417  601-1,610    2,174, 1,366
+u_inj           east_column               5,901   87,715      1,079-2,575  544-1,145    2,085, 951
+u_regs          east_column               629     22,780      1,684-2,424  597-1,610    1,830, 1,525
+Top level       band_a_west               550     5,020       140-2,197    374-1,512    779, 1,049
+Clock tree      none                      3,478   42,107      52-2,575     204-1,610    1,096, 1,049
+Repair buffers  none                      7,846   63,981      0-2,575      0-1,610      1,041, 1,004
 ==============  ========================  ======  ==========  ===========  ===========  ============
 
 The zones below divide the core at the edges of the SRAM rows and columns and
@@ -627,33 +626,33 @@ at the east end of the band regions (x = 1,934 um). The reach is the part of
 the east column that the band regions take. Density is the area of the cells
 placed in a zone over the zone less its SRAMs, keep-outs included. The table
 gives every zone of the bands and of the east column. The west channel and
-the spine hold at most 9% in any zone.
+the spine hold at most 11% in any zone.
 
-=============  =============  ===========  ===========  ==========  ======  =======  ====================
-Level          Column         x (um)       y (um)       Free (um2)  Cells   Density  Main units
-=============  =============  ===========  ===========  ==========  ======  =======  ====================
-Top SRAMs      reach          1,680-1,934  1,419-1,610  48,600      1,597   53.3%    u_gain, u_regs
-Top SRAMs      east column    1,934-2,575  1,419-1,610  122,565     3,203   34.6%    u_gain
-Band A         west SRAMs     50-835       997-1,419    330,972     11,565  69.7%    u_seq, u_pyr1
-Band A         east SRAMs     896-1,680    997-1,419    330,972     10,696  54.9%    u_expn
-Band A         reach          1,680-1,934  997-1,419    107,163     3,425   54.1%    u_expn
-Band A         east column    1,934-2,575  997-1,419    270,252     8,251   36.0%    u_gain, u_inj
-Middle SRAMs   reach          1,680-1,934  612-997      97,709      810     20.3%    u_inj
-Middle SRAMs   east column    1,934-2,575  612-997      246,411     4,044   22.7%    u_inj
-Band B         west SRAMs     50-835       191-612      330,282     9,681   54.1%    u_pyr2, u_regr
-Band B         east SRAMs     896-1,680    191-612      330,282     13,606  65.2%    u_regr
-Band B         reach          1,680-1,934  191-612      106,939     2,448   39.6%    u_regr
-Band B         east column    1,934-2,575  191-612      269,689     38      0.3%     repair buffers
-Bottom SRAMs   reach          1,680-1,934  0-191        48,600      15      0.3%     repair buffers
-Bottom SRAMs   east column    1,934-2,575  0-191        122,565     11      0.2%     repair buffers
-=============  =============  ===========  ===========  ==========  ======  =======  ====================
+============  ===========  ===========  ===========  ==========  ======  =======  ==============
+Level         Column       x (um)       y (um)       Free (um2)  Cells   Density  Main units
+============  ===========  ===========  ===========  ==========  ======  =======  ==============
+Top SRAMs     reach        1,680-1,934  1,419-1,610  48,600      1,549   54.1%    u_gain, u_regs
+Top SRAMs     east column  1,934-2,575  1,419-1,610  122,565     3,186   34.6%    u_gain, u_regs
+Band A        west SRAMs   50-835       997-1,419    330,972     11,027  68.3%    u_seq, u_pyr1
+Band A        east SRAMs   896-1,680    997-1,419    330,972     10,555  54.6%    u_expn, u_exp0
+Band A        reach        1,680-1,934  997-1,419    107,163     3,375   53.6%    u_expn, u_gain
+Band A        east column  1,934-2,575  997-1,419    270,252     8,145   35.7%    u_gain, u_inj
+Middle SRAMs  reach        1,680-1,934  612-997      97,709      763     20.0%    u_inj, u_exp1
+Middle SRAMs  east column  1,934-2,575  612-997      246,411     4,033   22.5%    u_inj
+Band B        west SRAMs   50-835       191-612      330,282     9,518   53.7%    u_pyr2, u_regr
+Band B        east SRAMs   896-1,680    191-612      330,282     13,399  64.3%    u_regr, u_exp2
+Band B        reach        1,680-1,934  191-612      106,939     2,459   39.6%    u_regr, u_inj
+Band B        east column  1,934-2,575  191-612      269,689     46      0.4%     u_inj
+Bottom SRAMs  reach        1,680-1,934  0-191        48,600      14      0.3%     u_csum
+Bottom SRAMs  east column  1,934-2,575  0-191        122,565     11      0.2%     repair buffers
+============  ===========  ===========  ===========  ==========  ======  =======  ==============
 
 Over the regions of the first global placement the finished layout reaches
-73.1% in band_a_west, 57.1% in band_a_east, 59.6% in band_b and 19.8% in
+71.7% in band_a_west, 56.7% in band_a_east, 59.1% in band_b and 19.7% in
 east_column, against a placement target density of 62%. Two zones lie above
-that target, band A west and the east half of band B, and they hold the worst
-setup endpoints of the flow (u_regr.product[1][32] at +0.173 ns and
-u_seq.advance at +0.299 ns).
+that target, band A west and the east half of band B, and the east half of
+band B holds the worst setup endpoints (the u_regr products, +0.708 ns at
+sign-off).
 
 7.2 East column
 ---------------
@@ -661,31 +660,34 @@ u_seq.advance at +0.299 ns).
 The east column holds logic only north of y = 612 um. The part south of that
 level and east of band B's region (x = 1,934 um), with the strip under the
 reach of band B, covers 0.441 mm2 and holds no logic. That is 10.6% of the
-core and 15% of the area that the SRAMs leave. The area holds 64 cells
-(1,354 um2, 0.3%), 47 of them repair buffers and 11 of u_inj, and the routes
-to the test pins on the south edge cross it. The output pins reach down to y = 545 um,
-into its north end.
+core and 15% of the area that the SRAMs leave. It holds 71 cells, most of
+them repair buffers, and the routes to the test pins on the south edge cross
+it. The output pins reach down to y = 545 um, into its north end.
 
-The area stays empty for the following reasons:
+The area is left empty on purpose. Global placement sets u_gain, u_inj and
+u_regs next to the logic and pins they connect to: u_expn in band A east, the
+APB pins on the north edge and the output pins on the east edge between
+y = 545 and 973 um. Nothing they connect to lies further south except the
+test pins. The east_column region (1.233 mm2) holds them with 0.244 mm2 of
+cells.
 
-- The east_column region (1.233 mm2) holds u_gain, u_inj and u_regs with
-  0.225 mm2 of cells, 18% of it. At the target density of 62% the three units
-  need about 0.36 mm2.
-- Global placement sets them next to the logic and pins they connect to:
-  u_expn in band A east, the APB pins on the north edge and the output pins on
-  the east edge between y = 545 and 973 um. Nothing they connect to lies
-  further south except the test pins.
-- band_b ends at x = 1,934 um. u_regr, the only unit at that end of band B,
-  fills the reach to 39.6%, because its input from u_pyr2 and its SRAM
-  wrappers lie to the west.
-- The regions are released after the first global placement, and the later
-  steps move cells only locally.
+A trial layout gave band B the whole column below its top edge, so that
+u_regr spread into the south-east corner. Registers then stood up to 3.3 mm
+from the clk pin, against 2.8 mm before, and the table gives the result
+against run route-04. The region boxes of route-04 stand.
+
+=====================================  ==========  =====================
+Figure                                 route-04    Band B to the corner
+=====================================  ==========  =====================
+clk insertion delay at slow            2.083 ns    2.463 ns
+clk tree levels                        7 to 9      9 to 10
+Setup slack at slow (flow)             +0.707 ns   +0.354 ns
+Hold slack at fast (flow)              +0.075 ns   +0.051 ns
+=====================================  ==========  =====================
 
 The outline is frozen, so the area is spare room of the block rather than a
-cost in size. No figure of route-03 shows a cost from it, because routing
-ends without overflow or DRC marker and every slack is positive. Band A west,
-the densest zone, cannot use it, because the SRAM rows and the spine enclose
-that band.
+cost in size. Band A west, the densest zone, cannot use it, because the SRAM
+rows and the spine enclose that band.
 
 8. Sizes and margins
 ====================
