@@ -103,7 +103,7 @@ pin edges below hold for the block placed in R0, long side east-west, with the
 pan and MS readers to its west and the compressor to its east.
 
 The table gives the pins of each interface, in die coordinates along their
-edge, as the floorplan of the route-03 layout placed them.
+edge, as the floorplan of the route-04 layout placed them.
 
 ==================  ==========================================  ======  ======  ======================
 Interface           Ports                                       Edge    Layer   Span (um)
@@ -179,23 +179,22 @@ pin to every flop and SRAM clock pin. The SRAM clock pins are tapped ahead of
 the mean register arrival, which widens the SRAM read path and the address
 hold, so the earliest clk sinks are SRAMs.
 
-The table gives the insertion delay of the layout of run route-03, with the
-clock ideal at the pin and driven by an sg13g2_buf_4. The slow figures are the
-output of ``make insertion-delay`` in route-03. The fast figures come from the
-same script run with the fast libraries and parasitics on a rebuild of the
-route-03 layout at commit 52e4fd2, whose slow figures and flow timing matched
-route-03 exactly. No make target runs the fast measurement.
+The table gives the insertion delay of the layout of run route-04, with the
+clock ideal at the pin and driven by an sg13g2_buf_4, as ``make
+insertion-delay`` reports it. That target times the slow and the fast corner
+in sessions of their own, each with its own libraries and parasitics. The clk
+tree has 7 to 9 buffer and clock-gate levels to a flop, the pclk tree 5 to 6.
 
 ===========================================  ================  ================
 Figure (ns)                                  Slow              Fast
 ===========================================  ================  ================
-clk, latest flop or SRAM clock pin           2.459             1.106
-clk, flops, earliest to latest               2.087 to 2.459    0.906 to 1.106
-clk, mean flop arrival                       2.265             0.993
-clk, SRAM clock pins                         1.542 to 1.852    0.679 to 0.835
-SRAM clock lead on the mean flop arrival     0.41 to 0.72      0.16 to 0.31
-pclk, latest flop                            1.065             0.462
-pclk, flops, earliest to latest              0.967 to 1.065    0.415 to 0.462
+clk, latest flop or SRAM clock pin           2.083             0.951
+clk, flops, earliest to latest               1.771 to 2.083    0.788 to 0.951
+clk, mean flop arrival                       1.949             0.884
+clk, SRAM clock pins                         1.324 to 1.592    0.598 to 0.724
+SRAM clock lead on the mean flop arrival     0.36 to 0.63      0.16 to 0.29
+pclk, latest flop                            1.048             0.443
+pclk, flops, earliest to latest              0.978 to 1.048    0.403 to 0.443
 ===========================================  ================  ================
 
 The Liberty models carry each tree as min_clock_tree_path and
@@ -278,8 +277,8 @@ clk and chain 8 on pclk, so no chain crosses a clock domain. Every chain
 shifts on the rising edge, and no chain ends between the two stages of a
 synchronizer.
 
-The table gives the chain lengths of the placement of run route-03, from its
-stitch report.
+The table gives the chain lengths of the placement of run route-04, from the
+floorplan check.
 
 =======  =====  ======
 Chain    Clock  Flops
@@ -292,9 +291,9 @@ Chain    Clock  Flops
 A full load or unload therefore takes 1,053 shift cycles, 42.1 us at the 40 ns
 shift period. In shift the scan inputs and outputs have budgets of 10 ns in and
 out, counted like the func budgets from the mean arrival of the chain's own
-clock, and the functional ports are only bounded to 10 ns. Route-03's final
-netlist shifted patterns through all nine chains in the project's scan shift
-simulation.
+clock, and the functional ports are only bounded to 10 ns. The final netlist
+of run route-04 shifted patterns through all nine chains in the project's scan
+shift simulation (``make final-scan-shift``).
 
 14. Views
 =========
@@ -304,21 +303,30 @@ build/flow/views, running the flow first where its results are missing.
 ``make gds`` builds the GDS alone. The table lists the views, one file to a
 row.
 
-===============================  ===================================================
-File                             Content
-===============================  ===================================================
-pansharp.gds                     layout merged with the kit's cell and SRAM GDS,
-                                 without fill
-pansharp.lef                     abstract, every used layer blocked over the outline
-pansharp_slow_1p08V_125C.lib     timing model, func, slow (1.08 V, 125 C)
-pansharp_fast_1p32V_m40C.lib     timing model, func, fast (1.32 V, -40 C)
-pansharp.v                       final netlist, without filler cells
-pansharp_slow.spef               parasitics at slow, maximum wire capacitance
-pansharp_fast.spef               parasitics at fast, minimum wire capacitance
-pansharp.func.sdc                constraints of the func mode
-pansharp.shift.sdc               constraints of the shift mode
-pansharp.common.sdc              margins, port loads and crossings of both modes
-===============================  ===================================================
+====================================  ===================================================
+File                                  Content
+====================================  ===================================================
+pansharp.gds                          layout merged with the kit's cell and SRAM GDS,
+                                      without fill
+pansharp.lef                          abstract, every used layer blocked over the outline
+pansharp_func_slow_1p08V_125C.lib     timing model, func, slow (1.08 V, 125 C)
+pansharp_func_fast_1p32V_m40C.lib     timing model, func, fast (1.32 V, -40 C)
+pansharp_shift_slow_1p08V_125C.lib    timing model, shift, slow (1.08 V, 125 C)
+pansharp_shift_fast_1p32V_m40C.lib    timing model, shift, fast (1.32 V, -40 C)
+pansharp.v                            final netlist, without filler cells
+pansharp_slow.spef                    parasitics at slow, maximum wire capacitance
+pansharp_fast.spef                    parasitics at fast, minimum wire capacitance
+pansharp.func.sdc                     constraints of the func mode
+pansharp.shift.sdc                    constraints of the shift mode
+pansharp.common.sdc                   margins, port loads and crossings of both modes
+====================================  ===================================================
+
+Each library holds one cell, pansharp, so the top reads one mode's model at a
+time. The models time the cells with the revision of the kit's cell library
+that the sign-off command reads (0.1.3). ``make check-abstract`` holds the
+abstract to the die size, pin edges and layers, supply pins and blockages,
+and ``make compare-views`` times each model as an instance against the flat
+block (run record views-01).
 
 Each timing model is written in a session that loads its own corner alone,
 from that corner's parasitics and from a copy of the constraints without the
