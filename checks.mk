@@ -161,14 +161,14 @@ VIEWS_PAIRS      :=
 
 # $(call view_timing,MODE,CORNER,LIBRARY CORNER)
 define view_timing
-$(VIEWS_CHECK_DIR)/flat_$(1)_$(2).txt: $(FINAL_DIR)/pansharp.odb scripts/time_views.tcl $(SDC_FILES)
+$(VIEWS_CHECK_DIR)/flat_$(1)_$(2).txt: $(FINAL_DIR)/pansharp.odb scripts/time_views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	mkdir -p $(VIEWS_CHECK_DIR)
 	VIEWS_ROLE=flat VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_RESULTS=$$@ \
 	    VIEWS_DB=$(FINAL_DIR)/pansharp.odb VIEWS_SPEF=$(FINISH_SPEF)/$(2).spef \
 	    $(LAYOUT) scripts/time_views.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 
 $(VIEWS_CHECK_DIR)/model_$(1)_$(2).txt: $(VIEWS_CHECK_DIR)/flat_$(1)_$(2).txt \
-        $(MODELS_DIR)/pansharp_$(1)_$(3).lib $(ABSTRACT_LEF) scripts/time_views.tcl $(SDC_FILES)
+        $(MODELS_DIR)/pansharp_$(1)_$(3).lib $(ABSTRACT_LEF) scripts/time_views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	VIEWS_ROLE=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_RESULTS=$$@ \
 	    VIEWS_LIB=$(MODELS_DIR)/pansharp_$(1)_$(3).lib VIEWS_LEF=$(ABSTRACT_LEF) \
 	    VIEWS_REFERENCE=$(VIEWS_CHECK_DIR)/flat_$(1)_$(2).txt \

@@ -40,10 +40,30 @@ proc figure {figures key path} {
 # Groups
 # ----------------------------------------------------------------------------
 
+# Clock and direction of each group
+set group_clocks {
+    pan_in         {clk   in}
+    pan_ready      {clk   out}
+    ms_in          {clk   in}
+    ms_ready       {clk   out}
+    out_ready      {clk   in}
+    out_out        {clk   out}
+    apb_in         {pclk  in}
+    apb_out        {pclk  out}
+    rst_n          {clk   in}
+    presetn        {pclk  in}
+    test_pins      {clk   in}
+    scan_in_clk    {clk   in}
+    scan_in_pclk   {pclk  in}
+    scan_out_clk   {clk   out}
+    scan_out_pclk  {pclk  out}
+}
+
 # Groups under a bound that ignores clock latency in the block. The model's
 # arcs count from the block's clock pin, so its slack differs from the flat
-# one by the latency of the register at the port, which must lie within the
-# clock's range: more slack on inputs and less on outputs.
+# one by the latency of the register at the port from that pin, which must
+# lie within the clock's range less the port driver: more slack on inputs
+# and less on outputs.
 set latency_bound {
     func {
         rst_n          {clk   in}
@@ -55,8 +75,11 @@ set latency_bound {
     }
 }
 
-set groups {pan_in pan_ready ms_in ms_ready out_ready out_out apb_in apb_out
-            rst_n presetn test_pins scan_in_clk scan_in_pclk scan_out_clk scan_out_pclk}
+set groups [dict keys $group_clocks]
+
+# Capacitance that the clock pin of the model may differ by from the clock
+# net of the flat block, in pF
+set load_tolerance 0.001
 
 # ----------------------------------------------------------------------------
 # Comparison
@@ -75,8 +98,8 @@ proc ps {value} {
     return [format %+.1f [expr {$value * 1000.0}]]
 }
 
-puts [format "%-6s %-5s %-6s %-14s %9s %9s %9s %9s  %s" \
-    mode corner check item flat no_crpr model diff_ps rule]
+set row "%-6s %-5s %-7s %-14s %9s %9s %9s %9s %9s  %s"
+puts [format $row mode corner check item flat no_crpr model diff_ps drive_ps rule]
 
 foreach {flat_path model_path} $pairs {
     if {[catch {
@@ -86,16 +109,40 @@ foreach {flat_path model_path} $pairs {
             error "$flat_path and $model_path are not the flat and model results of one mode and corner"
         }
 
-        # Clock insertion delay. The model's clock tree delay at the top
-        # carries no derate, so it is held to the flat figure without derates.
+        # Clock port load and driver. The top's driver sees the model's
+        # clock pin as one lumped capacitance, where the flat block's net
+        # resistance shields part of it, so the driver delay at the pin is
+        # longer in the model by the drive difference.
+        set drive {}
         foreach clock {clk pclk} {
-            foreach side {min max} {
-                set flat_value [figure $flat "latency_underated $clock $side" $flat_path]
-                set model_value [figure $model "latency_underated $clock $side" $model_path]
+            set flat_load [figure $flat "load $clock" $flat_path]
+            set model_load [figure $model "load $clock" $model_path]
+            set difference [expr {$model_load - $flat_load}]
+            puts [format $row $mode $corner load $clock $flat_load - $model_load - - \
+                "[verdict [expr {abs($difference) <= $load_tolerance}]] within $load_tolerance pF"]
+            foreach side {early late} {
+                set flat_value [figure $flat "drive $clock $side" $flat_path]
+                set model_value [figure $model "drive $clock $side" $model_path]
+                dict set drive $clock $side [expr {$model_value - $flat_value}]
+                puts [format $row $mode $corner drive "$clock $side" $flat_value - $model_value - \
+                    [ps [dict get $drive $clock $side]] "lumped pin load"]
+            }
+        }
+
+        # Clock insertion delay from the clock pin. The model's clock tree
+        # delay at the top carries no derate, so it is held to the flat
+        # figure without derates, each less its driver delay.
+        foreach clock {clk pclk} {
+            foreach side {min max} drive_side {early late} {
+                set flat_value [expr {[figure $flat "latency_underated $clock $side" $flat_path]
+                    - [figure $flat "drive_underated $clock $drive_side" $flat_path]}]
+                set model_value [expr {[figure $model "latency_underated $clock $side" $model_path]
+                    - [figure $model "drive_underated $clock $drive_side" $model_path]}]
                 set difference [expr {$model_value - $flat_value}]
-                puts [format "%-6s %-5s %-6s %-14s %9s %9s %9s %9s  %s" $mode $corner latency "$clock $side" \
-                    [figure $flat "latency $clock $side" $flat_path] $flat_value $model_value [ps $difference] \
-                    "[verdict [expr {abs($difference) <= $tolerance}]] underated within $tolerance"]
+                puts [format $row $mode $corner latency "$clock $side" \
+                    [figure $flat "latency $clock $side" $flat_path] [format %.4f $flat_value] \
+                    [format %.4f $model_value] [ps $difference] - \
+                    "[verdict [expr {abs($difference) <= $tolerance}]] from the pin, underated, within $tolerance"]
             }
         }
 
@@ -107,24 +154,37 @@ foreach {flat_path model_path} $pairs {
                 set model_value [figure $model "model $check $group" $model_path]
                 if {$plain_value eq "none" || $model_value eq "none"} {
                     if {$plain_value ne $model_value} {
-                        puts [format "%-6s %-5s %-6s %-14s %9s %9s %9s %9s  %s" $mode $corner $check $group \
-                            $flat_value $plain_value $model_value - "[verdict 0] timed in one view only"]
+                        puts [format $row $mode $corner $check $group \
+                            $flat_value $plain_value $model_value - - "[verdict 0] timed in one view only"]
                     }
                     continue
                 }
                 set difference [expr {$model_value - $plain_value}]
+                lassign [dict get $group_clocks $group] clock direction
                 if {[dict exists $latency_bound $mode $group]} {
-                    lassign [dict get $latency_bound $mode $group] clock direction
-                    set low [figure $flat "latency $clock min" $flat_path]
-                    set high [figure $flat "latency $clock max" $flat_path]
+                    set low [expr {[figure $flat "latency $clock min" $flat_path]
+                        - [figure $flat "drive $clock early" $flat_path]}]
+                    set high [expr {[figure $flat "latency $clock max" $flat_path]
+                        - [figure $flat "drive $clock late" $flat_path]}]
                     set shift [expr {$direction eq "in" ? $difference : -$difference}]
                     set pass [expr {$shift >= $low - $tolerance && $shift <= $high + $tolerance}]
-                    set rule "[verdict $pass] $clock latency [format %.3f $low] to [format %.3f $high]"
+                    set rule "[verdict $pass] $clock latency from the pin [format %.3f $low] to [format %.3f $high]"
+                    set correction -
                 } else {
-                    set rule "[verdict [expr {abs($difference) <= $tolerance}]] within $tolerance"
+                    # A later clock at the model's pin gives inputs more setup
+                    # and less hold slack, and outputs the reverse.
+                    set correction [switch -- $direction,$check {
+                        in,setup  { dict get $drive $clock early }
+                        in,hold   { expr {-[dict get $drive $clock late]} }
+                        out,setup { expr {-[dict get $drive $clock late]} }
+                        out,hold  { dict get $drive $clock early }
+                    }]
+                    set pass [expr {abs($difference - $correction) <= $tolerance}]
+                    set rule "[verdict $pass] less drive within $tolerance"
+                    set correction [ps $correction]
                 }
-                puts [format "%-6s %-5s %-6s %-14s %9s %9s %9s %9s  %s" $mode $corner $check $group \
-                    $flat_value $plain_value $model_value [ps $difference] $rule]
+                puts [format $row $mode $corner $check $group \
+                    $flat_value $plain_value $model_value [ps $difference] $correction $rule]
             }
         }
     } message]} {

@@ -82,6 +82,43 @@ proc clock_latency {clock args} {
     return [list $early $late]
 }
 
+# Early and late delay of the driver at the clock port, read off the
+# expanded clock paths of a path launched and captured by the clock. The
+# launch clock is late and the capture clock early.
+proc port_drive {clock} {
+    with_output_to_variable text {
+        report_checks -from [get_clocks $clock] -to [get_clocks $clock] -path_delay max \
+            -format full_clock_expanded -digits 4
+    }
+    set delays [regexp -all -inline -line "^\\s+(-?\\d+\\.\\d+)\\s+-?\\d+\\.\\d+ \\^ $clock \\(in\\)\$" $text]
+    if {[llength $delays] < 4} {
+        error "no launch and capture delay at the $clock port in:\n$text"
+    }
+    return [list [lindex $delays 3] [lindex $delays 1]]
+}
+
+# Early and late arrival of the clock at the block's clock pin
+proc pin_arrival {clock pin} {
+    with_output_to_variable text {
+        report_arrival -digits 4 $pin
+    }
+    if {![regexp "\\($clock \\^\\) r (-?\[\\d.\]+):(-?\[\\d.\]+)" $text -> early late]} {
+        error "$clock has no rising arrival at $pin:\n$text"
+    }
+    return [list $early $late]
+}
+
+# Largest total capacitance on the net
+proc net_load {net} {
+    with_output_to_variable text {
+        report_net -digits 4 $net
+    }
+    if {![regexp -line {^\s*Total capacitance: (?:[\d.]+-)?([\d.]+)$} $text -> load]} {
+        error "no total capacitance of $net in:\n$text"
+    }
+    return $load
+}
+
 proc remove_derates {} {
     foreach side {-early -late} {
         set_timing_derate $side 1.0 -cell_delay
@@ -119,6 +156,10 @@ if {$role eq "flat"} {
         lassign [clock_latency $clock] early late
         record "latency $clock min" $early
         record "latency $clock max" $late
+        lassign [port_drive $clock] early late
+        record "drive $clock early" $early
+        record "drive $clock late" $late
+        record "load $clock" [net_load $clock]
     }
     record_groups flat
 
@@ -131,6 +172,9 @@ if {$role eq "flat"} {
         lassign [clock_latency $clock] early late
         record "latency_underated $clock min" $early
         record "latency_underated $clock max" $late
+        lassign [port_drive $clock] early late
+        record "drive_underated $clock early" $early
+        record "drive_underated $clock late" $late
     }
 
 # ----------------------------------------------------------------------------
@@ -219,6 +263,10 @@ if {$role eq "flat"} {
         lassign [clock_latency block_$clock -include_internal_latency] early late
         record "latency $clock min" $early
         record "latency $clock max" $late
+        lassign [pin_arrival block_$clock u_pansharp/$clock] early late
+        record "drive $clock early" $early
+        record "drive $clock late" $late
+        record "load $clock" [net_load block_$clock]
     }
     record_groups model
 
@@ -227,6 +275,9 @@ if {$role eq "flat"} {
         lassign [clock_latency block_$clock -include_internal_latency] early late
         record "latency_underated $clock min" $early
         record "latency_underated $clock max" $late
+        lassign [pin_arrival block_$clock u_pansharp/$clock] early late
+        record "drive_underated $clock early" $early
+        record "drive_underated $clock late" $late
     }
 
 } else {
