@@ -45,11 +45,12 @@ signoff:
 	rm -rf $(FLOW_DIR) $(CHECKS_DIR) $(SIGNOFF_DIR)/full
 	$(MAKE) gds views
 	$(MAKE) -k signoff-checks
+	$(MAKE) margins
 
 .PHONY: signoff-checks final-scan-shift final-reset-xcheck signoff-full
 
 signoff-checks: insertion-delay check-floorplan utilization reset-xcheck unit-checks \
-                final-scan-shift final-reset-xcheck signoff-full
+                final-scan-shift final-reset-xcheck check-abstract compare-views signoff-full
 
 final-scan-shift:
 	$(MAKE) scan-shift NETLIST=$(FINAL_NETLIST)

@@ -59,12 +59,12 @@ $(VIEWS_DIR)/pansharp_func_%.lib:             export VIEW_MODE   := func
 $(VIEWS_DIR)/pansharp_shift_%.lib:            export VIEW_MODE   := shift
 $(VIEWS_DIR)/pansharp_%_slow_1p08V_125C.lib:  export VIEW_CORNER := slow
 $(VIEWS_DIR)/pansharp_%_fast_1p32V_m40C.lib:  export VIEW_CORNER := fast
-$(VIEWS_DIR)/pansharp_%.lib: $(FINAL_DIR)/pansharp.odb flow/views.tcl $(SDC_FILES)
+$(VIEWS_DIR)/pansharp_%.lib: $(FINAL_DIR)/pansharp.odb flow/views.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 	$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/10_views_$*.log)
 
 $(VIEWS_DIR)/pansharp.lef $(VIEWS_DIR)/pansharp.v $(VIEWS_DIR)/pansharp.gds &: export VIEW_PART := layout
 $(VIEWS_DIR)/pansharp.lef $(VIEWS_DIR)/pansharp.v $(VIEWS_DIR)/pansharp.gds &: \
-        $(FINAL_DIR)/pansharp.odb $(FINAL_DIR)/pansharp.gds flow/views.tcl $(SDC_FILES)
+        $(FINAL_DIR)/pansharp.odb $(FINAL_DIR)/pansharp.gds flow/views.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 	$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/10_views_layout.log)
 
 # ----------------------------------------------------------------------------
