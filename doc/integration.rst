@@ -326,7 +326,7 @@ time. The models time the cells with the revision of the kit's cell library
 that the sign-off command reads (0.1.3). ``make check-abstract`` holds the
 abstract to the die size, pin edges and layers, supply pins and blockages,
 and ``make compare-views`` times each model as an instance against the flat
-block (run record views-01).
+block (run record views-02).
 
 Each timing model is written in a session that loads its own corner alone,
 from that corner's parasitics and from a copy of the constraints without the
