@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk    scan shift, reset X check and utilization
+# checks.mk    scan shift, reset X check, utilization and bench runs
 # ============================================================================
 
 CHECKS_DIR     ?= build/checks
@@ -132,3 +132,44 @@ unit-checks: tb/pansharp_tb.sv tb/pansharp_bind.sv design.json
 	    fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Bench runs outside the sign-off list
+# ----------------------------------------------------------------------------
+
+# The sign-off bench keeps the design's default parameters and a short run
+# time. Two band lanes are set by a second top, tb/pansharp_lanes2.sv. The
+# line-limit run simulates 146 ms and the count-wrap run about 4.9 s, so
+# they take minutes and an hour. BENCH_ARGS adds plusargs to every run, such
+# as +case_root=DIR for a folder of broken cases, which must fail.
+BENCH_DIR       := $(CHECKS_DIR)/bench
+BENCH_RTL_FILES ?= $(RTL_FILES)
+BENCH_ARGS      ?=
+LANES2_TOP      := tb/pansharp_lanes2.sv --top pansharp_lanes2
+
+# $(call bench_run,NAME,FILES AND PLUSARGS): one run, passed on BENCH PASS
+define bench_run
+	mkdir -p $(BENCH_DIR)
+	$(call simulate,pansharp_tb,$(BENCH_DIR)/$(1).log,$(SIM_MODELS) $(BENCH_RTL_FILES) \
+	    tb/pansharp_tb.sv $(2) $(BENCH_ARGS)) \
+	    || { grep -m 3 -E "BENCH FAIL|rror" $(BENCH_DIR)/$(1).log; exit 1; }
+	grep -E "^simulated|^BENCH" $(BENCH_DIR)/$(1).log
+	grep -q "^BENCH PASS" $(BENCH_DIR)/$(1).log || { echo "no BENCH PASS in $(BENCH_DIR)/$(1).log"; exit 1; }
+endef
+
+.PHONY: bench-lanes2 bench-line-limit bench-count-wrap bench-long
+
+bench-lanes2: tb/pansharp_tb.sv tb/pansharp_lanes2.sv
+	$(require_simulator)
+	$(call bench_run,lanes2_workload,$(LANES2_TOP) +test=workload +case=workload)
+	$(call bench_run,lanes2_stalls,$(LANES2_TOP) +test=stalls +case=mixed_heights +seed=2)
+
+bench-line-limit: tb/pansharp_tb.sv
+	$(require_simulator)
+	$(call bench_run,line_limit,+test=line_limit +case=line_limit +timeout_us=200000)
+
+bench-count-wrap: tb/pansharp_tb.sv
+	$(require_simulator)
+	$(call bench_run,count_wrap,+test=count_wrap +case=short_stripe +timeout_us=6000000)
+
+bench-long: bench-line-limit bench-count-wrap

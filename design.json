@@ -65,7 +65,8 @@
       "+test=ms_timing +case=workload",
       "+test=cases +case=saturation,flat_floor,negative_cov",
       "+test=cases +case=gain_limit,short_stripe +stall +seed=5",
-      "+test=registers +case=short_stripe"
+      "+test=registers +case=short_stripe",
+      "+test=crossings +case=race"
     ]
   },
   "spec": "doc/plan.rst",

@@ -312,6 +312,22 @@ def case_mixed_heights(generator):
     return [first, second, third]
 
 
+def case_line_limit(generator):
+    # every line equal, so that the output of any height repeats the output
+    # line of this 12-line stripe, which the testbench offers at 65,532 lines
+    bands = natural_scene(generator, 12)
+    pan, ms = sense(generator, bands)
+    pan = np.repeat(pan[5:6], 12, axis=0)
+    ms = np.repeat(ms[1:2], 3, axis=0)
+    for height in (12, 64):
+        out = model.sharpen(np.repeat(pan[:1], height, axis=0), np.repeat(ms[:1], height // 4, axis=0))
+        if not (out == out[:1]).all() or not (out[0] == model.sharpen(pan, ms)[0]).all():
+            raise RuntimeError(f"line limit case: output lines differ at height {height}")
+
+    second = sense(generator, natural_scene(generator, 12))
+    return [(pan, ms) + DEFAULTS, second + DEFAULTS]
+
+
 # name: (builder, least count of each statistic)
 CASES = {
     "workload":      (case_workload,      {"active": 1, "zero": 1}),
@@ -322,6 +338,7 @@ CASES = {
     "gain_limit":    (case_gain_limit,    {"limit": 1000, "clamp": 100}),
     "short_stripe":  (case_short_stripe,  {"active": 1}),
     "mixed_heights": (case_mixed_heights, {"vare0": 1, "floor": 1, "limit": 1, "active": 1}),
+    "line_limit":    (case_line_limit,    {"active": 1}),
 }
 
 # ============================================================================
