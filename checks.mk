@@ -173,3 +173,6 @@ bench-count-wrap: tb/pansharp_tb.sv
 	$(call bench_run,count_wrap,+test=count_wrap +case=short_stripe +timeout_us=6000000)
 
 bench-long: bench-line-limit bench-count-wrap
+
+# The two-lane runs take seconds, so CI runs them with the unit checks.
+ci: bench-lanes2

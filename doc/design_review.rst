@@ -54,7 +54,8 @@ The table lists every finding.
      - Both inputs restart at a stripe start after rst_n, both readies stay
        low until the synchronized release, and IRQ_STATUS.CORE_RESET
        records the reset.
-     - bench run test=core_reset
+     - bench runs test=core_reset and test=crossings (rst_n in every cycle
+       of a stripe start)
    * - DR-04
      - A two-entry buffer behind a registered advance allows two advances
        in three.
@@ -67,20 +68,23 @@ The table lists every finding.
      - Events cross as level request and acknowledge pairs counted on a
        rising request, and a captured snapshot stays provisional until its
        acknowledge has held for three clk cycles.
-     - bench runs test=core_reset and test=apb_reset
+     - bench runs test=core_reset, test=apb_reset and test=crossings (rst_n
+       across the snapshot and the marker error request)
    * - DR-06
      - A stripe that starts between two configuration writes runs on a set
        that nobody wrote.
      - medium
      - Shadow registers with a commit, a snapshot per stripe and
        SNAPSHOT_COUNT.
-     - bench run test=config_race
+     - bench runs test=config_race and test=crossings (a shadow write while
+       a commit is pending)
    * - DR-07
      - Short or uneven stripes read rows that do not exist or offset MS.
      - medium
      - Heights are multiples of 4 from 12 to 65,532 lines. Misplaced
        markers are flagged and ignored.
-     - bench runs test=markers and the 12-line and mixed-height cases
+     - bench runs test=markers and the 12-line and mixed-height cases, and
+       make bench-line-limit (65,532 lines without pan_eos)
    * - DR-08
      - Band B was overfull, u_seq had no region, and MS crossed an SRAM row
        twice.
