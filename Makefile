@@ -50,7 +50,8 @@ signoff:
 .PHONY: signoff-checks final-scan-shift final-reset-xcheck signoff-full
 
 signoff-checks: insertion-delay check-floorplan utilization reset-xcheck unit-checks \
-                final-scan-shift final-reset-xcheck check-abstract compare-views signoff-full
+                final-scan-shift final-reset-xcheck check-abstract compare-views bench-line-limit \
+                signoff-full
 
 final-scan-shift:
 	$(MAKE) scan-shift NETLIST=$(FINAL_NETLIST)

@@ -146,8 +146,9 @@ rst_n asserted    The pipeline empties and every stripe, buffer and counter of t
                   out_valid falls with the reset. A partly sent stripe is abandoned,
                   and both sources must restart at a stripe start. The pclk side
                   sets CORE_RESET in IRQ_STATUS and holds STATUS.CORE_IN_RESET
-                  while the core is in reset. No stripe or error event is reported
-                  for the abandoned stripe.
+                  while the core is in reset. No stripe event is reported for the
+                  abandoned stripe. A marker error that the core raised before the
+                  reset is recorded at most once, as section 4.4 gives.
 presetn asserted  Every APB register returns to its default, the committed set too.
                   pready is low until the third rising pclk edge after presetn
                   rises, on which it rises. A stripe in
@@ -237,6 +238,8 @@ stripe start while pclk is stopped                           the engine waits fo
 The core keeps a captured set as provisional until its synchronized
 acknowledge has stayed high for three more clk cycles. If the acknowledge
 falls first, the set is discarded and captured again after a new acknowledge.
+A snapshot that rst_n meets while its set is still provisional is abandoned
+and not counted. Once the set is final the snapshot counts, whatever follows.
 
 4.4 Events
 ----------

@@ -185,7 +185,10 @@ expansion, gain and injection units carry. With 4 every band is computed in
 one pass. With 2 the engine expects every stripe twice. The first pass returns
 bands 0 and 1 and the second bands 2 and 3, with the other two bands of
 out_data at zero, so throughput halves. A core reset returns the engine to
-the first pass. The testbench and sign-off run LANES = 4.
+the first pass. Sign-off runs LANES = 4. The testbench also runs LANES = 2
+through a second top (``make bench-lanes2``, in CI), with every stripe
+passing twice. The return to the first pass after a core reset is not
+simulated with two lanes.
 
 3. Line timing
 ==============
@@ -797,6 +800,27 @@ The insertion delay budget is 2.7 ns at the slow corner from the clk pin to
 every flop and SRAM clock pin: trunk 1.2 ns, clock gate 0.3 ns, local tree
 0.9 ns and 0.3 ns of margin. The static IR-drop budget is 3% of the supply on
 each rail.
+
+The table gives the final figure of each budget for the layout of run
+route-04, from its sign-off run and from ``make insertion-delay`` and ``make
+margins`` (run record route-04).
+
+=========================================  ====================  ======================
+Budget                                     Budget                route-04
+=========================================  ====================  ======================
+SRAM read path, setup slack at slow        about 1.5 ns          +1.131 ns
+SRAM clock lead on the mean flop, slow     0.4 ns aimed          0.36 to 0.63 ns
+SRAM address and data, hold at fast        at least 0            +0.123 ns
+clk insertion delay at slow                at most 2.7 ns        2.083 ns (levels 7 to 9)
+clk insertion delay at fast                reported only         0.951 ns
+Static IR drop, VDD and VSS                at most 3%            0.042% and 0.042%
+Setup slack at slow, whole block           at least 0            +0.708 ns
+Hold slack at fast, whole block            at least 0            +0.075 ns
+=========================================  ====================  ======================
+
+The SRAM read path keeps 0.4 ns less than its budget, because the SRAM clock
+to A_DOUT of the kit's model reaches 6.8 ns with the pin loads of the
+layout. The hold figure already counts the 50 ps hold uncertainty.
 
 9. Verification and sign-off
 ============================

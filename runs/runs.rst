@@ -20,15 +20,21 @@ place-01             c5114f3   placement   +0.087     0          -         7    
 route-01             80c170d   sign-off    +0.496     0          +0.046    n/r       n/f    n/r
 route-02             21ac3ad   sign-off    +0.500     0          +0.064    0         666    1.147 mm2
 route-03             2caa19c   sign-off    +0.173     0          +0.045    0         0      1.153 mm2
+route-04             6290b57   sign-off    +0.707     0          +0.075    0         0      1.142 mm2
+views-01             5a81f20   views       +0.173     0          +0.045    -         -      -
+views-02             bef0e94   views       +0.707     0          +0.075    -         -      -
 ===================  ========  ==========  =========  =========  ========  ========  =====  ===========
 
 From route-01 on, WNS, TNS and hold are the flow's own figures after fill,
 overflow is that of the final global route, DRC counts the sign-off
 command's markers, and area is its cell area. The sign-off command's own
 timing gave setup +0.828 ns and hold +0.065 ns for route-02, and +0.539 ns
-and +0.051 ns for route-03. n/r marks a figure that was not recorded, and
+and +0.051 ns for route-03, and +0.708 ns and +0.075 ns for route-04. The
+views runs time the layout of the route run before them and add no layout
+figure. n/r marks a figure that was not recorded, and
 n/f a check that did not finish.
 
 Records: synth-01-enable-muxes.rst, place-01-first-placement.rst,
 route-01-first-full-flow.rst, route-02-well-spacing.rst,
-route-03-sign-off.rst.
+route-03-sign-off.rst, route-04-clock-tree-correlation.rst,
+views-01-model-comparison.rst, views-02-model-comparison.rst.

@@ -1,15 +1,15 @@
 name,figure,value
 pansharp,bench_output_pixels_per_cycle,1
-pansharp,cell_area_um2,1.15273e+06
+pansharp,cell_area_um2,1.14201e+06
 pansharp,core_area_um2,4.14602e+06
 pansharp,die_area_um2,4.23734e+06
-pansharp,excepted_endpoints,887
+pansharp,excepted_endpoints,886
 pansharp,exceptions,15
-pansharp,hold_slack_ns,0.050934
+pansharp,hold_slack_ns,0.074845
 pansharp,max_delays_ns,60.875
 pansharp,period_ns,8.7
-pansharp,power_mw,65.91
-pansharp,setup_slack_ns,0.53856
+pansharp,power_mw,65.2751
+pansharp,setup_slack_ns,0.707518
 pansharp,synth_cells,56708
-pansharp,timed_endpoints,39032
-pansharp,wire_length_um,3.90901e+06
+pansharp,timed_endpoints,39031
+pansharp,wire_length_um,3.86979e+06
