@@ -127,7 +127,103 @@ Timed with the kit's newer library revision, the route-04 layout keeps a
 worst setup slack of +0.372 ns at slow. The sign-off command judges the
 platform's revision, so the block is closed against that one.
 
-4. Sign-off
+4. Margins
+==========
+
+The tables below were printed by `make margins` from the sign-off run of
+section 5. Regression products and column sums and the sequencer's advance,
+which also feeds the expansion weights, hold the worst setup endpoints. The
+worst hold endpoints are the second stages of the reset synchronizers, scan
+shift paths between neighbouring flops and the MS data inputs.
+
+The table gives the 20 worst setup endpoints at slow in func.
+
+==========  ============================  ================================================  =====================================
+Slack (ns)  Class                         Endpoint                                          Startpoint
+==========  ============================  ================================================  =====================================
++0.708      regression sums and products  u_regr.product[1][30]$_DFFE_PP_/D                 u_regr.operand_x[1][8]$_DFFE_PP_/Q
++0.726      regression sums and products  u_regr.product[1][32]$_DFFE_PP_/D                 u_regr.operand_y[1]$_DFFE_PP_/Q
++0.744      regression sums and products  u_regr.column_smp[0][1][26]$_DFFE_PP_/D           u_regr.sum_from_memory$_DFFE_PN0P_/Q
++0.773      advance                       u_seq.advance$_DFF_PN0_/D                         u_seq.fe_col[1]$_DFF_PN0_/Q
++0.799      advance                       u_expn.u_var.horizontal_weight[1]$_DFF_PN0_/D     u_seq.fe_col[2]$_DFF_PN0_/Q
++0.805      regression sums and products  u_regr.product[1][27]$_DFFE_PP_/D                 u_regr.operand_x[1][8]$_DFFE_PP_/Q
++0.828      advance                       u_expn.u_level2.horizontal_weight[1]$_DFF_PN0_/D  u_seq.fe_col[2]$_DFF_PN0_/Q
++0.828      regression sums and products  u_regr.column_smp[0][0][26]$_DFFE_PP_/D           u_regr.sum_double$_DFFE_PN0P_/Q
++0.833      regression sums and products  u_regr.window_smp[1][28]$_DFFE_PP_/D              u_regr.window_double[0]$_DFFE_PN0P_/Q
++0.840      regression sums and products  u_regr.column_smp[0][3][26]$_DFFE_PP_/D           u_regr.sum_from_memory$_DFFE_PN0P_/Q
++0.840      regression sums and products  u_regr.window_smp[3][28]$_DFFE_PP_/D              u_regr.window_double[2]$_DFFE_PN0P_/Q
++0.840      regression sums and products  u_regr.product[1][31]$_DFFE_PP_/D                 u_regr.operand_y[1]$_DFFE_PP_/Q
++0.847      regression sums and products  u_regr.column_spp[0][26]$_DFFE_PP_/D              u_regr.sum_from_memory$_DFFE_PN0P_/Q
++0.849      injection                     u_inj.g_lane[2].injection_s11[31]$_DFFE_PP_/D     u_inj.detail_delay[7][2]$_DFFE_PP_/Q
++0.852      regression sums and products  u_regr.column_smp[0][3][25]$_DFFE_PP_/D           u_regr.sum_from_memory$_DFFE_PN0P_/Q
++0.853      injection                     u_inj.g_lane[0].injection_s11[32]$_DFFE_PP_/D     u_inj.detail_delay[7][2]$_DFFE_PP_/Q
++0.856      injection                     u_inj.g_lane[1].injection_s11[32]$_DFFE_PP_/D     u_inj.detail_delay[7][2]$_DFFE_PP_/Q
++0.857      regression sums and products  u_regr.column_smp[0][2][26]$_DFFE_PP_/D           u_regr.sum_from_memory$_DFFE_PN0P_/Q
++0.870      advance                       u_expn.u_var.horizontal_weight[3]$_DFF_PN0_/D     u_seq.fe_col[2]$_DFF_PN0_/Q
++0.878      regression sums and products  u_regr.window_smp[0][27]$_DFFE_PP_/D              u_regr.window_double[2]$_DFFE_PN0P_/Q
+==========  ============================  ================================================  =====================================
+
+The table gives the 20 worst hold endpoints at fast in func.
+
+==========  ==========  ==================================================  ================================================
+Slack (ns)  Class       Endpoint                                            Startpoint
+==========  ==========  ==================================================  ================================================
++0.075      crossing    u_core_reset.stage2$_DFF_PN0_/D                     u_core_reset.stage1$_DFF_PN0_/Q
++0.078      scan shift  u_seq.u_ring_ctrl.tap_buffer[5][187]$_DFFE_PP_/SCD  u_seq.u_ring_ctrl.tap_buffer[5][120]$_DFFE_PP_/Q
++0.079      scan shift  u_regr.window_sm[3][7]$_DFFE_PP_/SCD                u_regr.window_sm[3][1]$_DFFE_PP_/Q
++0.081      scan shift  u_seq.u_ring_ctrl.tap_buffer[5][188]$_DFFE_PP_/SCD  u_seq.u_ring_ctrl.tap_buffer[5][121]$_DFFE_PP_/Q
++0.084      scan shift  u_ring0.data_out[31]$_DFFE_PP_/SCD                  u_seq.u_ring_ctrl.ring0_address[8]$_DFFE_PN0P_/Q
++0.085      port        u_in.ms_entry[1][2]$_DFFE_PP_/D                     ms_data[2]
++0.085      crossing    u_apb_reset.stage2$_DFF_PN0_/D                      u_apb_reset.stage1$_DFF_PN0_/Q
++0.085      port        u_in.ms_entry[0][11]$_DFFE_PP_/D                    ms_data[11]
++0.086      port        u_in.ms_entry[0][10]$_DFFE_PP_/D                    ms_data[10]
++0.089      scan shift  u_seq.u_ring_ctrl.tap_buffer[2][52]$_DFFE_PP_/SCD   u_seq.u_ring_ctrl.tap_buffer[0][188]$_DFFE_PP_/Q
++0.089      port        u_in.ms_entry[3][11]$_DFFE_PP_/D                    ms_data[11]
++0.090      port        u_in.ms_entry[3][10]$_DFFE_PP_/D                    ms_data[10]
++0.090      scan shift  u_seq.u_ring_ctrl.tap_buffer[1][123]$_DFFE_PP_/SCD  u_seq.u_ring_ctrl.tap_buffer[1][184]$_DFFE_PP_/Q
++0.092      scan shift  u_in.pan_entry[1][7]$_DFFE_PP_/SCD                  u_in.pan_entry[2][7]$_DFFE_PP_/Q
++0.092      port        u_in.ms_entry[1][11]$_DFFE_PP_/D                    ms_data[11]
++0.092      scan shift  u_in.pan_entry[1][8]$_DFFE_PP_/SCD                  u_in.pan_entry[2][8]$_DFFE_PP_/Q
++0.092      scan shift  u_ring1.data_out[58]$_DFFE_PP_/SCD                  u_seq.u_ring_ctrl.output_bottom$_DFFE_PN0P_/Q
++0.092      port        u_regs.shadow_var_floor[26]$_DFFE_PN0P_/D           pwdata[26]
++0.093      port        u_in.ms_entry[1][10]$_DFFE_PP_/D                    ms_data[10]
++0.094      scan shift  u_regr.column_smp[3][3][4]$_DFFE_PP_/SCD            u_regr.column_smp[4][3][5]$_DFFE_PP_/Q
+==========  ==========  ==================================================  ================================================
+
+The table gives the worst slack of each class, setup at slow and hold at fast.
+
+============================  ==========  =========
+Class                         Setup (ns)  Hold (ns)
+============================  ==========  =========
+SRAM read                     +1.131      +1.916
+advance                       +0.773      +0.325
+clock-gate enable             +1.006      +0.281
+gain multiplier               +0.881      +0.435
+reciprocal refinement         +0.952      +0.125
+port                          +0.902      +0.085
+crossing                      +5.168      +0.075
+SRAM address and data         +1.205      +0.123
+expansion                     +1.101      +0.116
+injection                     +0.849      +0.136
+other (u_csum)                none        +0.266
+other (u_exp0)                +3.602      +0.246
+other (u_exp1)                +3.446      +0.268
+other (u_exp2)                +3.496      +0.272
+other (u_gain)                +2.164      +0.107
+other (u_hist)                none        +0.218
+other (u_in)                  +1.340      +0.778
+other (u_pyr1)                +1.437      +0.122
+other (u_pyr2)                +1.378      +0.118
+other (u_regs)                +6.539      +0.166
+other (u_ring0)               none        +0.260
+other (u_ring1)               none        +0.264
+other (u_seq)                 +1.001      +0.122
+other (u_win)                 +3.904      +0.244
+regression sums and products  +0.708      +0.105
+scan shift                    +5.239      +0.078
+============================  ==========  =========
+
+5. Sign-off
 ===========
 
 The whole sign-off command ran on the route-04 layout of commit 6290b57
@@ -158,7 +254,7 @@ traced.
 
 The sign-off run that closes the block is recorded in the README.
 
-5. Not checked
+6. Not checked
 ==============
 
 The kit's density rules were not run, and the GDS holds no metal or Activ
