@@ -10,50 +10,50 @@ back to the pan grid, and injects gain times pan detail into each band. Eight
 512 x 64 SRAMs hold the 21-line pan alignment ring, the pyramid history, the
 regression rows and the expansion rows.
 
-![Layout of pansharp](doc/figures/layout.png)
+![Layout of pansharp](doc/figures/layout_small.png)
 
-The finished block of run route-03 (commit 2caa19c), drawn by
-`make layout-picture`: eight SRAMs in four rows of two with their pins facing
-the two logic bands, the west channel and the spine between the columns, the
-east column with the gain, injection and register units, and the Metal5 and
-TopMetal1 power grid over the whole core.
+The finished block of run route-04, drawn by `make layout-picture`: eight
+SRAMs in four rows of two with their pins facing the two logic bands, the
+west channel and the spine between the columns, the east column with the
+gain, injection and register units, and the Metal5 and TopMetal1 power grid
+over the whole core. Larger pictures of the layout and of the cells by unit
+are in the specification, section 7.1.
 
-The design is signed off: `make signoff` on a clean checkout gave SIGNOFF
-PASS and the project's own checks passed. Section "Status" lists what was
-not checked.
+Release 1.0 is signed off: section "Release 1.0" gives the commit and the
+sign-off run, and section "Status" lists what was not checked.
 
 ## Targets and results
 
 The table gives each target of the specification against the result of run
-route-03 (commit 2caa19c, sign-off run with --record), read from the sign-off
-report and from the project's own checks. The run records in runs/ give the
+route-04, read from the sign-off report of release 1.0 and from the
+project's own checks. The run records in runs/ give the
 history.
 
 | Target | Specification | Result | Measured by |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV and 0.26 ns uncertainty | 8.70 ns (115 MHz) | worst slack +0.539 ns, total negative slack 0; +1.660 ns at fast | sign-off slack and corners |
-| Hold at fast and slow, 50 ps uncertainty | no violation | worst slack +0.051 ns at fast, +0.195 ns at slow | sign-off slack and corners |
+| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV and 0.26 ns uncertainty | 8.70 ns (115 MHz) | worst slack +0.708 ns, total negative slack 0; +1.663 ns at fast | sign-off slack and corners |
+| Hold at fast and slow, 50 ps uncertainty | no violation | worst slack +0.075 ns at fast, +0.248 ns at slow | sign-off slack and corners |
 | APB clock pclk | 20 ns (50 MHz), asynchronous to clk | met; 8 of 8 crossing items pass | sign-off slack and crossings |
 | Scan shift mode | 25 MHz on clk and pclk | met; 9 chains shift their patterns through on the final netlist | sign-off slack, `make final-scan-shift` |
 | Full scan | every flop on a chain | 8,634 of 8,638 flops on 9 chains; the 4 reset synchronizer flops are off the chains (specification section 6) | floorplan check, scan shift |
 | Clock gating | register banks and SRAMs behind gates | 1,443 sg13g2_slgcp_1 gates, 8 of them in the SRAM wrappers; 8,349 of 8,638 register bits behind a gate | synthesis netlist and log |
-| Insertion delay at slow, clock pin to every flop and SRAM | at most 2.7 ns | clk 2.459 ns, pclk 1.065 ns | `make insertion-delay` |
+| Insertion delay at slow, clock pin to every flop and SRAM | at most 2.7 ns | clk 2.083 ns (0.951 ns at fast), pclk 1.048 ns; clk tree 7 to 9 levels | `make insertion-delay` |
 | Input delay on pan and MS | 3.5 ns | met | sign-off slack |
 | Output delay on the sharpened output | 4.3 ns | met | sign-off slack |
 | APB input and output delay | 9 ns | met | sign-off slack |
-| Outline | about 1.6 : 1 at 54% starting utilization | die 2,594.88 x 1,632.96 um, core aspect 1.60, 53.92% at the start of placement, 55.13% after it | floorplan and utilization checks |
+| Outline | about 1.6 : 1 at 54% starting utilization | die 2,594.88 x 1,632.96 um (4.237 mm2 against the goal of 4.238), core aspect 1.60, 53.92% at the start of placement, 55.06% after it | floorplan and utilization checks |
 | Pin sides | pan and MS west, output east, APB, interrupt and clocks north | 231 ports on their edges | floorplan check |
 | Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off routing and grid, floorplan check |
-| Static IR drop | at most 3% per rail | VDD 0.084%, VSS 0.043% | sign-off ir |
+| Static IR drop | at most 3% per rail | VDD 0.042%, VSS 0.042% | sign-off ir |
 | Gain-path latency | fixed, at most 13 cycles, equal in RTL and every netlist | 13 advances; the bench checks the pan-to-output latency exactly on the RTL and in gate simulation of the synthesized and final netlists | bench, sign-off gatesim |
 | Throughput | one four-band pixel per cycle across a stripe | 1.0000 output pixels per cycle | bench workload run, sign-off goals |
 | Size | about 33,000 cells (estimate), at most 66,000 | 56,708 cells after synthesis | sign-off size |
 | DRC and LVS | clean, no waiver | no DRC marker with the kit's main and extra rules (density rules not run); LVS clean | sign-off drc and lvs |
-| Power (no target) | | 65.91 mW at typical (1.20 V, 25 C), with the workload run's activity | sign-off power |
+| Power (no target) | | 65.28 mW at typical (1.20 V, 25 C), with the workload run's activity | sign-off power |
 
-The flow's own timing after fill gives setup +0.173 ns at slow and hold
-+0.045 ns at fast. The sign-off command extracts and times the block again
-with its own settings, and its figures stand in the table.
+The flow's own timing after fill gives setup +0.707 ns at slow and hold
++0.075 ns at fast, within 1 ps of the sign-off command's, because the flow
+reads the same cell library revision and extractor (run record route-04).
 
 ## Build and test
 
@@ -63,21 +63,28 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model self-test and the case check, the sign-off command's
 function checks (lock, design, bench, coverage, mutants), the bench again
-with the unit checks bound in, synthesis, the floorplan, scan replacement,
+with the unit checks bound in, the two-lane bench runs, synthesis, the floorplan, scan replacement,
 power grid and placement, the floorplan check, the early sign-off on the
 placed DEF, the equivalence check of the placed netlist against the RTL, the
 scan shift simulation through all nine chains, the four-state reset check of
 the RTL and the utilization check. From an empty build folder it takes about
-3.5 minutes on 8 threads.
+4 minutes on 8 threads.
 
 `make signoff` rebuilds the block from a clean checkout to the hand-off views
-and runs the sign-off command and the project's own checks: insertion delay,
-floorplan, utilization, unit checks, and the scan shift and four-state reset
-checks on the final netlist. It runs outside CI and takes about 50 minutes,
-most of them in the DRC with the kit's extra rules. `make views` alone builds
-the hand-off views in build/flow/views: GDS, abstract LEF, Liberty models at
-the slow and fast corners, the netlist, SPEF at both corners and the SDC of
-each mode.
+and runs the sign-off command and the project's own checks: insertion delay
+at slow and fast, floorplan, utilization, unit checks, the scan shift and
+four-state reset checks on the final netlist, the abstract check, the
+comparison of each timing model with the flat block, and the line-limit bench
+run. It then prints the worst endpoints by class (`make margins`). It runs
+outside CI and takes about 50 minutes, most of them in the DRC with the kit's
+extra rules. `make bench-count-wrap` (65,538 stripes, about 90 minutes) runs
+outside both.
+
+`make views` builds the hand-off views in build/flow/views: the GDS, the
+abstract LEF, Liberty models of the func and shift modes at the slow and fast
+corners, the netlist, SPEF at both corners and the SDC of each mode. The
+integration notes (doc/integration.rst) describe them and what the chip top
+needs.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -102,17 +109,27 @@ together with OpenROAD, KLayout, Magic, Netgen and Verilator.
 | doc/          | specification, interface, integration notes, design review |
 | runs/         | run table and run records |
 
+## Release 1.0
+
+Release 1.0 is the design of commit RELEASE_COMMIT, tagged v1.0. `make
+signoff` in a clean clone of that commit, on RELEASE_DATE, rebuilt the block
+from an empty folder to the hand-off views and ended in SIGNOFF PASS with
+RELEASE_CHECKS, the record check among them, which holds the figures to
+runs/signoff.csv. Every own check of that target passed. `signoff run
+--release` on the same build also gave SIGNOFF PASS. The RTL is frozen at
+commit 5337ddb (specification section 10). No item is open, so signoff/
+holds no pending list.
+
+The hand-off views are built by `make views` (section "Build and test"), and
+the integration notes give their use at the chip top.
+
 ## Status
 
-The design is signed off. `make signoff` in a clean clone of commit
-2053f7e rebuilt the block from an empty folder to the hand-off views in 47
-minutes and ended in SIGNOFF PASS with all 30 checks that apply, the record
-check among them, which holds the figures to runs/signoff.csv of run
-route-03. The project's own checks of that target all passed: insertion
-delay, floorplan, utilization, unit checks, and scan shift and four-state
-reset on the final netlist. The rebuild reproduced the figures of route-03
-exactly. The RTL is frozen at commit 5337ddb (specification section 10),
-and no item is open, so signoff/ holds no pending list.
+Closed in release 1.0: every target of the specification at sign-off, the
+bit-exact output and latency on the final netlist, the clock tree depth and
+its margin to the insertion budget (run record route-04), the agreement of
+the flow's timing with sign-off's, and the timing models against the flat
+block (run record views-02).
 
 The points below were not checked, or hold with a limitation:
 
@@ -120,6 +137,10 @@ The points below were not checked, or hold with a limitation:
   Activ fill. The fill of the chip top must cover the block.
 - The SRAMs are black boxes to DRC and LVS, and the power figure and the
   SRAM read timing rest on the kit's SRAM models as given.
+- Sign-off and the flow time the cells with the cell library revision that
+  the sign-off command reads (0.1.3, in the flow platform). The kit's newer
+  revision 0.1.4 gives larger pin capacitances, and with it the worst setup
+  slack of route-04 is +0.372 ns rather than +0.708 ns.
 - The sign-off rtl check left 782 of 28,282 compare points, all in the
   reciprocal correction of u_gain, to 20,000 random cycles rather than a
   proof. The project's own equivalence proofs, RTL to synthesis and
@@ -127,9 +148,23 @@ The points below were not checked, or hold with a limitation:
 - One mutant survives the sign-off mutant check: bit 1 of window_valid in
   u_pyr1 stuck at 1, which changes nothing at the ports. The unit checks of
   `make unit-checks` catch it (tb/README.rst, section 7).
-- The synthesized block has 56,708 cells against the estimate of
-  33,000 in the specification, within the limit of 66,000. LANES = 4 is
-  built, because LANES = 2 (41,614 cells) halves the throughput.
-- The clk insertion delay of 2.459 ns leaves 0.24 ns to the 2.7 ns budget.
+- The testbench accepts either outcome for a core reset up to 10 clk cycles
+  after a stripe starts on its snapshot, so the exact boundary between an
+  abandoned and a counted snapshot is not held. A commit that is pending when
+  a core reset abandons a snapshot, a core reset while a stripe-done event is
+  crossing, and the return to the first pass after a core reset with two
+  lanes are not simulated.
+- The synthesized block has 56,708 cells against the estimate of 33,000 in
+  the specification, within the limit of 66,000. The specification's sizes
+  section explains the difference unit by unit. LANES = 4 is built, because
+  LANES = 2 (41,606 cells) halves the throughput.
+- The timing models carry no arc of scan_en or test_mode, which both modes
+  hold constant, so a change of scan_en before capture is timed in no view,
+  and capture is not timed as a mode of its own. The abstract has not been
+  used in a chip top. The clock pins load the top's driver with 57 fF (clk)
+  and 63 fF (pclk) at slow, because the roots of the trees stand 340 and
+  380 um inside the block.
 - Scan covers 8,634 of 8,638 flops. The four reset synchronizer flops carry
   no scan bypass and are left off the chains (specification section 6).
+- The south-east corner of the core holds no logic (specification section
+  7.2), because filling it made the clock tree later.
