@@ -142,14 +142,14 @@ wide at a 30.24 um pitch, which also feed the SRAMs through their Metal4
 supply pins. VDDARRAY of every SRAM is tied to VDD, and there is no other
 supply or power domain.
 
-The table gives the supply figures of run route-03 from the sign-off report.
+The table gives the supply figures of run route-04 from the sign-off report.
 
-===========================================  ==================================
+===========================================  ==========================================
 Figure                                       Value
-===========================================  ==================================
-Power, workload run, typical (1.20 V, 25 C)  65.91 mW
-Static IR drop at that power                 VDD 0.084%, VSS 0.043%
-===========================================  ==================================
+===========================================  ==========================================
+Power, workload run, typical (1.20 V, 25 C)  65.28 mW, 17.06 mW of it in the clock tree
+Static IR drop at that power                 VDD 0.042%, VSS 0.042%
+===========================================  ==========================================
 
 These drops lie inside the block. The drop of the chip grid up to the block's
 pins adds to them, and the two together must fit the chip's budget.
@@ -196,6 +196,10 @@ SRAM clock lead on the mean flop arrival     0.36 to 0.63      0.16 to 0.29
 pclk, latest flop                            1.048             0.443
 pclk, flops, earliest to latest              0.978 to 1.048    0.403 to 0.443
 ===========================================  ================  ================
+
+The root buffer of each tree stands inside the block, about 340 um from the
+clk pin and 380 um from the pclk pin, so the clock pins load the top's
+driver with 57 fF (clk) and 63 fF (pclk) at slow (run record views-02).
 
 The Liberty models carry each tree as min_clock_tree_path and
 max_clock_tree_path arcs on clk and pclk, indexed by the slew at the pin. The
