@@ -252,7 +252,32 @@ under exceptions goes with one fewer timed endpoint in all (39,031 against
 39,032), while the exceptions are the same 15. Which endpoint went was not
 traced.
 
-The sign-off run that closes the block is recorded in the README.
+The figures were then taken through the sign-off runs of release 1.0, on a
+clean clone of commit 5221607. `make signoff` rebuilt the same final DEF,
+byte for byte, and ended as below (49.6 minutes). Every own check of the
+target passed, among them the comparison of the timing models with the flat
+block (100 figures within tolerance) and the line-limit bench run.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 168 s
+   PASS  clocks       16 of 16 items passed, 291 s
+   PASS  lvs          10 of 10 items passed, 797 s
+   PASS  drc          3 of 3 items passed, 2588 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS pansharp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+`signoff run --release` on the same build (17 minutes) ended as below. Its
+DRC left out the kit's extra rules, which the run above had passed.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 883 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS pansharp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 6. Not checked
 ==============

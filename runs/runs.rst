@@ -23,6 +23,7 @@ route-03             2caa19c   sign-off    +0.173     0          +0.045    0    
 route-04             6290b57   sign-off    +0.707     0          +0.075    0         0      1.142 mm2
 views-01             5a81f20   views       +0.173     0          +0.045    -         -      -
 views-02             bef0e94   views       +0.707     0          +0.075    -         -      -
+release-1.0          5221607   sign-off    +0.707     0          +0.075    0         0      1.142 mm2
 ===================  ========  ==========  =========  =========  ========  ========  =====  ===========
 
 From route-01 on, WNS, TNS and hold are the flow's own figures after fill,
@@ -31,7 +32,8 @@ command's markers, and area is its cell area. The sign-off command's own
 timing gave setup +0.828 ns and hold +0.065 ns for route-02, and +0.539 ns
 and +0.051 ns for route-03, and +0.708 ns and +0.075 ns for route-04. The
 views runs time the layout of the route run before them and add no layout
-figure. n/r marks a figure that was not recorded, and
+figure. release-1.0 is the clean rebuild of route-04 that `make signoff`
+made for the release (run record route-04, section 5). n/r marks a figure that was not recorded, and
 n/f a check that did not finish.
 
 Records: synth-01-enable-muxes.rst, place-01-first-placement.rst,

@@ -111,14 +111,18 @@ together with OpenROAD, KLayout, Magic, Netgen and Verilator.
 
 ## Release 1.0
 
-Release 1.0 is the design of commit RELEASE_COMMIT, tagged v1.0. `make
-signoff` in a clean clone of that commit, on RELEASE_DATE, rebuilt the block
-from an empty folder to the hand-off views and ended in SIGNOFF PASS with
-RELEASE_CHECKS, the record check among them, which holds the figures to
-runs/signoff.csv. Every own check of that target passed. `signoff run
---release` on the same build also gave SIGNOFF PASS. The RTL is frozen at
-commit 5337ddb (specification section 10). No item is open, so signoff/
-holds no pending list.
+Release 1.0 is the design of commit 5221607, tagged v1.0. Later commits
+change only documents. `make signoff` in a clean clone of that commit, on
+2026-12-22, rebuilt the block from an empty folder to the hand-off views in
+50 minutes and ended in SIGNOFF PASS with all 30 checks that apply, the
+record check among them, which holds the figures to runs/signoff.csv. The
+final DEF was the same, byte for byte, as that of the working build of run
+route-04. Every own check of that target passed. `signoff run --release` on
+the same build also gave SIGNOFF PASS with 30 checks, but its DRC leaves out
+the kit's extra rules for a block of this size; the DRC of `make signoff`
+ran them. The RTL is frozen at commit 5337ddb (specification section 10).
+No item is open, so signoff/ holds no pending list. Run record route-04
+gives excerpts of both reports.
 
 The hand-off views are built by `make views` (section "Build and test"), and
 the integration notes give their use at the chip top.
