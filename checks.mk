@@ -3,6 +3,7 @@
 # ============================================================================
 
 CHECKS_DIR     ?= build/checks
+TB_DIR         ?= tb
 CHECK_THREADS  ?= 4
 SIGNOFF_CONFIG ?= signoff/pansharp.toml
 
@@ -38,12 +39,12 @@ endef
 SCAN_REPORT ?= $(FLOW_DIR)/logs/4_place.log
 SCAN_DIR    := $(CHECKS_DIR)/scan_shift
 
-scan-shift: $(NETLIST_DEPS) tb/scan_shift_tb.sv scripts/scan_shift.tcl
+scan-shift: $(NETLIST_DEPS) $(TB_DIR)/scan_shift_tb.sv scripts/scan_shift.tcl
 	$(require_simulator)
 	mkdir -p $(SCAN_DIR)
 	tclsh scripts/scan_shift.tcl lengths $(SCAN_REPORT) $(CHECK_NETLIST) $(SCAN_DIR)/lengths.args
 	$(call simulate_netlist,pansharp_scan_shift_tb,$(SCAN_DIR)/shift.log, \
-	    $(SIM_MODELS) $(CHECK_NETLIST) tb/scan_shift_tb.sv $$(cat $(SCAN_DIR)/lengths.args)) \
+	    $(SIM_MODELS) $(CHECK_NETLIST) $(TB_DIR)/scan_shift_tb.sv $$(cat $(SCAN_DIR)/lengths.args)) \
 	    || { grep -E "^chain|SCAN FAIL" $(SCAN_DIR)/shift.log; \
 	         grep -i -m 10 error $(SCAN_DIR)/shift.log | grep -v "SCAN FAIL"; exit 1; }
 	grep -E "^chain [0-9]+: [0-9]+ flops|^SCAN" $(SCAN_DIR)/shift.log
@@ -68,11 +69,11 @@ XCHECK_FILES  = $(RTL_FILES)
 XCHECK_LOG   := $(XCHECK_DIR)/rtl.log
 endif
 
-reset-xcheck: tb/reset_xcheck.sv
+reset-xcheck: $(TB_DIR)/reset_xcheck.sv
 	$(require_simulator)
 	mkdir -p $(XCHECK_DIR)
 	$(call $(XCHECK_RUN),pansharp_reset_xcheck,$(XCHECK_LOG), \
-	    $(SIM_MODELS) $(XCHECK_FILES) tb/reset_xcheck.sv $(XCHECK_ARGS)) \
+	    $(SIM_MODELS) $(XCHECK_FILES) $(TB_DIR)/reset_xcheck.sv $(XCHECK_ARGS)) \
 	    || { grep -E "^unknown|XCHECK FAIL" $(XCHECK_LOG); \
 	         grep -i -m 10 error $(XCHECK_LOG) | grep -v "XCHECK FAIL"; exit 1; }
 	grep -E "^unknown|^XCHECK" $(XCHECK_LOG)
@@ -124,11 +125,11 @@ margins: scripts/margins.py
 # checks run here. UNIT_RTL_FILES can point at a changed copy of the RTL.
 UNIT_DIR       := $(CHECKS_DIR)/unit_checks
 UNIT_RTL_FILES ?= $(RTL_FILES)
-BENCH_RUNS     := $(shell python3 -c "import json; print(' '.join(run.replace(' ', '@') for run in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_RUNS     := $(shell python3 -c "import json; print(' '.join(run.replace(' ', '@') for run in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
 
 .PHONY: unit-checks
 
-unit-checks: tb/pansharp_tb.sv tb/pansharp_bind.sv design.json
+unit-checks: $(TB_DIR)/pansharp_tb.sv $(TB_DIR)/pansharp_bind.sv $(DESIGN_JSON)
 	$(require_simulator)
 	mkdir -p $(UNIT_DIR)
 	@status=0; index=0; \
@@ -136,7 +137,7 @@ unit-checks: tb/pansharp_tb.sv tb/pansharp_bind.sv design.json
 	    index=$$((index + 1)); \
 	    log=$(UNIT_DIR)/run$$index.log; \
 	    if $(call simulate,pansharp_tb,$$log,$(SIM_MODELS) $(UNIT_RTL_FILES) \
-	           tb/pansharp_tb.sv tb/pansharp_bind.sv $$(echo $$run | tr @ ' ')) \
+	           $(TB_DIR)/pansharp_tb.sv $(TB_DIR)/pansharp_bind.sv $$(echo $$run | tr @ ' ')) \
 	       && grep -q "^BENCH PASS" $$log; then \
 	        echo "pass  run $$index: $$run" | tr @ ' '; \
 	    else \
@@ -310,13 +311,13 @@ density: $(FINAL_DIR)/pansharp.gds scripts/density.py
 BENCH_DIR       := $(CHECKS_DIR)/bench
 BENCH_RTL_FILES ?= $(RTL_FILES)
 BENCH_ARGS      ?=
-LANES2_TOP      := tb/pansharp_lanes2.sv --top pansharp_lanes2
+LANES2_TOP      := $(TB_DIR)/pansharp_lanes2.sv --top pansharp_lanes2
 
 # $(call bench_run,NAME,FILES AND PLUSARGS): one run, passed on BENCH PASS
 define bench_run
 	mkdir -p $(BENCH_DIR)
 	$(call simulate,pansharp_tb,$(BENCH_DIR)/$(1).log,$(SIM_MODELS) $(BENCH_RTL_FILES) \
-	    tb/pansharp_tb.sv $(2) $(BENCH_ARGS)) \
+	    $(TB_DIR)/pansharp_tb.sv $(2) $(BENCH_ARGS)) \
 	    || { grep -m 3 -E "BENCH FAIL|rror" $(BENCH_DIR)/$(1).log; exit 1; }
 	grep -E "^simulated|^BENCH" $(BENCH_DIR)/$(1).log
 	grep -q "^BENCH PASS" $(BENCH_DIR)/$(1).log || { echo "no BENCH PASS in $(BENCH_DIR)/$(1).log"; exit 1; }
@@ -324,17 +325,17 @@ endef
 
 .PHONY: bench-lanes2 bench-line-limit bench-count-wrap bench-long
 
-bench-lanes2: tb/pansharp_tb.sv tb/pansharp_lanes2.sv
+bench-lanes2: $(TB_DIR)/pansharp_tb.sv $(TB_DIR)/pansharp_lanes2.sv
 	$(require_simulator)
 	$(call bench_run,lanes2_workload,$(LANES2_TOP) +test=workload +case=workload)
 	$(call bench_run,lanes2_stalls,$(LANES2_TOP) +test=stalls +case=mixed_heights +seed=2)
 	$(call bench_run,lanes2_pass_reset,$(LANES2_TOP) +test=pass_reset +case=short_stripe)
 
-bench-line-limit: tb/pansharp_tb.sv
+bench-line-limit: $(TB_DIR)/pansharp_tb.sv
 	$(require_simulator)
 	$(call bench_run,line_limit,+test=line_limit +case=line_limit +timeout_us=200000)
 
-bench-count-wrap: tb/pansharp_tb.sv
+bench-count-wrap: $(TB_DIR)/pansharp_tb.sv
 	$(require_simulator)
 	$(call bench_run,count_wrap,+test=count_wrap +case=short_stripe +timeout_us=6000000)
 

@@ -1,0 +1,83 @@
+# ============================================================================
+# pansharp_eco.toml    sign-off of the STRIPE_DONE ECO of release 1.2
+# ============================================================================
+
+include = "signoff/pansharp.limits.toml"
+name    = "pansharp-eco"
+design  = "eco/design.json"
+
+# The ECO's layout; -D layout=... points a working run elsewhere.
+[vars]
+layout = "build/eco/final/pansharp"
+
+[files]
+synth = "build/eco/synth/pansharp.v"
+def   = "$layout.def"
+gds   = "$layout.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/pansharp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pansharp.shift.sdc"]
+
+# The layout is built from the kit's own technology and cell LEF, whose via
+# rules the DEF names; the flow platform's copy names them differently.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# The GDS carries the block's own fill, so the kit's density rules run too.
+[decks]
+density = true
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and their chains are added in the layout; the RTL ties scan_out low"
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["pprot"]
+reason = "APB protection is ignored, as the interface specification states"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.snapshot_cross_request", "u_regs.event_cross_request", "u_regs.reset_cross_request"]
+reason = "level requests of four-phase handshakes from the core to the APB side, each held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.busy_level"]
+reason = "slow status level for STATUS.BUSY, registered once in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.stage2"]
+reason = "synchronized core reset sampled as a level for STATUS.CORE_IN_RESET"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.snapshot_cross_acknowledge", "u_regs.event_cross_acknowledge"]
+reason = "level acknowledges of four-phase handshakes from the APB side to the core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.committed_gain_limit", "u_regs.committed_var_floor", "u_regs.committed_default_gain"]
+reason = "committed set held stable from the snapshot request until its acknowledge falls, captured on the synchronized acknowledge"
