@@ -116,6 +116,14 @@ out_ready held high and MS on time, output pixel p of a stripe is transferred
 in the same cycle as pan pixel p + 5463, and outputs leave one per cycle from
 the first to the last of the stripe.
 
+out_eos marks the last output of every stripe, one that pan_eos ends and one
+that ends at the line limit alike, and with LANES = 2 the last output of each
+of the two passes. A stripe is done in the clk cycle in which its last output
+is accepted, with out_valid and out_ready both high; with LANES = 2 that is
+the last output of the second pass. The stripe done event of section 4.4 is
+recorded in that cycle, and not before, however long the sink holds
+out_ready low.
+
 3. Clocks and resets
 ====================
 
@@ -199,8 +207,10 @@ Offset  Name                Access  Reset         Function
 irq is high while any bit of IRQ_STATUS is set together with its bit of
 IRQ_ENABLE, in the same pclk cycle. Reads of the shadow registers return the
 shadow values, and bits that the map does not name read 0 and ignore writes.
-STATUS.BUSY is high from the snapshot request of a stripe to its last advance,
-seen through a synchronizer. IRQ_STATUS.CORE_RESET is set once for each core
+STATUS.BUSY is high from the snapshot request of a stripe to the cycle in
+which its last output is accepted (section 2.4), seen through a
+synchronizer, so that BUSY falls with the stripe done event. With LANES = 2 it
+stays high between the two passes of a stripe. IRQ_STATUS.CORE_RESET is set once for each core
 reset that the pclk side sees while presetn is released. A core reset at
 power-up, or one already in progress when presetn is released, is not
 recorded.
@@ -244,6 +254,10 @@ and not counted. Once the set is final the snapshot counts, whatever follows.
 4.4 Events
 ----------
 
+The stripe done event is raised in the clk cycle in which the stripe's last
+output is accepted (section 2.4), once for each stripe. The marker error
+event is raised when the pixel that carries the error enters the pipeline.
+
 Each event of the core (stripe done, marker error) is passed to the pclk side
 as a level request answered by a level acknowledge, and counts when the pclk
 side sees its request rise. An event of a kind whose request is still
@@ -257,6 +271,10 @@ Case                                                         Outcome
 ===========================================================  =================================================
 event and a W1C clear of its bit in the same pclk cycle       the bit stays set
 W1C of a bit that is not set                                  no effect
+rst_n while the stripe's last output waits for out_ready      the output is lost and the stripe is not counted:
+                                                              no stripe done event is raised for it
+rst_n in the clk cycles after the acceptance of the last      the event is outstanding, and the row below
+output                                                        applies to it
 rst_n while an event is outstanding                           the request falls; the event is recorded at most
                                                               once, and only if the pclk side had seen it
 presetn while an event is outstanding                         after the release the request is acknowledged
@@ -283,3 +301,22 @@ Mode       test_mode  scan_en  rst_n  presetn
 func       0          0        any    any
 shift      1          1        1      1
 =========  =========  =======  =====  =======
+
+6. Releases
+===========
+
+The table gives each release of the macro and what it changed at this
+interface.
+
+=======  ===================================================  =================================================
+Release  Change                                               Reason
+=======  ===================================================  =================================================
+1.0      first release                                        
+1.1      none at the interface (decap cells, fill, hand-off   the kit's density rules, and constraints that
+         constraints for each mode and corner)                the top reads without the sign-off helper
+1.2      STRIPE_DONE is recorded in the cycle in which the    up to 1.1 the event was recorded one cycle after
+         stripe's last output is accepted, and STATUS.BUSY    the last advance, while up to three outputs could
+         stays high until then (sections 2.4, 4.2 and 4.4);   still wait in the output buffer for out_ready.
+         made as an ECO on the layout of release 1.1          Software that reset the core or handed the output
+                                                              channel on at the event lost those outputs
+=======  ===================================================  =================================================
