@@ -45,22 +45,27 @@ endef
 # runs in the real build folder with its inputs one level below. The scan
 # outputs leave the reference and copies of both netlists, and scan_en is
 # held low, so the proofs cover the functional mode.
-EQUIV_DIR  = $(realpath $(FLOW_DIR))/equivalence
+#
+# EQUIV_NETLIST can name another netlist, such as the final one, with
+# EQUIV_NAME as the folder of its proof.
+EQUIV_NETLIST ?= $(FLOW_DIR)/4_place.v
+EQUIV_NAME    ?= equivalence
+EQUIV_DIR      = $(realpath $(FLOW_DIR))/$(EQUIV_NAME)
 STRIP_SCAN = perl -0pe 's/(module\s+pansharp\s*\([^;]*?)\s*,?\s*\bscan_out\b/$$1/s;' \
                   -e 's/\boutput\s+\[8:0\]\s+scan_out;/wire [8:0] scan_out;/'
 EQUIV_LIBS = "liberty_files: ['$(word 1,$(SLOW_LIBS))', '$(word 2,$(SLOW_LIBS))']"
 EQUIV_RUN  = "clock: ['clk', 'pclk']" "control_rule: off" "constants: {scan_en: 0}" \
              "threads: $(FLOW_THREADS)" "budget_wall_s: $(EQUIV_WALL_S)"
 
-$(FLOW_DIR)/equivalence/pass: $(FLOW_DIR)/4_place.v $(FLOW_DIR)/synth/pansharp.v $(RTL_FILES)
-	rm -rf $(FLOW_DIR)/equivalence
-	mkdir -p $(FLOW_DIR)/equivalence/in
+$(FLOW_DIR)/$(EQUIV_NAME)/pass: $(EQUIV_NETLIST) $(FLOW_DIR)/synth/pansharp.v $(RTL_FILES)
+	rm -rf $(FLOW_DIR)/$(EQUIV_NAME)
+	mkdir -p $(FLOW_DIR)/$(EQUIV_NAME)/in
 	$(SYNTHESIS) ref --top pansharp -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) \
 	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
-	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(FLOW_DIR)/equivalence/ref.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/equivalence/ref.log; exit 1; }
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	$(STRIP_SCAN) $(FLOW_DIR)/synth/pansharp.v > $(EQUIV_DIR)/in/synth.v
-	$(STRIP_SCAN) $(FLOW_DIR)/4_place.v > $(EQUIV_DIR)/in/placed.v
+	$(STRIP_SCAN) $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/placed.v
 	cp -r $(FLOW_DIR)/synth/hints $(EQUIV_DIR)/in/hints
 	printf '%s\n' \
 	    "input_paths:" \
