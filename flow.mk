@@ -136,7 +136,7 @@ pdn:             $(FLOW_DIR)/3_pdn.odb
 place:           $(FLOW_DIR)/4_place.odb
 picture:         $(FLOW_DIR)/4_place.png $(FLOW_DIR)/4_place_units.png
 check-floorplan: $(FLOW_DIR)/check_floorplan.txt
-equivalence:     $(FLOW_DIR)/equivalence/pass
+equivalence:     $(FLOW_DIR)/$(EQUIV_NAME)/pass
 early:           $(FLOW_DIR)/early.txt
 
 flow-ci: place check-floorplan early equivalence
