@@ -46,3 +46,134 @@ eco-bench-lanes2: $(ECO_SOURCES)
 
 eco-bench-line-limit: $(ECO_SOURCES)
 	$(ECO_MAKE) bench-line-limit
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The release database is rebuilt by the main flow. The ECO build reads it
+# and the patched RTL's netlist, and writes its own final database.
+ECO_START_DB   := build/flow/final/pansharp.odb
+ECO_START_DEF  := build/flow/final/pansharp.def
+ECO_REGISTERS  := eco/registers.txt
+ECO_LEFS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+ifdef ECO_BUILD
+
+$(FLOW_DIR)/cones.tcl: $(FLOW_DIR)/synth/pansharp.v $(ECO_REGISTERS) flow/eco_cones.py
+	python3 flow/eco_cones.py $< $(ECO_REGISTERS) $@ $(ECO_LEFS)
+
+$(FLOW_DIR)/8_finish.odb $(FINAL_DIR)/pansharp.odb $(FINAL_DIR)/pansharp.def &: export ECO_START := $(ECO_START_DB)
+$(FLOW_DIR)/8_finish.odb $(FINAL_DIR)/pansharp.odb $(FINAL_DIR)/pansharp.def &: export ECO_CONES := $(FLOW_DIR)/cones.tcl
+$(FLOW_DIR)/8_finish.odb $(FINAL_DIR)/pansharp.odb $(FINAL_DIR)/pansharp.def &: \
+        $(ECO_START_DB) $(FLOW_DIR)/cones.tcl flow/eco_function.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
+	$(call layout,flow/eco_function.tcl,$(FLOW_DIR)/logs/8_eco_function.log)
+	cat $(FLOW_DIR)/reports/finish_summary.txt
+
+endif
+
+.PHONY: eco-synth eco-layout
+
+eco-synth: $(ECO_SOURCES)
+	$(ECO_MAKE) $(ECO_DIR)/synth/pansharp.v
+
+eco-layout: $(ECO_SOURCES)
+	$(MAKE) $(ECO_START_DB)
+	$(ECO_MAKE) $(ECO_DIR)/final/pansharp.odb
+
+# ----------------------------------------------------------------------------
+# Views and checks
+# ----------------------------------------------------------------------------
+
+# The chains are those of the release, because the ECO adds no flop, so
+# the scan shift check takes their lengths from the release's stitch report.
+ECO_CHECK_VARS := SCAN_REPORT=build/flow/logs/4_place.log SIGNOFF_DIR=$(ECO_DIR)/signoff
+ECO_NETLIST    := $(ECO_DIR)/views/pansharp.v
+
+.PHONY: eco-gds eco-views eco-equivalence eco-equivalence-old-logic eco-signoff-checks
+
+eco-gds: eco-layout
+	$(ECO_MAKE) gds
+
+eco-views: eco-gds
+	$(ECO_MAKE) views
+
+# The ECO's final netlist is proved equal to the patched RTL.
+eco-equivalence: $(ECO_SOURCES)
+	$(ECO_MAKE) equivalence EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_NAME=equivalence_final
+
+# The same proof must fail on the final netlist of release 1.1, whose
+# STRIPE_DONE and BUSY logic is the old one.
+ECO_OLD_LOGIC_LOG := $(ECO_DIR)/equivalence_old_logic.log
+
+eco-equivalence-old-logic: $(ECO_SOURCES)
+	$(MAKE) views
+	if $(ECO_MAKE) equivalence EQUIV_NETLIST=$(FLOW_DIR)/views/pansharp.v EQUIV_NAME=equivalence_old_logic \
+	       > $(ECO_OLD_LOGIC_LOG) 2>&1; then \
+	    echo "old logic: FAIL, the release 1.1 netlist was proved equal to the patched RTL"; exit 1; \
+	fi
+	grep -h "Verdict" $(ECO_DIR)/equivalence_old_logic/*.out
+	grep "Verdict" $(ECO_DIR)/equivalence_old_logic/synth_placed.out | grep -qv "Verdict: EQUIVALENT" \
+	    || { echo "old logic: FAIL, the proof of the final netlist gave no verdict of a difference"; \
+	         tail -5 $(ECO_OLD_LOGIC_LOG); exit 1; }
+	echo "old logic: pass, the release 1.1 netlist is not equal to the patched RTL"
+
+# The abstract must keep the outline and every pin of release 1.1.
+# LEF_BEFORE and LEF_AFTER can name other abstracts.
+LEF_BEFORE ?= $(FLOW_DIR)/views/pansharp.lef
+LEF_AFTER  ?= $(ECO_DIR)/views/pansharp.lef
+
+.PHONY: eco-compare-lef
+
+eco-compare-lef: scripts/compare_lef.py
+	$(MAKE) $(LEF_BEFORE)
+	mkdir -p $(ECO_DIR)/checks
+	python3 scripts/compare_lef.py $(LEF_BEFORE) $(LEF_AFTER) > $(ECO_DIR)/checks/lef_comparison.txt; \
+	    status=$$?; cat $(ECO_DIR)/checks/lef_comparison.txt; exit $$status
+
+# Every own check of the release runs on the ECO, the two of the floorplan
+# on the release database, and the two-lane runs, both proofs and the
+# abstract comparison beside them.
+eco-signoff-checks: $(ECO_SOURCES)
+	status=0; \
+	$(MAKE) -k check-floorplan utilization || status=1; \
+	$(ECO_MAKE) $(ECO_CHECK_VARS) -k signoff-checks bench-lanes2 || status=1; \
+	$(MAKE) eco-equivalence eco-equivalence-old-logic eco-compare-lef || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-reset-xcheck
+
+eco-reset-xcheck: $(ECO_SOURCES)
+	$(ECO_MAKE) reset-xcheck
+
+ci: eco-function eco-unit-checks eco-bench-lanes2 eco-reset-xcheck
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The README's pictures of the block are drawn from the ECO's DEF, with a
+# map of the cells that it added and removed, and an enlarged picture of the
+# output corner, where the new STRIPE_DONE gates stand.
+ECO_AREA := 2520 940 2594.88 1020
+
+doc/figures/eco_cells.png: $(ECO_DIR)/final/pansharp.def $(ECO_START_DEF) $(ECO_REGISTERS) flow/eco_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/eco_picture.py \
+	    -rd design=$< -rd start=$(ECO_START_DEF) -rd lefs="$(ECO_LEFS)" \
+	    -rd registers="$$(cat $(ECO_REGISTERS))" -rd picture=$@ -rd width=1600 \
+	    > $(ECO_DIR)/logs/eco_cells.png.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco_cells.png.log; exit 1; }
+	tail -1 $(ECO_DIR)/logs/eco_cells.png.log
+
+doc/figures/eco_area.png: export PICTURE_AREA := $(ECO_AREA)
+doc/figures/eco_area.png: $(ECO_DIR)/final/pansharp.def flow/picture.tcl
+	$(call picture,$<,$@,signals,900)
+
+.PHONY: eco-pictures
+
+eco-pictures: $(ECO_SOURCES)
+	$(ECO_MAKE) doc/figures/layout_small.png doc/figures/layout.png doc/figures/eco_cells.png doc/figures/eco_area.png

@@ -75,6 +75,21 @@ An APB reset (presetn alone) returns the registers to their defaults. The
 stripe in flight finishes on its snapshot, and the next stripe takes the
 default set unless software commits a new one first.
 
+From release 1.2 on, STRIPE_DONE is recorded in the clk cycle in which the
+stripe's last output (the one that carries out_eos) is accepted, and
+STATUS.BUSY stays high until then. With two band lanes it is recorded once,
+at the last output of the second pass. Once software sees STRIPE_DONE, or
+BUSY low after a stripe, every output of that stripe has left the engine,
+so it may assert rst_n or hand the compressor's channel to the next stripe
+without losing outputs. A core reset while the last output still waits for
+out_ready abandons the stripe, which is then not counted.
+
+Release 1.1 and earlier record STRIPE_DONE one cycle after the stripe's last
+pixel enters the pipeline, and drop BUSY at the same point, while up to
+three outputs can still wait in the output buffer for out_ready. With those
+releases software must also wait for the compressor to receive out_eos
+before it resets the core or reuses the channel.
+
 5. Stripe gap
 =============
 
@@ -347,10 +362,11 @@ shift simulation (``make final-scan-shift``).
 14. Views
 =========
 
-``make views`` builds every hand-off view from the finished layout in
-build/flow/views, running the flow first where its results are missing.
-``make gds`` builds the GDS alone. The table lists the views, one file to a
-row.
+``make eco-views`` builds every hand-off view of release 1.2 from the ECO's
+finished layout in build/eco/views, running the release 1.1 flow and the
+ECO first where their results are missing. ``make views`` builds the views
+of release 1.1 in build/flow/views, and ``make gds`` its GDS alone. The
+table lists the views, one file to a row.
 
 ====================================  ===================================================
 File                                  Content

@@ -845,3 +845,13 @@ the first full pass called for no RTL change. The outline is fixed from the
 freeze on: die 2,594.88 x 1,632.96 um, core 2,574.72 x 1,610.28 um at an
 offset of (10.08, 11.34) um. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded with it.
+
+Release 1.2 is the one such change so far. A testbench trial showed that
+STRIPE_DONE was recorded while outputs of the stripe still waited for
+out_ready, and the interface specification now places the event at the
+acceptance of the last output (its section 6 gives the reason). rtl/ and
+tb/ stay at release 1.1. The change is the patch eco/rtl.patch, with
+eco/tb.patch for the testbench, and it is made as a functional ECO on the
+routed database of release 1.1 (run record eco-01). It changes the logic
+in front of two registers, u_seq.event_stripe_done and u_regs.busy_level,
+and adds none.

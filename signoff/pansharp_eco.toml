@@ -18,6 +18,44 @@ gds   = "$layout.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The ECO starts from the routed layout of release 1.1, which make rebuilds
+# from the frozen RTL. Ports, pins, outline, clock tree and every start
+# cell's place stay, but the two gates that nothing reads after the change.
+# Fill and decap cells under the new cells give way, which the check
+# does not count.
+[frozen]
+start  = "build/flow/final/pansharp.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["max_cap7077", "u_regs._0417_"]
+reason = "removed by the change: max_cap7077 fed the old STRIPE_DONE event register from the last advance, and u_regs._0417_ was the old BUSY gate; nothing reads either after the ECO"
+
+# ECO goals, set from the patch before the first sign-off run of the ECO:
+# three new gates
+# (the event AND of out_valid, out_ready and out_eos, and the BUSY OR of the
+# state and out_valid), two gates removed, at most two buffers for each of
+# the five new long wires, fill under at most 14 new cells, no start cell
+# resized or moved, and only the nets that gain or lose a pin rerouted with
+# at most as many again that the router moves.
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 50
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
+
 # Modes
 [[mode]]
 name = "func"
