@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -67,28 +67,34 @@
+@@ -67,40 +67,49 @@
  +test=crossings +case=race                                                                              385        rst_n in each of 32 cycles from the first pixel of a
                                                                                                                     stripe, across its snapshot and its marker error event,
                                                                                                                     then a shadow write while a commit is pending.
@@ -24,8 +24,8 @@
 -The runs take 4.5 ms of simulated time together. The sign-off command takes
 -at most twelve runs, so the stall runs of the cases edges and mixed_heights
 -share one entry, and so do the five cases of the cases test.
-+The runs take 5.5 ms of simulated time together, and 3.3 s in the sign-off
-+command's build of the bench. The sign-off command takes at most twelve
++The runs take 5.5 ms of simulated time together, and 3.3 to 4.0 s in the
++sign-off command's build of the bench. The sign-off command takes at most twelve
 +runs, so the stall runs of the cases edges and mixed_heights share one
 +entry, and so do the five cases of the cases test.
  
@@ -47,12 +47,14 @@
  
  ==================  ==============================================================  ==========  ========  ======================================
  Target              Plusargs                                                        Time (us)   Wall      Stimulus
-@@ -96,11 +102,14 @@
- bench-lanes2        +test=workload +case=workload                                   766         2 s       LANES = 2, both stripes passing twice,
+ ==================  ==============================================================  ==========  ========  ======================================
+-bench-lanes2        +test=workload +case=workload                                   766         2 s       LANES = 2, both stripes passing twice,
++bench-lanes2        +test=workload +case=workload                                   766         1.9 s     LANES = 2, both stripes passing twice,
                                                                                                            two bands a pass
- bench-lanes2        +test=stalls +case=mixed_heights +seed=2                        941         1.4 s     LANES = 2, three stripes with stalls
+-bench-lanes2        +test=stalls +case=mixed_heights +seed=2                        941         1.4 s     LANES = 2, three stripes with stalls
 -bench-lanes2        +test=pass_reset +case=short_stripe                             375         0.8 s     LANES = 2, rst_n twice in the second
-+bench-lanes2        +test=pass_reset +case=short_stripe                             382         0.8 s     LANES = 2, rst_n twice in the second
++bench-lanes2        +test=stalls +case=mixed_heights +seed=2                        941         2.6 s     LANES = 2, three stripes with stalls
++bench-lanes2        +test=pass_reset +case=short_stripe                             382         0.7 s     LANES = 2, rst_n twice in the second
                                                                                                            pass of a 12-line stripe, each time
 -                                                                                                          followed by a restart
 -bench-line-limit    +test=line_limit +case=line_limit +timeout_us=200000            146,080     3.2 min   A 65,532-line stripe without pan_eos,
