@@ -99,25 +99,25 @@ eco-gds: eco-layout
 eco-views: eco-gds
 	$(ECO_MAKE) views
 
-# The ECO's final netlist is proved equal to the patched RTL.
+# The ECO's final netlist is proved equal to the patched RTL. Its unchanged
+# part comes from the release's synthesis, so its registers are matched by
+# behaviour from reset rather than by name.
 eco-equivalence: $(ECO_SOURCES)
-	$(ECO_MAKE) equivalence EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_NAME=equivalence_final
+	$(ECO_MAKE) equivalence EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_NAME=equivalence_final EQUIV_FINAL_MODE=replace
 
 # The same proof must fail on the final netlist of release 1.1, whose
-# STRIPE_DONE and BUSY logic is the old one.
+# STRIPE_DONE and BUSY logic is the old one, and name both changed registers.
+# Its search is bounded, because it cannot end in a proof.
 ECO_OLD_LOGIC_LOG := $(ECO_DIR)/equivalence_old_logic.log
 
 eco-equivalence-old-logic: $(ECO_SOURCES)
 	$(MAKE) views
 	if $(ECO_MAKE) equivalence EQUIV_NETLIST=$(FLOW_DIR)/views/pansharp.v EQUIV_NAME=equivalence_old_logic \
-	       > $(ECO_OLD_LOGIC_LOG) 2>&1; then \
+	       EQUIV_FINAL_MODE=replace EQUIV_SEARCH_S=120 > $(ECO_OLD_LOGIC_LOG) 2>&1; then \
 	    echo "old logic: FAIL, the release 1.1 netlist was proved equal to the patched RTL"; exit 1; \
 	fi
-	grep -h "Verdict" $(ECO_DIR)/equivalence_old_logic/*.out
-	grep "Verdict" $(ECO_DIR)/equivalence_old_logic/synth_placed.out | grep -qv "Verdict: EQUIVALENT" \
-	    || { echo "old logic: FAIL, the proof of the final netlist gave no verdict of a difference"; \
-	         tail -5 $(ECO_OLD_LOGIC_LOG); exit 1; }
-	echo "old logic: pass, the release 1.1 netlist is not equal to the patched RTL"
+	$(call equivalence_difference,$(ECO_DIR)/equivalence_old_logic,$$(cat $(ECO_REGISTERS)))
+	echo "old logic: pass, the release 1.1 netlist differs from the patched RTL at the changed registers"
 
 # The abstract must keep the outline and every pin of release 1.1.
 # LEF_BEFORE and LEF_AFTER can name other abstracts.
@@ -133,13 +133,14 @@ eco-compare-lef: scripts/compare_lef.py
 	    status=$$?; cat $(ECO_DIR)/checks/lef_comparison.txt; exit $$status
 
 # Every own check of the release runs on the ECO, the two of the floorplan
-# on the release database, and the two-lane runs, both proofs and the
-# abstract comparison beside them.
+# on the release database, and the two-lane runs, the proof against the
+# patched RTL and the abstract comparison beside them. The proof that must
+# fail on the old logic (eco-equivalence-old-logic) is run apart.
 eco-signoff-checks: $(ECO_SOURCES)
 	status=0; \
 	$(MAKE) -k check-floorplan utilization || status=1; \
 	$(ECO_MAKE) $(ECO_CHECK_VARS) -k signoff-checks bench-lanes2 || status=1; \
-	$(MAKE) eco-equivalence eco-equivalence-old-logic eco-compare-lef || status=1; \
+	$(MAKE) eco-equivalence eco-compare-lef || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

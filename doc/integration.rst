@@ -75,8 +75,8 @@ An APB reset (presetn alone) returns the registers to their defaults. The
 stripe in flight finishes on its snapshot, and the next stripe takes the
 default set unless software commits a new one first.
 
-From release 1.2 on, STRIPE_DONE is recorded in the clk cycle in which the
-stripe's last output (the one that carries out_eos) is accepted, and
+From release 1.2 on, STRIPE_DONE is recorded at the end of the clk cycle in
+which the stripe's last output (the one that carries out_eos) is accepted, and
 STATUS.BUSY stays high until then. With two band lanes it is recorded once,
 at the last output of the second pass. Once software sees STRIPE_DONE, or
 BUSY low after a stripe, every output of that stripe has left the engine,

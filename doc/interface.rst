@@ -121,8 +121,8 @@ that ends at the line limit alike, and with LANES = 2 the last output of each
 of the two passes. A stripe is done in the clk cycle in which its last output
 is accepted, with out_valid and out_ready both high; with LANES = 2 that is
 the last output of the second pass. The stripe done event of section 4.4 is
-recorded in that cycle, and not before, however long the sink holds
-out_ready low.
+raised by the rising clk edge that ends that cycle, and never earlier,
+however long the sink holds out_ready low.
 
 3. Clocks and resets
 ====================
@@ -254,9 +254,10 @@ and not counted. Once the set is final the snapshot counts, whatever follows.
 4.4 Events
 ----------
 
-The stripe done event is raised in the clk cycle in which the stripe's last
-output is accepted (section 2.4), once for each stripe. The marker error
-event is raised when the pixel that carries the error enters the pipeline.
+The stripe done event is raised by the clk edge that ends the cycle in which
+the stripe's last output is accepted (section 2.4), once for each stripe.
+The marker error event is raised by the edge at which the pixel that carries
+the error enters the pipeline.
 
 Each event of the core (stripe done, marker error) is passed to the pclk side
 as a level request answered by a level acknowledge, and counts when the pclk
@@ -314,9 +315,9 @@ Release  Change                                               Reason
 1.0      first release                                        
 1.1      none at the interface (decap cells, fill, hand-off   the kit's density rules, and constraints that
          constraints for each mode and corner)                the top reads without the sign-off helper
-1.2      STRIPE_DONE is recorded in the cycle in which the    up to 1.1 the event was recorded one cycle after
-         stripe's last output is accepted, and STATUS.BUSY    the last advance, while up to three outputs could
-         stays high until then (sections 2.4, 4.2 and 4.4);   still wait in the output buffer for out_ready.
-         made as an ECO on the layout of release 1.1          Software that reset the core or handed the output
-                                                              channel on at the event lost those outputs
+1.2      STRIPE_DONE is recorded at the end of the cycle in   up to 1.1 the event was recorded one cycle after
+         which the stripe's last output is accepted, and      the last advance, while up to three outputs could
+         STATUS.BUSY stays high until then (sections 2.4,     still wait in the output buffer for out_ready.
+         4.2 and 4.4); made as an ECO on the layout of        Software that reset the core or handed the output
+         release 1.1                                          channel on at the event lost those outputs
 =======  ===================================================  =================================================

@@ -119,3 +119,19 @@ reason = "level acknowledges of four-phase handshakes from the APB side to the c
 scheme = "qualified"
 from   = ["u_regs.committed_gain_limit", "u_regs.committed_var_floor", "u_regs.committed_default_gain"]
 reason = "committed set held stable from the snapshot request until its acknowledge falls, captured on the synchronized acknowledge"
+
+# Faults of the ECO's event logic, planted in the patched copy of the RTL.
+# The first drops out_ready from the stripe done condition, which the
+# sign-off bench must catch. The second drops the pass condition, which
+# shows only with two band lanes, outside the sign-off bench list, so the
+# two-lane runs are its test.
+[[fault]]
+name  = "stripe_done_without_out_ready"
+build = '''sed -i 's/out_valid && out_ready && out_eos && last_pass/out_valid \&\& out_eos \&\& last_pass/' build/eco/rtl/pansharp_seq.sv && grep -q 'out_valid && out_eos && last_pass;' build/eco/rtl/pansharp_seq.sv'''
+fails = "bench"
+
+[[fault]]
+name    = "stripe_done_on_first_pass"
+build   = '''sed -i 's/out_valid && out_ready && out_eos && last_pass/out_valid \&\& out_ready \&\& out_eos/' build/eco/rtl/pansharp_seq.sv && grep -q 'out_valid && out_ready && out_eos;' build/eco/rtl/pansharp_seq.sv'''
+command = "make -s -o build/eco/sources.txt eco-bench-lanes2 CHECK_THREADS=4"
+says    = "BENCH FAIL"
