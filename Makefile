@@ -88,5 +88,8 @@ fill-timing-parallel:
 final-reset-xcheck:
 	$(MAKE) reset-xcheck NETLIST=$(FINAL_NETLIST)
 
+# SIGNOFF_ARGS can add --record, which renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff-full:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full

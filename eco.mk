@@ -161,7 +161,7 @@ ci: eco-function eco-unit-checks eco-bench-lanes2 eco-reset-xcheck
 # The README's pictures of the block are drawn from the ECO's DEF, with a
 # map of the cells that it added and removed, and an enlarged picture of the
 # output corner, where the new STRIPE_DONE gates stand.
-ECO_AREA := 2520 940 2594.88 1020
+ECO_AREA := 2566 966 2592 996
 
 doc/figures/eco_cells.png: $(ECO_DIR)/final/pansharp.def $(ECO_START_DEF) $(ECO_REGISTERS) flow/eco_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/eco_picture.py \
@@ -170,9 +170,12 @@ doc/figures/eco_cells.png: $(ECO_DIR)/final/pansharp.def $(ECO_START_DEF) $(ECO_
 	    > $(ECO_DIR)/logs/eco_cells.png.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco_cells.png.log; exit 1; }
 	tail -1 $(ECO_DIR)/logs/eco_cells.png.log
 
-doc/figures/eco_area.png: export PICTURE_AREA := $(ECO_AREA)
-doc/figures/eco_area.png: $(ECO_DIR)/final/pansharp.def flow/picture.tcl
-	$(call picture,$<,$@,signals,900)
+doc/figures/eco_area.png: $(ECO_DIR)/final/pansharp.def $(ECO_START_DEF) $(ECO_REGISTERS) flow/eco_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/eco_picture.py \
+	    -rd design=$< -rd start=$(ECO_START_DEF) -rd lefs="$(ECO_LEFS)" \
+	    -rd registers="$$(cat $(ECO_REGISTERS))" -rd picture=$@ -rd width=1100 -rd area="$(ECO_AREA)" \
+	    > $(ECO_DIR)/logs/eco_area.png.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco_area.png.log; exit 1; }
+	tail -1 $(ECO_DIR)/logs/eco_area.png.log
 
 .PHONY: eco-pictures
 

@@ -5,6 +5,7 @@
 # KLayout ignores sys.exit in a script, so every fault raises instead.
 # klayout -z -r flow/eco_picture.py -rd design=DEF -rd start=DEF
 #         -rd lefs="LEF ..." -rd registers="NAME ..." -rd picture=PNG -rd width=PIXELS
+#         [-rd area="X0 Y0 X1 Y1"]
 
 import re
 
@@ -75,11 +76,17 @@ if not added and not removed:
 # ----------------------------------------------------------------------------
 
 # The whole die with every cell in grey, and each added or removed cell as a
-# marker large enough to see, labelled with its name and cell.
+# marker large enough to see, labelled with its name and cell. With an area
+# (um) the picture shows that area alone, every cell at its size.
+view = die
+enlarged = "area" in globals() and area != ""
+if enlarged:
+    view = [float(value) for value in area.split()]
 margin = 20
+left = 360 if enlarged else margin
 image_width = int(width)
-scale = (image_width - 2 * margin) / (die[2] - die[0])
-image_height = int(round((die[3] - die[1]) * scale)) + 2 * margin
+scale = (image_width - left - margin) / (view[2] - view[0])
+image_height = int(round((view[3] - view[1]) * scale)) + 2 * margin + (30 if enlarged else 0)
 
 image = pya.QImage(image_width, image_height, pya.QImage.Format_RGB32)
 image.fill(0xffffff)
@@ -87,21 +94,28 @@ painter = pya.QPainter(image)
 
 
 def rectangle(box):
-    return pya.QRectF(margin + (box[0] - die[0]) * scale, margin + (die[3] - box[3]) * scale,
+    return pya.QRectF(left + (box[0] - view[0]) * scale, margin + (view[3] - box[3]) * scale,
                       (box[2] - box[0]) * scale, (box[3] - box[1]) * scale)
 
 
 def centre(box):
-    return pya.QPointF(margin + ((box[0] + box[2]) / 2 - die[0]) * scale,
-                       margin + (die[3] - (box[1] + box[3]) / 2) * scale)
+    return pya.QPointF(left + ((box[0] + box[2]) / 2 - view[0]) * scale,
+                       margin + (view[3] - (box[1] + box[3]) / 2) * scale)
 
 
-painter.setPen(pya.QPen(pya.Qt.NoPen))
-for master, box in cells.values():
-    if classes.get(master) == "BLOCK":
-        painter.fillRect(rectangle(box), pya.QColor(0xc8c8c8))
-    else:
-        painter.fillRect(rectangle(box), pya.QColor(0xe4e4e4))
+def inside(box):
+    return box[2] > view[0] and box[0] < view[2] and box[3] > view[1] and box[1] < view[3]
+
+
+painter.setPen(pya.QPen(pya.QColor(0x909090)) if enlarged else pya.QPen(pya.Qt.NoPen))
+for name, (master, box) in cells.items():
+    if not inside(box):
+        continue
+    colour = 0xc8c8c8 if classes.get(master) == "BLOCK" else 0xe4e4e4
+    if enlarged and name in added:
+        colour = 0xf4a0a0
+    painter.setBrush(pya.QBrush(pya.QColor(colour)))
+    painter.drawRect(rectangle(box))
 
 outline = pya.QPen(pya.QColor(0x000000))
 painter.setPen(outline)
@@ -109,10 +123,40 @@ painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
 painter.drawRect(rectangle(die))
 
 painter.setFont(pya.QFont("DejaVu Sans", 11))
+
+# Enlarged, every cell of the area is named in a column on the left, with a
+# line to the cell, in the colour of its kind.
+if enlarged:
+    named = sorted(((name, master, box) for name, (master, box) in cells.items() if inside(box)),
+                   key=lambda cell: (-cell[2][3], cell[2][0]))
+    for name, master, box in [(name, master, box) for name, (master, box) in removed.items() if inside(box)]:
+        named.append((name, master, box))
+    rows = max(len(named), 1)
+    step = min(22.0, (image_height - 60.0) / rows)
+    for index, (name, master, box) in enumerate(named):
+        colour = 0x606060
+        if name in added:
+            colour = 0xd62728
+        elif name in removed:
+            colour = 0x1f77b4
+        elif name in changed:
+            colour = 0x2ca02c
+        y = 30 + index * step
+        painter.setPen(pya.QPen(pya.QColor(colour)))
+        painter.drawText(pya.QPointF(margin + 6, y), f"{name} ({master.replace('sg13g2_', '')})")
+        painter.drawLine(pya.QPointF(left - 20, y - 4), centre(box))
+
 labels = []
 for kind, group, colour in (("added", added, 0xd62728), ("removed", removed, 0x1f77b4),
                             ("changed", changed, 0x2ca02c)):
     for name, (master, box) in sorted(group.items(), key=lambda item: item[1][1]):
+        if not inside(box):
+            continue
+        if enlarged:
+            painter.setPen(pya.QPen(pya.QColor(colour)))
+            painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
+            painter.drawRect(rectangle(box))
+            continue
         point = centre(box)
         painter.setPen(pya.QPen(pya.QColor(colour)))
         painter.setBrush(pya.QBrush(pya.QColor(colour)) if kind != "removed" else pya.QBrush(pya.Qt.NoBrush))
@@ -130,9 +174,13 @@ for kind, group, colour in (("added", added, 0xd62728), ("removed", removed, 0x1
         painter.drawText(pya.QPointF(x, y), text)
 
 painter.setPen(pya.QPen(pya.QColor(0x000000)))
-painter.drawText(pya.QPointF(margin + 6, image_height - margin - 6),
-                 f"red: {len(added)} cells added, blue ring: {len(removed)} cells removed, "
-                 f"green square: the {len(changed)} registers whose logic changed (fill and decap cells left out)")
+if enlarged:
+    legend = (f"x {view[0]:.0f} to {view[2]:.0f} um, y {view[1]:.0f} to {view[3]:.0f} um; "
+              f"added in red, removed in blue, fill left out")
+else:
+    legend = (f"red: {len(added)} cells added, blue ring: {len(removed)} cells removed, "
+              f"green square: the {len(changed)} registers whose logic changed (fill and decap cells left out)")
+painter.drawText(pya.QPointF(margin + 6, image_height - 8), legend)
 painter.end()
 
 if not image.save(picture, "PNG"):

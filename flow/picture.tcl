@@ -23,9 +23,4 @@ if {$::env(PICTURE_VIEW) eq "signals"} {
     error "unknown picture view $::env(PICTURE_VIEW), expected all or signals"
 }
 
-# An enlarged picture shows one area, in um.
-if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
-    lappend view_options -area $::env(PICTURE_AREA)
-}
-
 save_image -width $::env(PICTURE_WIDTH) {*}$view_options $::env(PICTURE_FILE)
