@@ -55,18 +55,13 @@ EQUIV_DIR      = $(realpath $(FLOW_DIR))/$(EQUIV_NAME)
 # The second proof pairs registers one to one. A netlist whose unchanged
 # part comes from an earlier synthesis than the reference, such as an ECO's,
 # has clock gates of other names, so EQUIV_FINAL_MODE=replace proves it with
-# registers free from reset instead. EQUIV_SEARCH_S bounds the search of a
-# proof that is expected to fail.
+# registers free from reset instead.
 EQUIV_FINAL_MODE ?= strict
 ifeq ($(EQUIV_FINAL_MODE),replace)
 EQUIV_FINAL_RUN = "mode: replace" "golden_x: free" "coarse_cells: true" "reset: {rst_n: 0, presetn: 0}" \
                   "reset_cycles: 2" "clock_gates: as_enables"
 else
 EQUIV_FINAL_RUN = "mode: strict"
-endif
-EQUIV_SEARCH_S ?=
-ifneq ($(EQUIV_SEARCH_S),)
-export EQCHECK_SEARCH_S := $(EQUIV_SEARCH_S)
 endif
 STRIP_SCAN = perl -0pe 's/(module\s+pansharp\s*\([^;]*?)\s*,?\s*\bscan_out\b/$$1/s;' \
                   -e 's/\boutput\s+\[8:0\]\s+scan_out;/wire [8:0] scan_out;/'
