@@ -107,13 +107,12 @@ eco-equivalence: $(ECO_SOURCES)
 
 # The same proof must fail on the final netlist of release 1.1, whose
 # STRIPE_DONE and BUSY logic is the old one, and name both changed registers.
-# Its search is bounded, because it cannot end in a proof.
 ECO_OLD_LOGIC_LOG := $(ECO_DIR)/equivalence_old_logic.log
 
 eco-equivalence-old-logic: $(ECO_SOURCES)
 	$(MAKE) views
 	if $(ECO_MAKE) equivalence EQUIV_NETLIST=$(FLOW_DIR)/views/pansharp.v EQUIV_NAME=equivalence_old_logic \
-	       EQUIV_FINAL_MODE=replace EQUIV_SEARCH_S=120 > $(ECO_OLD_LOGIC_LOG) 2>&1; then \
+	       EQUIV_FINAL_MODE=replace > $(ECO_OLD_LOGIC_LOG) 2>&1; then \
 	    echo "old logic: FAIL, the release 1.1 netlist was proved equal to the patched RTL"; exit 1; \
 	fi
 	$(call equivalence_difference,$(ECO_DIR)/equivalence_old_logic,$$(cat $(ECO_REGISTERS)))
