@@ -27,6 +27,8 @@ release-1.0          5221607   sign-off    +0.707     0          +0.075    0    
 views-03             a1cb900   views       +0.707     0          +0.075    -         -      -
 route-05             b8b4c49   sign-off    +0.707     0          +0.075    0         1      1.142 mm2
 release-1.1          0377321   sign-off    +0.707     0          +0.075    0         1      1.142 mm2
+eco-01               dad13aa   sign-off    +0.707     0          +0.075    -         1      1.142 mm2
+release-1.2          COMMIT12  sign-off    +0.707     0          +0.075    -         1      1.142 mm2
 ===================  ========  ==========  =========  =========  ========  ========  =====  ===========
 
 From route-01 on, WNS, TNS and hold are the flow's own figures after fill,
@@ -40,11 +42,16 @@ made for the release (run record route-04, section 5). Route-05 is route-04
 with decap cells and fill; its figures are timed without fill, as sign-off
 times it, and its one DRC marker is the kit's TopMetal2 density minimum,
 which stays pending. release-1.1 is the clean rebuild of route-05 that
-`make signoff` made for the release (run record route-05, section 5). n/r marks a figure that was not
-recorded, and n/f a check that did not finish.
+`make signoff` made for the release (run record route-05, section 5).
+eco-01 is the functional ECO of release 1.2 on the routed database of
+release 1.1. It reroutes only the nets that it touched, incrementally, so
+it has no overflow figure of its own. release-1.2 is the clean rebuild of
+eco-01 that `make signoff` made for the release (run record eco-01, section
+8). n/r marks a figure that was not recorded, and n/f a check that did not
+finish.
 
 Records: synth-01-enable-muxes.rst, place-01-first-placement.rst,
 route-01-first-full-flow.rst, route-02-well-spacing.rst,
 route-03-sign-off.rst, route-04-clock-tree-correlation.rst,
 views-01-model-comparison.rst, views-02-model-comparison.rst,
-views-03-handoff-sdc.rst, route-05-fill.rst.
+views-03-handoff-sdc.rst, route-05-fill.rst, eco-01-stripe-done.rst.

@@ -12,26 +12,28 @@ regression rows and the expansion rows.
 
 ![Layout of pansharp](doc/figures/layout_small.png)
 
-The finished block of run route-05, drawn by `make layout-picture` from the
-final DEF, which holds no fill: eight
+The finished block of release 1.2 (run eco-01), drawn by `make eco-pictures`
+from the ECO's final DEF, which holds no fill: eight
 SRAMs in four rows of two with their pins facing the two logic bands, the
 west channel and the spine between the columns, the east column with the
 gain, injection and register units, and the Metal5 and TopMetal1 power grid
 over the whole core. Larger pictures of the layout and of the cells by unit
 are in the specification, section 7.1.
 
-Release 1.1 is not signed off. Its sign-off run ends in SIGNOFF OPEN with
-one item pending, the kit's global TopMetal2 density minimum, which the
-block cannot meet because TopMetal2 belongs to the top. Every other check
-passes, the kit's density rules among them. Section "Releases" gives the
-commits and runs, and section "Status" lists what was not checked.
+Release 1.2 is the current design. It records STRIPE_DONE when the
+stripe's last output has been accepted, and was made as an ECO on the
+layout of release 1.1. It is not signed off: its sign-off run ends in
+SIGNOFF OPEN with one item pending, the kit's global TopMetal2 density
+minimum, which the block cannot meet because TopMetal2 belongs to the top.
+Every other check passes, the kit's density rules and the ECO's [frozen]
+checks among them. Section "Releases" gives the commits and runs, and
+section "Status" lists what was not checked.
 
 ## Targets and results
 
 The table gives each target of the specification against the result of run
-route-05, read from the sign-off report of release 1.1 and from the
-project's own checks. The run records in runs/ give the
-history.
+eco-01, read from the sign-off report of release 1.2 and from the project's
+own checks. The run records in runs/ give the history.
 
 | Target | Specification | Result | Measured by |
 |---|---|---|---|
@@ -40,7 +42,7 @@ history.
 | APB clock pclk | 20 ns (50 MHz), asynchronous to clk | met; 8 of 8 crossing items pass | sign-off slack and crossings |
 | Scan shift mode | 25 MHz on clk and pclk | met; 9 chains shift their patterns through on the final netlist | sign-off slack, `make final-scan-shift` |
 | Full scan | every flop on a chain | 8,634 of 8,638 flops on 9 chains; the 4 reset synchronizer flops are off the chains (specification section 6) | floorplan check, scan shift |
-| Clock gating | register banks and SRAMs behind gates | 1,443 sg13g2_slgcp_1 gates, 8 of them in the SRAM wrappers; 8,349 of 8,638 register bits behind a gate | synthesis netlist and log |
+| Clock gating | register banks and SRAMs behind gates | 1,443 sg13g2_slgcp_1 gates, 8 of them in the SRAM wrappers; 8,349 of 8,638 register bits behind a gate | release 1.1 synthesis netlist and log, kept by the ECO |
 | Insertion delay at slow, clock pin to every flop and SRAM | at most 2.7 ns | clk 2.083 ns (0.951 ns at fast), pclk 1.048 ns; clk tree 7 to 9 levels | `make insertion-delay` |
 | Input delay on pan and MS | 3.5 ns | met | sign-off slack |
 | Output delay on the sharpened output | 4.3 ns | met | sign-off slack |
@@ -51,10 +53,12 @@ history.
 | Static IR drop | at most 3% per rail | VDD 0.042%, VSS 0.042% | sign-off ir |
 | Gain-path latency | fixed, at most 13 cycles, equal in RTL and every netlist | 13 advances; the bench checks the pan-to-output latency exactly on the RTL and in gate simulation of the synthesized and final netlists | bench, sign-off gatesim |
 | Throughput | one four-band pixel per cycle across a stripe | 1.0000 output pixels per cycle | bench workload run, sign-off goals |
-| Size | about 33,000 cells (estimate), at most 66,000 | 56,708 cells after synthesis | sign-off size |
+| Size | about 33,000 cells (estimate), at most 66,000 | 56,734 cells after synthesis of the patched RTL (56,708 in release 1.1) | sign-off size |
 | DRC and LVS | clean, no waiver | no DRC marker with the kit's main and extra rules; LVS clean with the fill | sign-off drc and lvs |
 | Density (kit's rules) | every rule met | all met but TM2.c: TopMetal2 is the top's and holds 0% against a global minimum of 25% (pending); Activ 38.9%, Metal1 to Metal5 41.7 to 53.1%, TopMetal1 33.8% | sign-off drc with density, `make density` |
-| Power (no target) | | 65.36 mW at typical (1.20 V, 25 C), with the workload run's activity | sign-off power |
+| Power (no target) | | 65.37 mW at typical (1.20 V, 25 C), with the workload run's activity | sign-off power |
+| Stripe done event and STATUS.BUSY | at the acceptance of the stripe's last output (interface specification, sections 2.4 and 4.4) | met: nothing recorded and BUSY high while the sink holds the last outputs 250 cycles, one event after the acceptance, on 12-line, line-limit and two-lane stripes | bench done_reset, sign-off gatesim, `make eco-bench-line-limit`, `make eco-bench-lanes2` |
+| ECO on release 1.1 | ports, pins, outline, clock tree and placement kept | 7 cells added, 2 removed, none moved or resized, 15 nets rerouted; abstract identical to release 1.1's | sign-off frozen and goals, `make eco-compare-lef` |
 
 The flow's own timing gives setup +0.707 ns at slow and hold +0.075 ns at
 fast, within 1 ps of the sign-off command's, because the flow reads the same
@@ -76,25 +80,38 @@ with the unit checks bound in, the two-lane bench runs, synthesis, the floorplan
 power grid and placement, the floorplan check, the early sign-off on the
 placed DEF, the equivalence check of the placed netlist against the RTL, the
 scan shift simulation through all nine chains, the four-state reset check of
-the RTL and the utilization check. From an empty build folder it takes about
-4 minutes on 8 threads.
+the RTL and the utilization check. It then applies the ECO's patches to
+copies of rtl/ and tb/ under build/eco and runs the same function checks on
+the ECO's configuration, the unit checks, the two-lane runs and the
+four-state reset check of the patched RTL. From an empty build folder it
+takes about 8 minutes on 8 threads.
 
-`make signoff` rebuilds the block from a clean checkout to the hand-off views
-and runs the sign-off command and the project's own checks: insertion delay at
-slow and fast, floorplan, utilization, unit checks, the scan shift and
-four-state reset checks on the final netlist, the abstract check, the
-comparison of each timing model with the flat block, the line-limit bench run,
-the timing with fill, the density report, and the hand-off SDC against the
-sign-off run's slack. It then prints the worst endpoints by class
-(`make margins`). It runs outside CI and takes about 90 minutes, most of them
-in the DRC with the kit's extra and density rules.
-`make bench-count-wrap` (65,538 stripes, about 90 minutes) runs outside both.
+`make signoff` builds release 1.2 from a clean checkout: it rebuilds the
+release 1.1 block from the frozen RTL, makes the ECO on its routed database,
+builds the hand-off views from the ECO, and runs the sign-off command on the
+ECO's configuration (signoff/pansharp_eco.toml) and the project's own
+checks: insertion delay at slow and fast, floorplan and utilization (on the
+release database, whose floorplan and placement the ECO keeps), unit checks,
+the scan shift and four-state reset checks on the final netlist, the
+abstract check, the comparison of each timing model with the flat block, the
+line-limit and two-lane bench runs, the timing with fill, the density
+report, the hand-off SDC against the sign-off run's slack, the equivalence
+proof of the final netlist against the patched RTL and the comparison of the
+abstract with release 1.1's. It then prints the worst endpoints by class
+(`make margins`). It runs outside CI and takes about 100 minutes, most of
+them in the DRC with the kit's extra and density rules. `make
+signoff-frozen` does the same for release 1.1 alone, on its own
+configuration (signoff/pansharp.toml). `make eco-equivalence-old-logic`
+(about 7 minutes) shows that the proof fails on the release 1.1 netlist,
+and `make bench-count-wrap` (65,538 stripes, about 90 minutes) runs outside
+both.
 
-`make views` builds the hand-off views in build/flow/views: the GDS, the
-abstract LEF, Liberty models of the func and shift modes at the slow and fast
-corners, the netlist, SPEF at both corners and the SDC of each mode and
-corner. The integration notes (doc/integration.rst) describe them and what the
-chip top needs.
+`make eco-views` builds the hand-off views of release 1.2 in
+build/eco/views, and `make views` those of release 1.1 in build/flow/views:
+the GDS, the abstract LEF, Liberty models of the func and shift modes at the
+slow and fast corners, the netlist, SPEF at both corners and the SDC of each
+mode and corner. The integration notes (doc/integration.rst) describe them
+and what the chip top needs.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -112,7 +129,8 @@ together with OpenROAD, KLayout, Magic, Netgen and Verilator.
 | model/        | bit-exact reference model in Python |
 | tests/cases/  | stimulus and expected outputs, generated by the model |
 | constraints/  | SDC by mode (func, shift) |
-| flow/         | layout scripts by stage |
+| flow/         | layout scripts by stage, and the functional ECO stage |
+| eco/          | the ECO's patches against rtl/ and tb/, its design file and its changed registers |
 | scripts/      | the project's own checks |
 | tools/        | tool-specific make include, synthesis script and notes |
 | signoff/      | sign-off configuration and locked limits |
@@ -120,6 +138,15 @@ together with OpenROAD, KLayout, Magic, Netgen and Verilator.
 | runs/         | run table and run records |
 
 ## Releases
+
+Release 1.2 is the design of commit COMMIT12, tagged v1.2. It records
+STRIPE_DONE, and drops STATUS.BUSY, only when the stripe's last output has
+been accepted (interface specification, sections 2.4, 4.2, 4.4 and 6). The
+change was made as a functional ECO on the routed database of release 1.1:
+rtl/ and tb/ stay as they were, and eco/ holds the patches that make applies
+to copies of them. The ECO added 7 cells and removed 2, moved and resized
+none, and rerouted 15 nets. Ports, pins, outline, clock tree and the
+abstract are those of release 1.1 (run record eco-01). RELEASE12RESULT
 
 Release 1.1 is the design of commit 0377321, tagged v1.1. It adds decap
 cells in the rows and fill in the GDS, the kit's density rules in sign-off,
@@ -144,6 +171,11 @@ integration notes give their use at the chip top.
 
 ## Status
 
+Closed in release 1.2: STRIPE_DONE and STATUS.BUSY at the acceptance of the
+stripe's last output, in the sign-off bench on the patched RTL and on the
+ECO's final netlist, and in the line-limit and two-lane runs (sections 2, 3
+and 6 of the ECO's testbench README, which eco/tb.patch makes from
+tb/README.rst in build/eco/tb), with the ECO's layout under every sign-off check.
 Closed in release 1.1: the kit's density rules but TM2.c, the hand-off
 SDC against sign-off within 1 ps (run record views-03), and the three core
 reset cases of the testbench.
@@ -183,15 +215,28 @@ The points below were not checked, or hold with a limitation:
 - One mutant survives the sign-off mutant check: bit 1 of window_valid in
   u_pyr1 stuck at 1, which changes nothing at the ports. The unit checks of
   `make unit-checks` catch it (tb/README.rst, section 7).
-- A core reset that meets a snapshot in the cycles where the crossing
-  decides its outcome is judged by the outcome that the bench reads back
-  (SNAPSHOT_COUNT, IRQ_STATUS, the output), and everything after it is held
-  to that one. The interface specification does not say in which cycle
-  STRIPE_DONE is recorded: the design records it while the last outputs of
-  the stripe may still wait for out_ready, so a core reset then cuts a
-  stripe that is already counted. The bench requires only that a reset four
-  or more outputs before the end records nothing (tb/README.rst, sections 5
-  and 6).
+- A core reset that meets a snapshot or an event in the cycles where the
+  crossing decides its outcome is judged by the outcome that the bench
+  reads back (SNAPSHOT_COUNT, STRIPE_COUNT, IRQ_STATUS, the output), and
+  everything after it is held to that one.
+- The ECO's tests leave some cases unsimulated: a core reset just after a
+  held last output is accepted, presetn while the last output waits, a core
+  reset while the first pass's last output waits with two lanes, and the
+  cycle in which BUSY falls. The holds of the two-lane and line-limit
+  stripes, and the only test that catches a stripe done condition without
+  its pass term (a fault of the ECO's configuration), run outside the
+  sign-off bench list, because that bench keeps four lanes and short runs.
+  The count-wrap run was not repeated for release 1.2 (the ECO's testbench
+  README, sections 2, 6 and 8).
+- Release 1.1 records STRIPE_DONE one cycle after the last advance, while
+  up to three outputs may still wait for out_ready. Tops that take release
+  1.1 must wait for the output stream's out_eos instead (integration notes,
+  section 4).
+- The ECO's final netlist keeps the clock gates of the release's synthesis,
+  so the project's own proof matches its registers by behaviour from reset
+  rather than by name. The same proof on the release 1.1 netlist ends with
+  no proof and names the two changed registers as the only points that
+  differ, rather than with a counterexample (run record eco-01).
 - The synthesized block has 56,708 cells against the estimate of 33,000 in
   the specification, within the limit of 66,000. The specification's sizes
   section explains the difference unit by unit. LANES = 4 is built, because
