@@ -209,9 +209,10 @@ IRQ_ENABLE, in the same pclk cycle. Reads of the shadow registers return the
 shadow values, and bits that the map does not name read 0 and ignore writes.
 STATUS.BUSY is high from the snapshot request of a stripe to the cycle in
 which its last output is accepted (section 2.4), seen through a
-synchronizer, so that BUSY falls with the stripe done event. With LANES = 2 it
-stays high between the two passes of a stripe. IRQ_STATUS.CORE_RESET is set once for each core
-reset that the pclk side sees while presetn is released. A core reset at
+synchronizer, so that BUSY falls with the stripe done event. With LANES = 2
+it stays high between the two passes of a stripe. IRQ_STATUS.CORE_RESET is
+set once for each core reset that the pclk side sees while presetn is
+released. A core reset at
 power-up, or one already in progress when presetn is released, is not
 recorded.
 
@@ -312,7 +313,7 @@ interface.
 =======  ===================================================  =================================================
 Release  Change                                               Reason
 =======  ===================================================  =================================================
-1.0      first release                                        
+1.0      first release                                        -
 1.1      none at the interface (decap cells, fill, hand-off   the kit's density rules, and constraints that
          constraints for each mode and corner)                the top reads without the sign-off helper
 1.2      STRIPE_DONE is recorded at the end of the cycle in   up to 1.1 the event was recorded one cycle after

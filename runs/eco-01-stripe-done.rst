@@ -158,36 +158,36 @@ from `make insertion-delay`, density from `make density` and the slack
 with fill from `make fill-timing`. Total negative slack is zero in every mode
 and corner of both.
 
-===================================  =============  =============
-Figure                               Release 1.1    Release 1.2
-===================================  =============  =============
-Setup WNS, func, slow                +0.708 ns      +0.708 ns
-Setup WNS, func, typical             +1.398 ns      +1.398 ns
-Setup WNS, func, fast                +1.663 ns      +1.663 ns
-Setup WNS, shift, slow               +3.483 ns      +3.483 ns
-Setup WNS, shift, fast               +7.596 ns      +7.596 ns
-Hold WNS, func and shift, slow       +0.248 ns      +0.248 ns
-Hold WNS, func and shift, fast       +0.075 ns      +0.075 ns
-Setup WNS with fill, func, slow      +0.579 ns      +0.578 ns
-Cells after synthesis                56,708         56,734
-Placed cells, fill left out          68,356         68,361
-Cell area                            1,142,011 um2  1,142,065 um2
-Wire length                          3,869,789 um   3,872,658 um
-Endpoints under an exception         886            887
-Insertion delay clk, slow and fast   2.083, 0.951 ns 2.083, 0.951 ns
-Insertion delay pclk, slow and fast  1.048, 0.443 ns 1.048, 0.443 ns
-Static IR drop, worst rail           0.0445%        0.0445%
-Power at typical, workload           65.364 mW      65.365 mW
-Density Activ                        38.94%         38.94%
-Density GatPoly                      24.15%         24.15%
-Density Metal1                       42.25%         42.25%
-Density Metal2                       41.90%         41.89%
-Density Metal3                       41.69%         41.69%
-Density Metal4                       48.66%         48.66%
-Density Metal5                       53.06%         53.04%
-Density TopMetal1                    33.80%         33.80%
-Density TopMetal2                    0.00%          0.00%
-===================================  =============  =============
+===================================  ===============  ===============
+Figure                               Release 1.1      Release 1.2
+===================================  ===============  ===============
+Setup WNS, func, slow                +0.708 ns        +0.708 ns
+Setup WNS, func, typical             +1.398 ns        +1.398 ns
+Setup WNS, func, fast                +1.663 ns        +1.663 ns
+Setup WNS, shift, slow               +3.483 ns        +3.483 ns
+Setup WNS, shift, fast               +7.596 ns        +7.596 ns
+Hold WNS, func and shift, slow       +0.248 ns        +0.248 ns
+Hold WNS, func and shift, fast       +0.075 ns        +0.075 ns
+Setup WNS with fill, func, slow      +0.579 ns        +0.578 ns
+Cells after synthesis                56,708           56,734
+Placed cells, fill left out          68,356           68,361
+Cell area                            1,142,011 um2    1,142,065 um2
+Wire length                          3,869,789 um     3,872,658 um
+Endpoints under an exception         886              887
+Insertion delay clk, slow and fast   2.083, 0.951 ns  2.083, 0.951 ns
+Insertion delay pclk, slow and fast  1.048, 0.443 ns  1.048, 0.443 ns
+Static IR drop, worst rail           0.0445%          0.0445%
+Power at typical, workload           65.364 mW        65.365 mW
+Density Activ                        38.94%           38.94%
+Density GatPoly                      24.15%           24.15%
+Density Metal1                       42.25%           42.25%
+Density Metal2                       41.90%           41.89%
+Density Metal3                       41.69%           41.69%
+Density Metal4                       48.66%           48.66%
+Density Metal5                       53.06%           53.04%
+Density TopMetal1                    33.80%           33.80%
+Density TopMetal2                    0.00%            0.00%
+===================================  ===============  ===============
 
 The cells after synthesis are those of the patched RTL's netlist, which the
 ECO's final netlist is proved against: its unchanged part is resynthesized
