@@ -165,9 +165,10 @@ Release 1.0 is the design of commit 5221607, tagged v1.0, signed off with
 SIGNOFF PASS before the density rules were run (run record route-04,
 section 5).
 
-The RTL is frozen at commit 5337ddb (specification section 10). The
-hand-off views are built by `make views` (section "Build and test"), and the
-integration notes give their use at the chip top.
+The RTL is frozen at commit 5337ddb, and release 1.2 changes it only
+through eco/rtl.patch (specification section 10). The hand-off views of
+release 1.2 are built by `make eco-views` (section "Build and test"), and
+the integration notes give their use at the chip top.
 
 ## Status
 
