@@ -321,7 +321,43 @@ The frozen, goals and faults items were these (report.json of the run):
    faults  pass stripe_done_without_out_ready: caught by bench:run/test=done_reset,case=short_stripe:
            BENCH FAIL: irq high while the sink holds the last output of stripe 0 (at 80134.1 ns)
 
-CLEANCLONE
+Release 1.2 then took a clean clone of commit a135fae, which adds the
+recorded figures, through `make signoff` (84 minutes on 8 flow threads and
+14 sign-off jobs). The release 1.1 database and the ECO's final DEF were
+the same, byte for byte, as those of the working build, and the [frozen]
+figures came out the same. Every own check of the target passed, and the
+sign-off command ended as below, the record check and the lock check
+against the locked limits among the passes.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 292 s
+   PASS  gatesim      24 of 24 items passed, 354 s
+   PASS  rtl          7 of 7 items passed, 720 s
+   PASS  lvs          10 of 10 items passed, 1054 s
+   PASS  routing      6 of 6 items passed, 1740 s
+   OPEN  drc          3 of 4 items passed, 2840 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1297.44, 816.48) in pansharp [open: ...]
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 68 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN pansharp-eco (not signed off): 31 passed; open: drc; not applicable: rebuilt, levels
+
+`signoff run --release` on the same build (31 minutes) allows nothing open,
+so the pending TM2.c row fails it. Its DRC left out the kit's extra rules,
+which the run above had passed, and ran the density rules. Every other
+check passed.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 297 s
+   PASS  lvs          10 of 10 items passed, 1062 s
+   FAIL  drc          3 of 4 items passed, 1601 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1297.44, 816.48) in pansharp [open: ...]
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  routing      6 of 6 items passed, 1769 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL pansharp-eco (not signed off): 31 passed; failed: drc; not applicable: rebuilt, levels
 
 9. Not checked
 ==============

@@ -28,7 +28,7 @@ views-03             a1cb900   views       +0.707     0          +0.075    -    
 route-05             b8b4c49   sign-off    +0.707     0          +0.075    0         1      1.142 mm2
 release-1.1          0377321   sign-off    +0.707     0          +0.075    0         1      1.142 mm2
 eco-01               dad13aa   sign-off    +0.707     0          +0.075    -         1      1.142 mm2
-release-1.2          COMMIT12  sign-off    +0.707     0          +0.075    -         1      1.142 mm2
+release-1.2          a135fae   sign-off    +0.707     0          +0.075    -         1      1.142 mm2
 ===================  ========  ==========  =========  =========  ========  ========  =====  ===========
 
 From route-01 on, WNS, TNS and hold are the flow's own figures after fill,

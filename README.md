@@ -98,7 +98,7 @@ line-limit and two-lane bench runs, the timing with fill, the density
 report, the hand-off SDC against the sign-off run's slack, the equivalence
 proof of the final netlist against the patched RTL and the comparison of the
 abstract with release 1.1's. It then prints the worst endpoints by class
-(`make margins`). It runs outside CI and takes about 100 minutes, most of
+(`make margins`). It runs outside CI and takes about 85 minutes, most of
 them in the DRC with the kit's extra and density rules. `make
 signoff-frozen` does the same for release 1.1 alone, on its own
 configuration (signoff/pansharp.toml). `make eco-equivalence-old-logic`
@@ -139,14 +139,23 @@ together with OpenROAD, KLayout, Magic, Netgen and Verilator.
 
 ## Releases
 
-Release 1.2 is the design of commit COMMIT12, tagged v1.2. It records
+Release 1.2 is the design of commit a135fae, tagged v1.2. It records
 STRIPE_DONE, and drops STATUS.BUSY, only when the stripe's last output has
 been accepted (interface specification, sections 2.4, 4.2, 4.4 and 6). The
 change was made as a functional ECO on the routed database of release 1.1:
 rtl/ and tb/ stay as they were, and eco/ holds the patches that make applies
 to copies of them. The ECO added 7 cells and removed 2, moved and resized
 none, and rerouted 15 nets. Ports, pins, outline, clock tree and the
-abstract are those of release 1.1 (run record eco-01). RELEASE12RESULT
+abstract are those of release 1.1 (run record eco-01). `make signoff` in
+a clean clone of that commit, on 2026-12-23, rebuilt release 1.1, made the
+ECO and its views in 84 minutes, and the sign-off command on the ECO's
+configuration ended in SIGNOFF OPEN: 31 checks passed, the frozen, goals,
+faults and record checks among them, and the DRC is open on TM2.c alone,
+which signoff/pending lists for the ECO's configuration too. Every own
+check of that target passed. `signoff run --release` on the same build,
+which allows nothing open, ended in SIGNOFF FAIL on that same item alone
+(31 checks passed). Run record eco-01 gives excerpts of both reports. Later
+commits change only documents.
 
 Release 1.1 is the design of commit 0377321, tagged v1.1. It adds decap
 cells in the rows and fill in the GDS, the kit's density rules in sign-off,
