@@ -8,7 +8,6 @@ SIGNOFF_DIR    := build/signoff
 include flow.mk
 include backend.mk
 include checks.mk
-include eco.mk
 
 .PHONY: all ci function model-check signoff
 
@@ -39,37 +38,19 @@ ci: model-check function unit-checks flow-ci scan-shift reset-xcheck utilization
 SIGNOFF_JOBS  ?= 14
 FINAL_NETLIST := $(FLOW_DIR)/views/pansharp.v
 
-# Release 1.2 is the ECO of release 1.1. The release 1.1 block is rebuilt
-# from an empty folder, the ECO is made on its routed database, and the
-# ECO's hand-off views are built. The sign-off command on the ECO's
-# configuration and the project's own checks then all run, and the target
-# fails if any of them fails.
+# The block is rebuilt from an empty folder to its hand-off views, and the
+# sign-off command and every own check then run. The target fails if any of
+# them fails.
 signoff:
-	rm -rf $(FLOW_DIR) $(CHECKS_DIR) $(SIGNOFF_DIR)/full $(ECO_DIR)
-	$(MAKE) gds views
-	$(MAKE) eco-views
-	$(MAKE) -k eco-signoff-checks
-	$(ECO_MAKE) $(ECO_CHECK_VARS) margins
-
-# Release 1.1 alone, on its own configuration
-signoff-frozen:
 	rm -rf $(FLOW_DIR) $(CHECKS_DIR) $(SIGNOFF_DIR)/full
 	$(MAKE) gds views
 	$(MAKE) -k signoff-checks
 	$(MAKE) margins
 
-.PHONY: signoff-frozen signoff-checks final-scan-shift final-reset-xcheck signoff-full fill-timing-parallel
+.PHONY: signoff-checks final-scan-shift final-reset-xcheck signoff-full fill-timing-parallel
 
-# The ECO keeps the floorplan and every start cell's place, which its
-# sign-off holds, so the floorplan and utilization checks run on the
-# release database.
-FLOORPLAN_CHECKS := check-floorplan utilization
-ifdef ECO_BUILD
-FLOORPLAN_CHECKS :=
-endif
-
-signoff-checks: insertion-delay $(FLOORPLAN_CHECKS) reset-xcheck unit-checks \
-                final-scan-shift final-reset-xcheck check-abstract compare-views bench-line-limit \
+signoff-checks: insertion-delay check-floorplan utilization reset-xcheck unit-checks \
+                final-scan-shift final-reset-xcheck check-abstract compare-lef compare-views bench-line-limit bench-lanes2 \
                 fill-timing-parallel density signoff-full check-handoff-sdc
 
 # The hand-off SDC is held to the figures of the sign-off run made here.

@@ -19,8 +19,6 @@ FINISH_SPEF      := $(FLOW_DIR)/parasitics/8_finish
 # Layout stages
 # ----------------------------------------------------------------------------
 
-ifndef ECO_BUILD
-
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 	$(call layout,flow/cts.tcl,$(FLOW_DIR)/logs/5_cts.log)
 
@@ -34,8 +32,6 @@ $(FLOW_DIR)/8_finish.odb $(FINAL_DIR)/pansharp.odb $(FINAL_DIR)/pansharp.def &: 
         $(FLOW_DIR)/7_eco.odb flow/finish.tcl $(BACKEND_SCRIPTS)
 	$(call layout,flow/finish.tcl,$(FLOW_DIR)/logs/8_finish.log)
 	cat $(FLOW_DIR)/reports/finish_summary.txt
-
-endif
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -165,6 +165,17 @@ check-abstract: $(ABSTRACT_LEF) $(FINAL_DIR)/pansharp.def scripts/check_abstract
 	    || { grep -E "^(pass|FAIL)|^abstract check|Error" $(CHECKS_DIR)/abstract.log; exit 1; }
 	grep -E "^(pass|FAIL)|^abstract check" $(CHECKS_DIR)/abstract.log
 
+# The abstract keeps the outline, pins and pin order of release 1.2, so
+# that the chip top does not change.
+PIN_TABLE ?= tests/abstract/release_1.2_pins.txt
+
+.PHONY: compare-lef
+
+compare-lef: $(ABSTRACT_LEF) $(PIN_TABLE) scripts/compare_lef.py
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/compare_lef.py compare $(PIN_TABLE) $(ABSTRACT_LEF) > $(CHECKS_DIR)/lef_comparison.txt; \
+	    status=$$?; cat $(CHECKS_DIR)/lef_comparison.txt; exit $$status
+
 # Each Liberty model and the abstract are read back in a session of their
 # own and timed as one instance under the mode's constraints, against the
 # routed block with its parasitics. MODELS_DIR can point at other models,

@@ -36,10 +36,6 @@ $(FLOW_DIR)/synth_lanes2/pansharp.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 # Layout stages
 # ----------------------------------------------------------------------------
 
-# An ECO build starts from the routed database of the release and has no
-# stages of its own before it (eco.mk).
-ifndef ECO_BUILD
-
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/synth/pansharp.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/logs/1_floorplan.log)
 
@@ -56,8 +52,6 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/port_register
 $(FLOW_DIR)/3_pdn.def: $(FLOW_DIR)/3_pdn.odb
 
 $(FLOW_DIR)/4_place.v $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb
-
-endif
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -19,6 +19,11 @@ module pansharp_seq #(
   input  logic [1:0]  out_count,
   input  logic [13:0] ms_rows,
 
+  // sharpened output handshake, for the stripe done event
+  input  logic        out_valid,
+  input  logic        out_ready,
+  input  logic        out_eos,
+
   // snapshot and events
   output logic        snapshot_request,
   input  logic        snapshot_done,
@@ -114,7 +119,21 @@ module pansharp_seq #(
   end
 
   assign snapshot_request = (state == SNAPSHOT);
-  assign core_busy = (state != IDLE);
+
+  // A stripe is done when its last output leaves the block: the output that
+  // carries out_eos is accepted, on the second pass with two lanes. Until
+  // then the stripe is busy, so that STATUS.BUSY falls with STRIPE_DONE.
+  logic last_pass;
+  logic last_output_taken;
+
+  if (LANES == 2) begin : g_two_pass_done
+    assign last_pass = !band_pass;
+  end else begin : g_one_pass_done
+    assign last_pass = 1'b1;
+  end
+
+  assign last_output_taken = out_valid && out_ready && out_eos && last_pass;
+  assign core_busy = (state != IDLE) || out_valid || !last_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,7 +218,7 @@ module pansharp_seq #(
       event_stripe_done <= 1'b0;
     end else begin
       event_marker_error <= pop_now && (eol_error || eos_error || forced_end);
-      event_stripe_done <= last_advance;
+      event_stripe_done <= last_output_taken;
     end
   end
 

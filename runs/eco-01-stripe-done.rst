@@ -21,6 +21,10 @@ and every own check on the result. The figures of sections 3 to 6 come from
 these runs in the working build, section 7 the tests and section 8 the
 sign-off results.
 
+The ECO's make targets, patches and configuration named in this record are
+those of the tag v1.2. From release 1.3 on, rtl/ and tb/ hold the patched
+sources, and the ECO's files are no longer on the main line.
+
 2. Cause and fix
 ================
 
