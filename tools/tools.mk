@@ -52,17 +52,6 @@ EQUIV_NETLIST ?= $(FLOW_DIR)/4_place.v
 EQUIV_NAME    ?= equivalence
 EQUIV_DIR      = $(realpath $(FLOW_DIR))/$(EQUIV_NAME)
 
-# The second proof pairs registers one to one. A netlist whose unchanged
-# part comes from an earlier synthesis than the reference, such as an ECO's,
-# has clock gates of other names, so EQUIV_FINAL_MODE=replace proves it with
-# registers free from reset instead.
-EQUIV_FINAL_MODE ?= strict
-ifeq ($(EQUIV_FINAL_MODE),replace)
-EQUIV_FINAL_RUN = "mode: replace" "golden_x: free" "coarse_cells: true" "reset: {rst_n: 0, presetn: 0}" \
-                  "reset_cycles: 2" "clock_gates: as_enables"
-else
-EQUIV_FINAL_RUN = "mode: strict"
-endif
 STRIP_SCAN = perl -0pe 's/(module\s+pansharp\s*\([^;]*?)\s*,?\s*\bscan_out\b/$$1/s;' \
                   -e 's/\boutput\s+\[8:0\]\s+scan_out;/wire [8:0] scan_out;/'
 EQUIV_LIBS = "liberty_files: ['$(word 1,$(SLOW_LIBS))', '$(word 2,$(SLOW_LIBS))']"
@@ -103,7 +92,7 @@ $(FLOW_DIR)/$(EQUIV_NAME)/pass: $(EQUIV_NETLIST) $(FLOW_DIR)/synth/pansharp.v $(
 	    "verilog_design1_top: 'pansharp'" \
 	    "verilog_design2_top: 'pansharp'" \
 	    $(EQUIV_LIBS) \
-	    $(EQUIV_FINAL_RUN) \
+	    "mode: strict" \
 	    $(EQUIV_RUN) \
 	    "report_json: 'synth_placed.json'" \
 	    "log_file: 'synth_placed.log'" > $(EQUIV_DIR)/synth_placed.yaml
@@ -114,19 +103,6 @@ $(FLOW_DIR)/$(EQUIV_NAME)/pass: $(EQUIV_NETLIST) $(FLOW_DIR)/synth/pansharp.v $(
 	    || { tail -20 synth_placed.out; exit 1; }
 	grep -h "Verdict" $(EQUIV_DIR)/synth_placed.out
 	touch $@
-
-# $(call equivalence_difference,FOLDER,NAMES): passes only where the proof of
-# the final netlist in FOLDER found no equivalence and names a difference at
-# each register of NAMES.
-define equivalence_difference
-	grep -h "Verdict" $(1)/synth_placed.out
-	! grep -q "Verdict: EQUIVALENT" $(1)/synth_placed.out
-	for name in $(2); do \
-	    grep "points that differ" $(1)/synth_placed.out | grep -qF "$$name" \
-	        || { echo "the proof names no difference at $$name"; exit 1; }; \
-	done
-	grep -h "points that differ" $(1)/synth_placed.out
-endef
 
 # ----------------------------------------------------------------------------
 # Simulation
