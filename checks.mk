@@ -354,3 +354,41 @@ bench-long: bench-line-limit bench-count-wrap
 
 # The two-lane runs take seconds, so CI runs them with the unit checks.
 ci: bench-lanes2
+
+# ----------------------------------------------------------------------------
+# Power analysis
+# ----------------------------------------------------------------------------
+
+# The tables read the power and activity files of a sign-off run, with the
+# netlist of its layout and the typical Liberty that its power step read
+# (the flow platform's cell library, revision 0.1.3).
+POWER_RUN      ?= $(SIGNOFF_DIR)/full
+POWER_NETLIST  ?= $(FINAL_NETLIST)
+POWER_DIR      := $(CHECKS_DIR)/power
+TYPICAL_LIBS   ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+POWER_TOTAL     = $$(python3 -c "import json; print(json.load(open('$(POWER_RUN)/report.json'))['figures']['power_mw'])")
+
+.PHONY: power-breakdown sram-accesses sram-power
+
+power-breakdown: scripts/power_breakdown.py
+	mkdir -p $(POWER_DIR)
+	python3 scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv \
+	    --activity $(POWER_RUN)/activity/activity.tcl --netlist $(POWER_NETLIST) \
+	    $(addprefix --liberty ,$(TYPICAL_LIBS)) --total-mw $(POWER_TOTAL) > $(POWER_DIR)/breakdown.txt; \
+	    status=$$?; cat $(POWER_DIR)/breakdown.txt; exit $$status
+
+# The workload run of the sign-off bench, at its activity period, with the
+# access probe bound into every SRAM wrapper.
+POWER_BENCH_ARGS := +test=workload +case=workload +period_ns=8.7
+
+sram-accesses: $(TB_DIR)/pansharp_tb.sv tb/power/sram_access_probe.sv
+	$(require_simulator)
+	mkdir -p $(POWER_DIR)
+	$(call simulate,pansharp_tb,$(POWER_DIR)/sram_accesses.log,$(SIM_MODELS) $(RTL_FILES) \
+	    $(TB_DIR)/pansharp_tb.sv tb/power/sram_access_probe.sv $(POWER_BENCH_ARGS)) \
+	    || { grep -m 3 -E "BENCH FAIL|rror" $(POWER_DIR)/sram_accesses.log; exit 1; }
+	grep -q "^BENCH PASS" $(POWER_DIR)/sram_accesses.log || { echo "no BENCH PASS in $(POWER_DIR)/sram_accesses.log"; exit 1; }
+	grep "^SRAM " $(POWER_DIR)/sram_accesses.log > $(POWER_DIR)/sram_accesses.txt
+	test $$(wc -l < $(POWER_DIR)/sram_accesses.txt) -eq 8 || { echo "expected 8 SRAM count lines"; exit 1; }
+	cat $(POWER_DIR)/sram_accesses.txt
