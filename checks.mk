@@ -392,3 +392,11 @@ sram-accesses: $(TB_DIR)/pansharp_tb.sv tb/power/sram_access_probe.sv
 	grep "^SRAM " $(POWER_DIR)/sram_accesses.log > $(POWER_DIR)/sram_accesses.txt
 	test $$(wc -l < $(POWER_DIR)/sram_accesses.txt) -eq 8 || { echo "expected 8 SRAM count lines"; exit 1; }
 	cat $(POWER_DIR)/sram_accesses.txt
+
+# The counts are priced at the SRAM's typical A_CLK energies and set beside
+# the power tool's own formula, read back from the activity file.
+sram-power: sram-accesses scripts/sram_power.py scripts/power_breakdown.py
+	python3 scripts/sram_power.py --counts $(POWER_DIR)/sram_accesses.txt \
+	    --activity $(POWER_RUN)/activity/activity.tcl --instances $(POWER_RUN)/power/instances.tsv \
+	    --liberty $(word 2,$(TYPICAL_LIBS)) > $(POWER_DIR)/sram_power.txt; \
+	    status=$$?; cat $(POWER_DIR)/sram_power.txt; exit $$status

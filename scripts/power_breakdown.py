@@ -292,10 +292,22 @@ def pin_energy(cell, pin, slew, duty_of):
     prices it: the mean of rise and fall, each 'when' weighted by its
     probability."""
     pins = cell_pins(cell)
-    if pin not in pins:
+    groups = list(pins[pin][1]) if pin in pins else []
+    bit = re.match(r"^(\w+)\[(\d+)\]$", pin)
+    known = pin in pins
+    if bit:
+        # a bus bit also takes the groups of the range that holds it
+        for key, (_, children) in list(pins.items()):
+            span = re.match(r"^(\w+)\[(\d+):(\d+)\]$", key)
+            if span and span.group(1) == bit.group(1) and \
+                    min(int(span.group(2)), int(span.group(3))) <= int(bit.group(2)) <= \
+                    max(int(span.group(2)), int(span.group(3))):
+                groups += children
+                known = True
+    if not known:
         raise InputError(f"no pin {pin} in the Liberty cell")
     energy = 0.0
-    for group in pins[pin][1]:
+    for group in groups:
         if group[0] != "internal_power" or group[2].get("related_pin"):
             continue
         parts = [table_value(child, slew) for child in group[3] if child[0] in ("rise_power", "fall_power")]
