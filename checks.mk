@@ -369,7 +369,7 @@ TYPICAL_LIBS   ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V
                   $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 POWER_TOTAL     = $$(python3 -c "import json; print(json.load(open('$(POWER_RUN)/report.json'))['figures']['power_mw'])")
 
-.PHONY: power-breakdown sram-accesses sram-power
+.PHONY: power-breakdown sram-accesses sram-power advance-use
 
 power-breakdown: scripts/power_breakdown.py
 	mkdir -p $(POWER_DIR)
@@ -400,3 +400,14 @@ sram-power: sram-accesses scripts/sram_power.py scripts/power_breakdown.py
 	    --activity $(POWER_RUN)/activity/activity.tcl --instances $(POWER_RUN)/power/instances.tsv \
 	    --liberty $(word 2,$(TYPICAL_LIBS)) > $(POWER_DIR)/sram_power.txt; \
 	    status=$$?; cat $(POWER_DIR)/sram_power.txt; exit $$status
+
+# Advances against the positions whose values reach a later stage or an
+# output, on the same workload run.
+advance-use: $(TB_DIR)/pansharp_tb.sv tb/power/advance_use_probe.sv
+	$(require_simulator)
+	mkdir -p $(POWER_DIR)
+	$(call simulate,pansharp_tb,$(POWER_DIR)/advance_use.log,$(SIM_MODELS) $(RTL_FILES) \
+	    $(TB_DIR)/pansharp_tb.sv tb/power/advance_use_probe.sv $(POWER_BENCH_ARGS)) \
+	    || { grep -m 3 -E "BENCH FAIL|rror" $(POWER_DIR)/advance_use.log; exit 1; }
+	grep -q "^BENCH PASS" $(POWER_DIR)/advance_use.log || { echo "no BENCH PASS in $(POWER_DIR)/advance_use.log"; exit 1; }
+	grep "^ADVANCES " $(POWER_DIR)/advance_use.log || { echo "no ADVANCES line"; exit 1; }
