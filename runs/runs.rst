@@ -54,4 +54,9 @@ Records: synth-01-enable-muxes.rst, place-01-first-placement.rst,
 route-01-first-full-flow.rst, route-02-well-spacing.rst,
 route-03-sign-off.rst, route-04-clock-tree-correlation.rst,
 views-01-model-comparison.rst, views-02-model-comparison.rst,
-views-03-handoff-sdc.rst, route-05-fill.rst, eco-01-stripe-done.rst.
+views-03-handoff-sdc.rst, route-05-fill.rst, eco-01-stripe-done.rst,
+power-01-analysis.rst.
+
+power-01 analyses the power of release 1.2 from its sign-off run and the
+workload run of the bench, and changes no layout, so it has no row in the
+table.
