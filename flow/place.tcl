@@ -54,6 +54,7 @@ foreach region [$block getRegions] {
 }
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] gate_merge.tcl]
 
 # ----------------------------------------------------------------------------
 # Repair

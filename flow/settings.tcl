@@ -167,3 +167,10 @@ set setup_margin       0.0
 
 # Every port register stands within this distance of its pin.
 set port_register_reach 100.0
+
+# Clock gates that share an enable are merged into one gate for each
+# cluster of at most this many registers. The tree builder then puts one
+# level of eight leaf buffers behind a full gate, as deep as behind the
+# eight-register gates of synthesis, so the gates' enable timing is kept.
+set gate_merge_cell      sg13g2_slgcp_1
+set gate_merge_registers 64
