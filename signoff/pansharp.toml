@@ -81,3 +81,9 @@ reason = "level acknowledges of four-phase handshakes from the APB side to the c
 scheme = "qualified"
 from   = ["u_regs.committed_gain_limit", "u_regs.committed_var_floor", "u_regs.committed_default_gain"]
 reason = "committed set held stable from the snapshot request until its acknowledge falls, captured on the synchronized acknowledge"
+
+# Goals of release 1.3
+# Power of the workload run at typical, 10% below release 1.2's 65.37 mW.
+[[goal]]
+figure = "power_mw"
+max    = 58.8
