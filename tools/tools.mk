@@ -39,7 +39,9 @@ endef
 # against the synthesized netlist, guided by the hints that synthesis wrote,
 # then that netlist against the placed one, register by register. One job
 # from the RTL to the placed netlist did not finish in 30 minutes, because
-# the repaired multipliers no longer match the hints.
+# the repaired multipliers no longer match the hints. The placement merges
+# clock gates that share an enable, so both steps take a clock gate as the
+# enable of its registers; paired by name, the merged gates had no partner.
 #
 # eqcheck refuses inputs behind a symbolic link or in its own folder, so it
 # runs in the real build folder with its inputs one level below. The scan
@@ -93,6 +95,7 @@ $(FLOW_DIR)/$(EQUIV_NAME)/pass: $(EQUIV_NETLIST) $(FLOW_DIR)/synth/pansharp.v $(
 	    "verilog_design2_top: 'pansharp'" \
 	    $(EQUIV_LIBS) \
 	    "mode: strict" \
+	    "clock_gates: as_enables" \
 	    $(EQUIV_RUN) \
 	    "report_json: 'synth_placed.json'" \
 	    "log_file: 'synth_placed.log'" > $(EQUIV_DIR)/synth_placed.yaml
