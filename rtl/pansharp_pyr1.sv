@@ -24,22 +24,33 @@ module pansharp_pyr1 (
       tap[index] = column_taps[12 * index +: 12];
 
   // stage 1, weighted symmetric pairs
+  // Loaded only on tap lines, because the taps of other lines reach no
+  // sample.
   logic [19:0] vertical_outer;
   logic [21:0] vertical_inner;
   logic        vertical_valid;
+  logic        vertical_load;
+
+  assign vertical_load = advance && column_taps_valid;
 
   always_ff @(posedge clk)
-    if (advance) begin
+    if (vertical_load) begin
       vertical_outer <= 20'd7 * 20'(tap[0] + 13'(tap[6])) + 20'd65 * 20'(tap[1] + 13'(tap[5]));
       vertical_inner <= 22'd247 * 22'(tap[2] + 13'(tap[4])) + 22'd386 * 22'(tap[3]);
     end
 
   // stage 2, column sum into the window
+  // The window shifts through a tap line and two columns beyond it, which
+  // the right mirror of the last sample needs. Between tap lines it holds,
+  // since the mirrors never read a column of the line before.
   logic [21:0] window [7];
   logic [2:0]  window_valid;
+  logic        window_load;
+
+  assign window_load = advance && (vertical_valid || window_valid[0] || window_valid[1]);
 
   always_ff @(posedge clk)
-    if (advance) begin
+    if (window_load) begin
       window[0] <= 22'(vertical_outer) + vertical_inner;
       for (int index = 1; index < 7; index++)
         window[index] <= window[index - 1];
@@ -83,13 +94,16 @@ module pansharp_pyr1 (
   assign pair_middle = 23'(mirror_right ? window[3] : window[1]) + 23'(mirror_left ? window[1] : window[5]);
   assign pair_inner  = 23'(window[2]) + 23'(mirror_left ? window[2] : window[4]);
 
-  // stage 3, weighted pairs
+  // stage 3, weighted pairs, loaded only for a sample
   logic [29:0] horizontal_outer;
   logic [31:0] horizontal_inner;
   logic        horizontal_valid;
+  logic        horizontal_load;
+
+  assign horizontal_load = advance && output_due;
 
   always_ff @(posedge clk)
-    if (advance) begin
+    if (horizontal_load) begin
       horizontal_outer <= 30'd7 * 30'(pair_outer) + 30'd65 * 30'(pair_middle);
       horizontal_inner <= 32'd247 * 32'(pair_inner) + 32'd386 * 32'(window[3]);
     end

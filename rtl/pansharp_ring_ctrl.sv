@@ -416,8 +416,16 @@ module pansharp_ring_ctrl (
   logic [11:0]  buffer_pixel [6];
   logic [83:0]  taps_next;
 
+  // The live pixel and the taps load only for a tap line, because u_pyr1
+  // reads the taps only while column_taps_valid is set.
+  logic live_load;
+  logic taps_load;
+
+  assign live_load = advance && current_tap_line;
+  assign taps_load = advance && output_tap_line;
+
   always_ff @(posedge clk)
-    if (advance)
+    if (live_load)
       live_pixel <= pan_pixel;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -447,7 +455,7 @@ module pansharp_ring_ctrl (
   end
 
   always_ff @(posedge clk)
-    if (advance)
+    if (taps_load)
       column_taps <= taps_next;
 
   always_ff @(posedge clk or negedge rst_n)
