@@ -91,6 +91,7 @@ module pansharp #(
   logic        height_known;
   logic [15:0] last_line;
   logic        band_pass;
+  logic        back_end_active;
 
   // snapshot and events
   logic        snapshot_request;
@@ -227,6 +228,7 @@ module pansharp #(
     .height_known       (height_known),
     .last_line          (last_line),
     .band_pass          (band_pass),
+    .back_end_active    (back_end_active),
     .ring0_enable       (ring0_enable),
     .ring0_write        (ring0_write),
     .ring0_address      (ring0_address),
@@ -318,6 +320,7 @@ module pansharp #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .advance         (advance),
+    .back_end_active (back_end_active),
     .fe_line         (fe_line),
     .fe_col          (fe_col),
     .height_known    (height_known),
@@ -356,6 +359,7 @@ module pansharp #(
   ) u_gain (
     .clk              (clk),
     .advance          (advance),
+    .back_end_active  (back_end_active),
     .cfg_gain_limit   (cfg_gain_limit),
     .cfg_var_floor    (cfg_var_floor),
     .cfg_default_gain (cfg_default_gain),
@@ -370,6 +374,7 @@ module pansharp #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .advance         (advance),
+    .back_end_active (back_end_active),
     .fe_line         (fe_line),
     .fe_col          (fe_col),
     .height_known    (height_known),

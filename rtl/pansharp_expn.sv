@@ -8,6 +8,7 @@ module pansharp_expn #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 advance,
+  input  logic                 back_end_active,
   input  logic [16:0]          fe_line,
   input  logic [7:0]           fe_col,
   input  logic                 height_known,
@@ -193,13 +194,17 @@ module pansharp_expn #(
   assign line_weight = 4'b0001 << read_phase;
 
   // words 0 to 2 staged, word 3 taken from data_out
+  // The staged words and the interpolators load in the back-end window only.
   logic [59:0]  row_ms_word;
   logic [127:0] row_stats_words;
   logic [59:0]  next_ms_word;
   logic [127:0] next_stats_words;
+  logic         back_end_load;
+
+  assign back_end_load = advance && back_end_active;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (back_end_load) begin
       case (fe_col[1:0])
         2'd1: begin
           row_ms_word <= row_word[59:0];
@@ -237,6 +242,7 @@ module pansharp_expn #(
     .clk             (clk),
     .rst_n           (rst_n),
     .advance         (advance),
+    .back_end_active (back_end_active),
     .fe_col          (fe_col),
     .line_weight     (line_weight),
     .row_sample      (row_stats[31:0]),
@@ -252,6 +258,7 @@ module pansharp_expn #(
     .clk             (clk),
     .rst_n           (rst_n),
     .advance         (advance),
+    .back_end_active (back_end_active),
     .fe_col          (fe_col),
     .line_weight     (line_weight),
     .row_sample      (row_ms_word[59:48]),
@@ -294,6 +301,7 @@ module pansharp_expn #(
       .clk             (clk),
       .rst_n           (rst_n),
       .advance         (advance),
+      .back_end_active (back_end_active),
       .fe_col          (fe_col),
       .line_weight     (line_weight),
       .row_sample      (row_cov),
@@ -309,6 +317,7 @@ module pansharp_expn #(
       .clk             (clk),
       .rst_n           (rst_n),
       .advance         (advance),
+      .back_end_active (back_end_active),
       .fe_col          (fe_col),
       .line_weight     (line_weight),
       .row_sample      (row_ms),

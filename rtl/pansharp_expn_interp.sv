@@ -10,6 +10,7 @@ module pansharp_expn_interp #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             advance,
+  input  logic             back_end_active,
   input  logic [7:0]       fe_col,
 
   // vertical weight of the line whose data arrives from column 65
@@ -107,13 +108,17 @@ module pansharp_expn_interp #(
   // Column registers
   // ==========================================================================
 
+  // The weights follow every advance, and the data registers load in the
+  // back-end window only.
+  logic             back_end_load;
   logic             column_complete;
   logic [WIDTH+1:0] incoming;
   logic [WIDTH+1:0] first;
   logic [WIDTH+1:0] current;
   logic [WIDTH+1:0] next;
 
-  assign column_complete = advance && (fe_col[1:0] == 2'd0);
+  assign back_end_load = advance && back_end_active;
+  assign column_complete = back_end_load && (fe_col[1:0] == 2'd0);
 
   // Column 0 of a line is complete in column 68 + 4 HOLDS, while the last
   // group of the line before still uses both column registers, so it waits
@@ -130,9 +135,9 @@ module pansharp_expn_interp #(
           next <= incoming;
         end
       end
-      if (advance && (fe_col == FIRST_MOVE_COLUMN)) begin
+      if (back_end_load && (fe_col == FIRST_MOVE_COLUMN)) begin
         current <= first;
-      end else if (advance && (fe_col[1:0] == 2'd3) && (fe_col != LAST_GROUP_COLUMN)) begin
+      end else if (back_end_load && (fe_col[1:0] == 2'd3) && (fe_col != LAST_GROUP_COLUMN)) begin
         current <= next;
       end
     end
@@ -173,7 +178,7 @@ module pansharp_expn_interp #(
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (back_end_load) begin
       expanded <= blend(extend(current), extend(next), horizontal_weight);
     end
   end

@@ -7,6 +7,7 @@ module pansharp_gain #(
 ) (
   input  logic                 clk,
   input  logic                 advance,
+  input  logic                 back_end_active,
 
   // configuration snapshot
   input  logic [15:0]          cfg_gain_limit,
@@ -29,6 +30,11 @@ module pansharp_gain #(
   endfunction
 
   logic [15:0] seed_table [128];
+
+  // pipeline loads, held in the stripe fill
+  logic back_end_load;
+
+  assign back_end_load = advance && back_end_active;
 
   for (genvar index = 0; index < 128; index++) begin : g_seed
     assign seed_table[index] = seed_entry(index);
@@ -60,7 +66,7 @@ module pansharp_gain #(
   logic        floor_s3;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (back_end_load) begin
       value_s3 <= var_normalized;
       shift_s3 <= leading_zeros;
       floor_s3 <= var_zero || (expanded_var < {cfg_var_floor, 4'b0000});
@@ -77,7 +83,7 @@ module pansharp_gain #(
   logic        floor_s4;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (back_end_load) begin
       value_s4 <= value_s3;
       seed_s4 <= seed_table[value_s3[14:8]];
       shift_s4 <= shift_s3;
@@ -96,7 +102,7 @@ module pansharp_gain #(
   assign newton_product = 25'(value_s4) * 25'(seed_s4);
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (back_end_load) begin
       product_s5 <= newton_product;
       seed_s5 <= seed_s4;
       shift_s5 <= shift_s4;
@@ -113,7 +119,7 @@ module pansharp_gain #(
   assign difference = 17'((25'd0 - product_s5) >> 8);
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (back_end_load) begin
       difference_s6 <= $signed(difference);
       seed_s6 <= seed_s5;
       shift_s6 <= shift_s5;
@@ -131,7 +137,7 @@ module pansharp_gain #(
   assign refinement = 11'((34'($signed({1'b0, seed_s6})) * 34'(difference_s6)) >>> 23);
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (back_end_load) begin
       correction_s7 <= refinement;
       seed_s7 <= seed_s6;
       floor_s7 <= floor_s6;
@@ -156,7 +162,7 @@ module pansharp_gain #(
   assign reciprocal = 16'($signed({1'b0, seed_s7}) + correction_s7);
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (back_end_load) begin
       floor_s8 <= floor_s7;
       floor_s9 <= floor_s8;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -191,7 +197,7 @@ module pansharp_gain #(
     end
 
     always_ff @(posedge clk) begin
-      if (advance) begin
+      if (back_end_load) begin
         scaled_cov_s8 <= cov_overflow ? 16'hFFFF : cov_window;
         positive_s8 <= !cov[36] && (cov[35:0] != 36'd0);
       end
@@ -205,7 +211,7 @@ module pansharp_gain #(
     assign gain_product = 17'((32'(scaled_cov_s8) * 32'(reciprocal_s8[lane])) >> 15);
 
     always_ff @(posedge clk) begin
-      if (advance) begin
+      if (back_end_load) begin
         gain_full_s9 <= gain_product;
         positive_s9 <= positive_s8;
       end
@@ -213,7 +219,7 @@ module pansharp_gain #(
 
     // stage 10: floor first, then sign, then limit
     always_ff @(posedge clk) begin
-      if (advance) begin
+      if (back_end_load) begin
         if (floor_s9) begin
           gain[16 * lane +: 16] <= cfg_default_gain;
         end else if (!positive_s9) begin

@@ -8,6 +8,7 @@ module pansharp_inj #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 advance,
+  input  logic                 back_end_active,
   input  logic [16:0]          fe_line,
   input  logic [7:0]           fe_col,
   input  logic                 height_known,
@@ -41,12 +42,17 @@ module pansharp_inj #(
   // Detail
   // ==========================================================================
 
+  // pipeline loads, held in the stripe fill
+  logic back_end_load;
+
+  assign back_end_load = advance && back_end_active;
+
   // P(r, c) arrives in stage -3 and meets L2e in stage 2.
   logic [11:0]        pan_delay [5];
   logic signed [16:0] detail;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (back_end_load) begin
       pan_delay[0] <= delayed_pan;
       for (int stage = 1; stage < 5; stage++) begin
         pan_delay[stage] <= pan_delay[stage - 1];
@@ -60,7 +66,7 @@ module pansharp_inj #(
   logic signed [16:0] detail_delay [8];
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (back_end_load) begin
       detail_delay[0] <= detail;
       for (int stage = 1; stage < 8; stage++) begin
         detail_delay[stage] <= detail_delay[stage - 1];
@@ -80,7 +86,7 @@ module pansharp_inj #(
     logic signed [32:0] injection_s11;
 
     always_ff @(posedge clk) begin
-      if (advance) begin
+      if (back_end_load) begin
         injection_s11 <= $signed({1'b0, gain[16 * lane +: 16]}) * detail_delay[7];
       end
     end
@@ -92,7 +98,7 @@ module pansharp_inj #(
     assign rounded = 18'(($signed({6'd0, expanded_ms[16 * lane +: 16], 12'd0}) + injection_s11 + 34'sd32768) >>> 16);
 
     always_ff @(posedge clk) begin
-      if (advance) begin
+      if (back_end_load) begin
         rounded_s12 <= rounded;
       end
     end
@@ -101,7 +107,7 @@ module pansharp_inj #(
     logic [11:0] out_s13;
 
     always_ff @(posedge clk) begin
-      if (advance) begin
+      if (back_end_load) begin
         if (rounded_s12 < 0) begin
           out_s13 <= 12'd0;
         end else if (rounded_s12 > 18'sd4095) begin

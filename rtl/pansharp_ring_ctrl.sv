@@ -10,6 +10,7 @@ module pansharp_ring_ctrl (
   input  logic [7:0]  fe_col,
   input  logic        fe_real,
   input  logic        stripe_start,
+  input  logic        back_end_active,
   input  logic        height_known,
   input  logic [15:0] last_line,
   input  logic [11:0] pan_pixel,
@@ -471,8 +472,13 @@ module pansharp_ring_ctrl (
   assign delay_pixel  = offset - 4'd3;
   assign delay_vector = {delay_buffer[2], delay_buffer[1], delay_buffer[0]};
 
+  // loaded in the back-end window only, as is u_inj that reads it
+  logic delayed_pan_load;
+
+  assign delayed_pan_load = advance && back_end_active;
+
   always_ff @(posedge clk)
-    if (advance)
+    if (delayed_pan_load)
       delayed_pan <= delay_vector[12 * delay_pixel +: 12];
 
   // ==========================================================================

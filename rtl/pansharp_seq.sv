@@ -40,6 +40,7 @@ module pansharp_seq #(
   output logic        height_known,
   output logic [15:0] last_line,
   output logic        band_pass,
+  output logic        back_end_active,
 
   // ring memories
   output logic        ring0_enable,
@@ -263,6 +264,26 @@ module pansharp_seq #(
   end
 
   // ==========================================================================
+  // Back-end window
+  // ==========================================================================
+
+  // The back-end banks load from the first expansion read of a stripe, at
+  // (21, 63), to its last advance. Before that they would only load fill
+  // data that no output reads.
+  localparam logic [16:0] BACK_END_LINE   = 17'd21;
+  localparam logic [7:0]  BACK_END_COLUMN = 8'd62;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_end_active <= 1'b0;
+    end else if (last_advance) begin
+      back_end_active <= 1'b0;
+    end else if (advance && (fe_line == BACK_END_LINE) && (fe_col == BACK_END_COLUMN)) begin
+      back_end_active <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Band pass
   // ==========================================================================
 
@@ -292,6 +313,7 @@ module pansharp_seq #(
     .fe_col            (fe_col),
     .fe_real           (fe_real),
     .stripe_start      (stripe_start),
+    .back_end_active   (back_end_active),
     .height_known      (height_known),
     .last_line         (last_line),
     .pan_pixel         (pan_pixel),
