@@ -369,7 +369,7 @@ TYPICAL_LIBS   ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V
                   $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 POWER_TOTAL     = $$(python3 -c "import json; print(json.load(open('$(POWER_RUN)/report.json'))['figures']['power_mw'])")
 
-.PHONY: power-breakdown sram-accesses sram-power advance-use
+.PHONY: power-breakdown sram-accesses sram-power advance-use bank-loads
 
 power-breakdown: scripts/power_breakdown.py
 	mkdir -p $(POWER_DIR)
@@ -411,3 +411,19 @@ advance-use: $(TB_DIR)/pansharp_tb.sv tb/power/advance_use_probe.sv
 	    || { grep -m 3 -E "BENCH FAIL|rror" $(POWER_DIR)/advance_use.log; exit 1; }
 	grep -q "^BENCH PASS" $(POWER_DIR)/advance_use.log || { echo "no BENCH PASS in $(POWER_DIR)/advance_use.log"; exit 1; }
 	grep "^ADVANCES " $(POWER_DIR)/advance_use.log || { echo "no ADVANCES line"; exit 1; }
+
+# Loads of the banks whose enables follow the tap lines and the back-end
+# window, on the same workload run. BANK_RTL_FILES can point at other RTL,
+# which must carry the same enable names.
+BANK_RTL_FILES ?= $(RTL_FILES)
+
+bank-loads: $(TB_DIR)/pansharp_tb.sv tb/power/bank_load_probe.sv
+	$(require_simulator)
+	mkdir -p $(POWER_DIR)
+	$(call simulate,pansharp_tb,$(POWER_DIR)/bank_loads.log,$(SIM_MODELS) $(BANK_RTL_FILES) \
+	    $(TB_DIR)/pansharp_tb.sv tb/power/bank_load_probe.sv $(POWER_BENCH_ARGS)) \
+	    || { grep -m 3 -E "BENCH FAIL|rror" $(POWER_DIR)/bank_loads.log; exit 1; }
+	grep -q "^BENCH PASS" $(POWER_DIR)/bank_loads.log || { echo "no BENCH PASS in $(POWER_DIR)/bank_loads.log"; exit 1; }
+	grep "^LOADS " $(POWER_DIR)/bank_loads.log > $(POWER_DIR)/bank_loads.txt
+	test $$(wc -l < $(POWER_DIR)/bank_loads.txt) -eq 11 || { echo "expected 11 LOADS lines"; exit 1; }
+	cat $(POWER_DIR)/bank_loads.txt
