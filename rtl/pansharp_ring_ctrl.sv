@@ -10,6 +10,7 @@ module pansharp_ring_ctrl (
   input  logic [7:0]  fe_col,
   input  logic        fe_real,
   input  logic        stripe_start,
+  input  logic        back_end_active,
   input  logic        height_known,
   input  logic [15:0] last_line,
   input  logic [11:0] pan_pixel,
@@ -416,8 +417,16 @@ module pansharp_ring_ctrl (
   logic [11:0]  buffer_pixel [6];
   logic [83:0]  taps_next;
 
+  // The live pixel and the taps load only for a tap line, because u_pyr1
+  // reads the taps only while column_taps_valid is set.
+  logic live_load;
+  logic taps_load;
+
+  assign live_load = advance && current_tap_line;
+  assign taps_load = advance && output_tap_line;
+
   always_ff @(posedge clk)
-    if (advance)
+    if (live_load)
       live_pixel <= pan_pixel;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -447,7 +456,7 @@ module pansharp_ring_ctrl (
   end
 
   always_ff @(posedge clk)
-    if (advance)
+    if (taps_load)
       column_taps <= taps_next;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -463,8 +472,13 @@ module pansharp_ring_ctrl (
   assign delay_pixel  = offset - 4'd3;
   assign delay_vector = {delay_buffer[2], delay_buffer[1], delay_buffer[0]};
 
+  // loaded in the back-end window only, as is u_inj that reads it
+  logic delayed_pan_load;
+
+  assign delayed_pan_load = advance && back_end_active;
+
   always_ff @(posedge clk)
-    if (advance)
+    if (delayed_pan_load)
       delayed_pan <= delay_vector[12 * delay_pixel +: 12];
 
   // ==========================================================================
