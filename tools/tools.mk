@@ -116,6 +116,11 @@ SIMULATE         = poppy sim --threads $(CHECK_THREADS) -DFUNCTIONAL
 simulate         = $(SIMULATE) --top $(1) $(3) > $(2) 2>&1
 simulate_netlist = $(SIMULATE) -nospecify --top $(1) $(3) > $(2) 2>&1
 
+# $(call simulate_activity,TOP,LOG,SAIF,SCOPE,FILES AND PLUSARGS): a netlist
+# run that writes the toggles of every net under the instance SCOPE
+# (top.instance) as SAIF. Poppy writes nets alone, never the pins of cells.
+simulate_activity = $(SIMULATE) -nospecify --top $(1) --activity $(3) --activity-scope $(4) $(5) > $(2) 2>&1
+
 # laypnr options that OpenROAD's commands lack, sourced by the layout settings
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
