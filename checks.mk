@@ -354,3 +354,73 @@ bench-long: bench-line-limit bench-count-wrap
 
 # The two-lane runs take seconds, so CI runs them with the unit checks.
 ci: bench-lanes2
+
+# ----------------------------------------------------------------------------
+# Power estimate
+# ----------------------------------------------------------------------------
+
+# Typical power of one layout stage at the activity of sign-off's power run:
+# the stage's netlist runs the workload in the sign-off bench, and every
+# net's toggles go to the pins on it. STAGE is 4_place, 5_cts, 6_route or
+# 8_finish. The estimate fails where more than POWER_UNANNOTATED_LIMIT
+# percent of the pins lack a simulated activity.
+STAGE                   ?= 8_finish
+POWER_STAGES            := 4_place 5_cts 6_route 8_finish
+POWER_RUN               := +test=workload +case=workload +period_ns=8.7
+POWER_SCOPE             := pansharp_tb/dut
+POWER_UNANNOTATED_LIMIT ?= 2
+POWER_SCRIPT            := scripts/power_estimate.tcl
+
+# POWER_TIMER=openroad runs the report in OpenROAD, the timer of sign-off's
+# power check. It gives the clock pins of registers twice the internal power
+# that the layout tool gives them, and leaves the SRAM read data nets
+# without activity (0.5% of the pins).
+POWER_TIMER             ?= layout
+POWER_COMMAND_layout    := $(LAYOUT)
+POWER_COMMAND_openroad  := openroad -exit -no_splash -threads $(FLOW_THREADS)
+POWER_SUFFIX            := $(if $(filter openroad,$(POWER_TIMER)),_openroad)
+
+ifneq ($(filter power-estimate,$(MAKECMDGOALS)),)
+ifeq ($(filter $(STAGE),$(POWER_STAGES)),)
+$(error STAGE=$(STAGE) is none of $(POWER_STAGES))
+endif
+ifeq ($(filter $(POWER_TIMER),layout openroad),)
+$(error POWER_TIMER=$(POWER_TIMER) is neither layout nor openroad)
+endif
+endif
+
+.PHONY: power-estimate
+
+power-estimate: $(FLOW_DIR)/reports/power_$(STAGE)$(POWER_SUFFIX).txt
+
+# $(call power_estimate,STAGE): netlist, workload activity and report. The
+# SAIF of the whole run is about 5 MB, where a VCD would hold some 450
+# million changes.
+define power_estimate
+$(FLOW_DIR)/power/$(1)/pansharp.v: $(FLOW_DIR)/$(1).odb $(POWER_SCRIPT)
+	mkdir -p $$(@D)
+	POWER_PART=netlist POWER_STAGE=$(1) POWER_DIR=$$(@D) POWER_NETLIST=$$@ \
+	    $$(LAYOUT) $(POWER_SCRIPT) > $$(@D)/netlist.log 2>&1 || { tail -20 $$(@D)/netlist.log; exit 1; }
+
+$(FLOW_DIR)/power/$(1)/activity.saif: $(FLOW_DIR)/power/$(1)/pansharp.v $(TB_DIR)/pansharp_tb.sv
+	$$(require_simulator)
+	rm -f $$@
+	$$(call simulate_activity,pansharp_tb,$$(@D)/bench.log,$$@,$(subst /,.,$(POWER_SCOPE)), \
+	    $$(SIM_MODELS) $$< $(TB_DIR)/pansharp_tb.sv $(POWER_RUN)) \
+	    || { grep -m 3 -E "BENCH FAIL|rror" $$(@D)/bench.log; rm -f $$@; exit 1; }
+	grep -E "^simulated|^BENCH" $$(@D)/bench.log
+	grep -q "^BENCH PASS" $$(@D)/bench.log || { echo "no BENCH PASS in $$(@D)/bench.log"; exit 1; }
+	test -s $$@ || { echo "no activity written to $$@"; exit 1; }
+
+$(FLOW_DIR)/reports/power_$(1)$(POWER_SUFFIX).txt: $(FLOW_DIR)/power/$(1)/activity.saif $(POWER_SCRIPT) $(SDC_FILES)
+	mkdir -p $$(@D)
+	rm -f $$@
+	POWER_PART=report POWER_STAGE=$(1) POWER_DIR=$(FLOW_DIR)/power/$(1) POWER_SAIF=$$< \
+	    POWER_SCOPE=$(POWER_SCOPE) POWER_RUN="$(POWER_RUN)" POWER_REPORT=$$@ \
+	    POWER_UNANNOTATED_LIMIT=$(POWER_UNANNOTATED_LIMIT) POWER_TIMER=$(POWER_TIMER) \
+	    $$(POWER_COMMAND_$(POWER_TIMER)) $(POWER_SCRIPT) > $(FLOW_DIR)/power/$(1)/report$(POWER_SUFFIX).log 2>&1 \
+	    || { grep -E -A 10 "^FAIL|Error" $(FLOW_DIR)/power/$(1)/report$(POWER_SUFFIX).log; exit 1; }
+	cat $$@
+endef
+
+$(foreach stage,$(POWER_STAGES),$(eval $(call power_estimate,$(stage))))
