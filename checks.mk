@@ -428,6 +428,63 @@ bank-loads: $(TB_DIR)/pansharp_tb.sv tb/power/bank_load_probe.sv
 	test $$(wc -l < $(POWER_DIR)/bank_loads.txt) -eq 11 || { echo "expected 11 LOADS lines"; exit 1; }
 	cat $(POWER_DIR)/bank_loads.txt
 
+# The narrowed banks must hold in every cycle outside their loads, with the
+# load rebuilt from the registers that it comes from. The stall run gives
+# the gaps in which the level-1 sample waits for its advance. HOLD_RTL_FILES
+# and HOLD_DIR can point at other RTL and another folder.
+HOLD_RTL_FILES ?= $(RTL_FILES)
+HOLD_DIR       ?= $(POWER_DIR)/holds
+HOLD_RUNS      := +test=workload@+case=workload +test=stalls@+case=edges,mixed_heights@+seed=1
+
+.PHONY: bank-holds power-mutants
+
+bank-holds: $(TB_DIR)/pansharp_tb.sv tb/power/bank_hold_check.sv
+	$(require_simulator)
+	mkdir -p $(HOLD_DIR)
+	@status=0; index=0; \
+	for run in $(HOLD_RUNS); do \
+	    index=$$((index + 1)); \
+	    log=$(HOLD_DIR)/run$$index.log; \
+	    if $(call simulate,pansharp_tb,$$log,$(SIM_MODELS) $(HOLD_RTL_FILES) \
+	           $(TB_DIR)/pansharp_tb.sv tb/power/bank_hold_check.sv $$(echo $$run | tr @ ' ')) \
+	       && grep -q "^BENCH PASS" $$log && grep -q "^HOLDS " $$log; then \
+	        echo "pass  run $$index: $$run, $$(grep -h '^HOLDS ' $$log)" | tr @ ' '; \
+	    else \
+	        echo "FAIL  run $$index: $$run" | tr @ ' '; \
+	        grep -m 2 -E "changed outside|BENCH FAIL|rror" $$log; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# The two enable faults that the sign-off mutant check left alive, each in a
+# copy of the RTL: the hold check must fail on both.
+POWER_MUTANT_DIR := $(POWER_DIR)/mutants
+POWER_MUTANT_FILE_back_end := pansharp_inj.sv
+POWER_MUTANT_EDIT_back_end := s/assign back_end_load = advance \&\& back_end_active;/assign back_end_load = advance;/
+POWER_MUTANT_FILE_level1   := pansharp_pyr1.sv
+POWER_MUTANT_EDIT_level1   := s/if (advance \&\& horizontal_valid)/if (1)/
+
+power-mutants:
+	@for mutant in back_end level1; do \
+	    rm -rf $(POWER_MUTANT_DIR)/$$mutant; mkdir -p $(POWER_MUTANT_DIR)/$$mutant/rtl; \
+	    cp $(RTL_FILES) $(POWER_MUTANT_DIR)/$$mutant/rtl/; \
+	    case $$mutant in \
+	        back_end) file=$(POWER_MUTANT_FILE_back_end); edit='$(POWER_MUTANT_EDIT_back_end)';; \
+	        level1)   file=$(POWER_MUTANT_FILE_level1);   edit='$(POWER_MUTANT_EDIT_level1)';; \
+	    esac; \
+	    sed -i "$$edit" $(POWER_MUTANT_DIR)/$$mutant/rtl/$$file; \
+	    if cmp -s rtl/$$file $(POWER_MUTANT_DIR)/$$mutant/rtl/$$file; then \
+	        echo "mutant $$mutant: the edit changed nothing"; exit 1; \
+	    fi; \
+	    if $(MAKE) -s bank-holds HOLD_DIR=$(POWER_MUTANT_DIR)/$$mutant/holds \
+	           HOLD_RTL_FILES="$(addprefix $(POWER_MUTANT_DIR)/$$mutant/rtl/,$(notdir $(RTL_FILES)))" \
+	           > $(POWER_MUTANT_DIR)/$$mutant/result.txt 2>&1; then \
+	        echo "mutant $$mutant: FAIL, the hold check passed"; exit 1; \
+	    fi; \
+	    echo "mutant $$mutant: caught"; grep -h "^FAIL\|changed outside" $(POWER_MUTANT_DIR)/$$mutant/result.txt | head -3; \
+	done
+
 # Power estimate
 # ----------------------------------------------------------------------------
 
