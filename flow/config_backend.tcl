@@ -8,12 +8,7 @@ set kit_tech  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The root of each tree, the gated trees' roots included, is an
-# sg13g2_buf_8: with the gates merged to at most 64 registers, a root drives
-# at most eight cluster buffers, and sg13g2_buf_16 roots spent their larger
-# input and internal power on every clock edge (run record power-01,
-# section 7, second change).
-set cts_root_buffer       sg13g2_buf_8
+set cts_root_buffer       sg13g2_buf_16
 set cts_buffers           {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 # The kit's fanout limit of 8 binds the clock nets as well.
 set cts_cluster_size      8
