@@ -352,8 +352,9 @@ bench-count-wrap: $(TB_DIR)/pansharp_tb.sv
 
 bench-long: bench-line-limit bench-count-wrap
 
-# The two-lane runs take seconds, so CI runs them with the unit checks.
-ci: bench-lanes2
+# The two-lane runs, the bank hold check and its two mutants take seconds,
+# so CI runs them with the unit checks.
+ci: bench-lanes2 bank-holds power-mutants
 
 # ----------------------------------------------------------------------------
 # Power analysis
