@@ -321,4 +321,7 @@ Release  Change                                               Reason
          STATUS.BUSY stays high until then (sections 2.4,     still wait in the output buffer for out_ready.
          4.2 and 4.4); made as an ECO on the layout of        Software that reset the core or handed the output
          release 1.1                                          channel on at the event lost those outputs
+1.3      none at the interface: the same function, latency,   power recovery: register banks that loaded values
+         throughput, outline and pins, at lower power         that no later stage reads hold instead, and clock
+         (implementation specification, section 10)           gates that share an enable are merged
 =======  ===================================================  =================================================

@@ -502,6 +502,14 @@ advance or a qualified advance, so the advance reaches every register bank
 through a clock gate. Each SRAM has its own gate in its wrapper, opened only
 for an access. scan_en opens every gate.
 
+Synthesis gives each enable one gate for each group of registers that it
+builds, so many gates share one enable. From release 1.3 on, the layout
+merges, after placement, the gates that share their enable, test enable and
+clock into one gate for each cluster of at most 64 of their registers,
+placed at the cluster's centre, and the clock tree builds a local tree
+behind each (run record power-01, first change). The SRAM wrappers' gates
+are kept as they are.
+
 The reset synchronizers assert at once and release on the second clock
 edge. They carry no scan bypass, because a port in every asynchronous clear
 keeps synthesis from turning the enables into clock gates (run record
@@ -846,12 +854,52 @@ freeze on: die 2,594.88 x 1,632.96 um, core 2,574.72 x 1,610.28 um at an
 offset of (10.08, 11.34) um. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded with it.
 
-Release 1.2 is the one such change so far. A testbench trial showed that
+Release 1.2 is the first such change. A testbench trial showed that
 STRIPE_DONE was recorded while outputs of the stripe still waited for
 out_ready, and the interface specification now places the event at the
-acceptance of the last output (its section 6 gives the reason). rtl/ and
-tb/ stay at release 1.1. The change is the patch eco/rtl.patch, with
-eco/tb.patch for the testbench, and it is made as a functional ECO on the
-routed database of release 1.1 (run record eco-01). It changes the logic
-in front of two registers, u_seq.event_stripe_done and u_regs.busy_level,
-and adds none.
+acceptance of the last output (its section 6 gives the reason). It was made
+as a functional ECO on the routed database of release 1.1 (run record
+eco-01), from patches of rtl/ and tb/. It changes the logic in front of two
+registers, u_seq.event_stripe_done and u_regs.busy_level, and adds none.
+Commit b1491fe applied those patches to rtl/ and tb/, so that both hold
+release 1.2's sources, and the testbench has been locked at that state
+since.
+
+Release 1.3 is a power recovery with the function, latency, throughput,
+outline and pins of release 1.2. Its RTL changes follow run record power-01,
+which measured release 1.2's power by group, unit, clock gate and register
+bank and ranked the changes. Each change narrows the enable of register banks
+that loaded in advances whose value no later stage reads; the banks then
+hold, and synthesis gives each narrowed enable its own clock gates. No
+register, lane, unit or SRAM is removed, and the gain path keeps its 13
+advances and the output its bit-exact values.
+
+* Level-1 taps (power-01, third change). The ring controller's column taps
+  and live pixel load only in advances of a tap line (output_tap_line and
+  current_tap_line), since u_pyr1 reads the taps only while
+  column_taps_valid is set. In u_pyr1 the vertical weighted pairs load with
+  advance and column_taps_valid; the seven-column window shifts through a
+  tap line and the two columns after it, which the right mirror of the
+  line's last sample reads, and holds between tap lines, where the mirrors
+  never read a column of the line before; the horizontal weighted pairs load
+  only for a sample (output_due). On the workload run the taps load in
+  16,384 advances rather than 43,688, the window in 16,512 and the
+  horizontal pairs in 8,192.
+* Back-end window (power-01, fifth change). u_seq sets back_end_active at
+  the advance of position (21, 62), one advance ahead of the stripe's first
+  expansion read at (21, 63), and clears it at the stripe's last advance.
+  The staged expansion words and the interpolators' data registers in
+  u_expn, the gain stages 3 to 10 in u_gain, the pan and detail delays and
+  the injection stages in u_inj and the ring controller's delayed pan load
+  only in advances with back_end_active. Before it they loaded fill data
+  that no output reads. The interpolators' line and column weights still
+  follow every advance. On the workload run these banks load in 32,810
+  advances rather than 43,688.
+
+The synthesis of release 1.3 gives the 16 pclk bits of
+u_regs.snapshot_count no clock gate, where release 1.2's had three: they
+load through enable logic instead. The RTL of u_regs did not change. The
+synthesized netlist has 8,349 of its 8,639 register bits behind a gate,
+against 8,365 of 8,638 in release 1.2 (run record power-02). The layout changes that go with the release,
+the clock gates merged after placement and the smaller tree roots, are in
+section 6 and in run record power-02.
