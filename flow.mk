@@ -36,7 +36,8 @@ $(FLOW_DIR)/synth_lanes2/pansharp.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 # Layout stages
 # ----------------------------------------------------------------------------
 
-$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/synth/pansharp.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/synth/pansharp.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(SDC_FILES) \
+                              tests/abstract/release_1.2_pins.txt
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/logs/1_floorplan.log)
 
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_replace.tcl $(FLOW_SCRIPTS)

@@ -191,6 +191,50 @@ set_io_pin_constraint -pin_names $test_pins -region bottom:[die_range_x $column_
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
     -min_distance $pin_spacing
 
+# Frozen pins: layer and rectangle of each signal pin from the pin table.
+proc read_pin_table {path} {
+    set pins [dict create]
+    set name ""
+    set handle [open $path r]
+    while {[gets $handle line] >= 0} {
+        set fields [regexp -all -inline {\S+} $line]
+        switch -- [lindex $fields 0] {
+            PIN   { set name [lindex $fields 1]; set layer ""; set use "" }
+            USE   { set use [lindex $fields 1] }
+            LAYER { set layer [lindex $fields 1] }
+            RECT  {
+                if {$use eq "SIGNAL"} {
+                    if {[dict exists $pins $name]} {
+                        error "pin table $path: pin $name has more than one rectangle"
+                    }
+                    dict set pins $name [list $layer {*}[lrange $fields 1 4]]
+                }
+            }
+        }
+    }
+    close $handle
+    return $pins
+}
+
+set frozen_pins [read_pin_table $pin_table]
+set placed_pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    if {![dict exists $frozen_pins $name]} {
+        error "port $name is not in the pin table $pin_table"
+    }
+    lassign [dict get $frozen_pins $name] layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr placed_pins
+}
+if {$placed_pins != [dict size $frozen_pins]} {
+    error "$placed_pins ports placed, but the pin table $pin_table names [dict size $frozen_pins] signal pins"
+}
+puts "frozen pins: $placed_pins signal pins placed from [file tail $pin_table]"
+
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------

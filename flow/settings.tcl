@@ -126,6 +126,13 @@ set pin_spacing        8.0
 set pin_layer_h        Metal3
 set pin_layer_v        Metal2
 
+# From release 1.3 on, every signal pin stands where release 1.2's abstract
+# has it, so that the chip top does not change: the floorplan places each
+# pin on the layer and rectangle of this pin table, over the pins that the
+# constraints above placed. The placer alone moved 20 of them when the
+# netlist changed. A port that the table does not name stops the floorplan.
+set pin_table          [file normalize [file join [file dirname [info script]] .. tests abstract release_1.2_pins.txt]]
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
