@@ -70,7 +70,11 @@ set route_adjustments {
     Metal5  0.0
 }
 set route_overflow_iterations  100
-set route_setup_margin         0.1
+# The GDS fill, which no extraction of the flow sees, cost the first
+# release 1.3 layout 0.53 ns of setup at slow on long nets with small
+# drivers (fill taken as grounded, worst -0.066 ns). Repair at global route
+# therefore keeps 0.8 ns of margin (run record power-02, section 4).
+set route_setup_margin         0.8
 
 set antenna_diode         sg13g2_antennanp
 set antenna_margin        10
