@@ -562,7 +562,12 @@ and an SRAM wrapper is placed in the band that its pins face. Section 7.1
 gives the region of every unit. Pan pins lie on the west edge beside band A
 and MS pins beside band B, the output pins on the east edge, and the APB,
 interrupt, clock and reset pins on the north edge, with clk at the spine.
-Test pins lie on the south edge.
+Test pins lie on the south edge. From release 1.3 on, the floorplan then
+puts every signal pin on the layer and rectangle that release 1.2's
+abstract gives it (the pin table under tests/abstract), since the pin
+placer alone moved 20 pins within their edges when the netlist changed
+(run record power-02). The outline and the pins are therefore those of
+release 1.2.
 
 East of the SRAM columns no row walls the bands off, so the regions of band A
 east and band B reach 250 um into the east column. With the regions as fences
