@@ -118,7 +118,9 @@ pin edges below hold for the block placed in R0, long side east-west, with the
 pan and MS readers to its west and the compressor to its east.
 
 The table gives the pins of each interface, in die coordinates along their
-edge, as the floorplan of the route-04 layout placed them.
+edge, as the floorplan of the route-04 layout placed them. Release 1.3 puts
+every pin on the same layer and rectangle, from the pin table of release
+1.2's abstract, and ``make compare-lef`` holds its abstract to that table.
 
 ==================  ==========================================  ======  ======  ======================
 Interface           Ports                                       Edge    Layer   Span (um)
@@ -157,14 +159,20 @@ wide at a 30.24 um pitch, which also feed the SRAMs through their Metal4
 supply pins. VDDARRAY of every SRAM is tied to VDD, and there is no other
 supply or power domain.
 
-The table gives the supply figures of run route-04 from the sign-off report.
+The table gives the supply figures of run release-1.3 from the sign-off
+report, with release 1.2's (run eco-01) beside them.
 
-===========================================  ==========================================
-Figure                                       Value
-===========================================  ==========================================
-Power, workload run, typical (1.20 V, 25 C)  65.28 mW, 17.06 mW of it in the clock tree
-Static IR drop at that power                 VDD 0.042%, VSS 0.042%
-===========================================  ==========================================
+===========================================  ==========================  ==========================
+Figure                                       Release 1.3                 Release 1.2
+===========================================  ==========================  ==========================
+Power, workload run, typical (1.20 V, 25 C)  51.81 mW, 7.46 mW of it in  65.37 mW, 17.06 mW of it
+                                             the clock network           in the clock network
+Static IR drop at that power                 VDD 0.040%, VSS 0.037%      VDD 0.042%, VSS 0.042%
+===========================================  ==========================  ==========================
+
+The power tool prices the SRAMs' accesses below their Liberty energies by
+about 14 mW in both releases (run record power-01, section 4), so a top's
+power budget should add that to these figures.
 
 These drops lie inside the block. The drop of the chip grid up to the block's
 pins adds to them, and the two together must fit the chip's budget.
@@ -200,9 +208,12 @@ Global density is a rule of the whole chip, so the top still checks every
 global and window rule on the merged GDS, where the block's figures count
 with its own. Sign-off's extraction does not see the GDS fill, so the SPEF
 in the views holds none. The fill's effect on timing was extracted apart,
-with the metal fill taken as grounded: it costs the block at most 128 ps of
-setup slack at slow and 52 ps at fast, and moves hold by less than 3 ps
-(run record route-05). The top need not add margin for it beyond that.
+with the metal fill taken as grounded: in release 1.3 it costs the block's
+worst setup slack 264 ps at slow and 84 ps at fast, and its worst hold
+slack 39 ps at slow and 17 ps at fast, and the block keeps +0.442 ns of
+setup and +0.043 ns of hold with it (run record power-02; release 1.2 lost
+at most 128 ps, run record route-05). The top need not add margin for it
+beyond that.
 
 10. Clocks
 ==========
@@ -214,27 +225,36 @@ pin to every flop and SRAM clock pin. The SRAM clock pins are tapped ahead of
 the mean register arrival, which widens the SRAM read path and the address
 hold, so the earliest clk sinks are SRAMs.
 
-The table gives the insertion delay of the layout of run route-04, with the
-clock ideal at the pin and driven by an sg13g2_buf_4, as ``make
+The table gives the insertion delay of the layout of run release-1.3, with
+the clock ideal at the pin and driven by an sg13g2_buf_4, as ``make
 insertion-delay`` reports it. That target times the slow and the fast corner
 in sessions of their own, each with its own libraries and parasitics. The clk
-tree has 7 to 9 buffer and clock-gate levels to a flop, the pclk tree 5 to 6.
+tree has 8 to 11 buffer and clock-gate levels to a flop, the pclk tree 6 to 7.
+Release 1.2's figures (run route-04) stand beside them, since a top balanced
+to release 1.2 must add the difference.
 
-===========================================  ================  ================
-Figure (ns)                                  Slow              Fast
-===========================================  ================  ================
-clk, latest flop or SRAM clock pin           2.083             0.951
-clk, flops, earliest to latest               1.771 to 2.083    0.788 to 0.951
-clk, mean flop arrival                       1.949             0.884
-clk, SRAM clock pins                         1.324 to 1.592    0.598 to 0.724
-SRAM clock lead on the mean flop arrival     0.36 to 0.63      0.16 to 0.29
-pclk, latest flop                            1.048             0.443
-pclk, flops, earliest to latest              0.978 to 1.048    0.403 to 0.443
-===========================================  ================  ================
+===========================================  ===============  ===============  ===============
+Figure (ns)                                  Slow, 1.3        Fast, 1.3        Slow, 1.2
+===========================================  ===============  ===============  ===============
+clk, latest flop or SRAM clock pin           2.431            0.994            2.083
+clk, flops, earliest to latest               2.133 to 2.431   0.873 to 0.994   1.771 to 2.083
+clk, mean flop arrival                       2.291            0.951            1.949
+clk, SRAM clock pins                         1.802 to 1.931   0.722 to 0.798   1.324 to 1.592
+SRAM clock lead on the mean flop arrival     0.36 to 0.49     0.15 to 0.23     0.36 to 0.63
+pclk, latest flop                            1.285            0.519            1.048
+pclk, flops, earliest to latest              1.129 to 1.285   0.467 to 0.519   0.978 to 1.048
+===========================================  ===============  ===============  ===============
 
-The root buffer of each tree stands inside the block, about 340 um from the
-clk pin and 380 um from the pclk pin, so the clock pins load the top's
-driver with 57 fF (clk) and 63 fF (pclk) at slow (run record views-02).
+The mean clk arrival lies 0.34 ns later than in release 1.2. The gates
+that share an enable are merged after placement into gates of up to 64
+registers, each with a local tree behind it (specification, section 6), and
+the tree builder gave the trunk one level more. The clk figure stays 0.27 ns
+inside the budget of 2.7 ns.
+
+The root buffer of each tree stands inside the block, about 125 um from the
+clk pin and 290 um from the pclk pin (Manhattan distance), so the slow
+Liberty models of release 1.3 give the clock pins 27 fF (clk) and 50 fF
+(pclk), against 57 fF and 63 fF in release 1.2 (run record views-02).
 
 The Liberty models carry each tree as min_clock_tree_path and
 max_clock_tree_path arcs on clk and pclk, indexed by the slew at the pin. The
@@ -289,23 +309,24 @@ that pin. The pin is the register of the clock whose arrival lies nearest
 the mean arrival of all its registers at the file's corner, and each file
 gives the mean and the pin's own arrival in a comment. Arrivals are taken
 midway between early and late, so they lie about half the OCV spread below
-the late arrivals of section 10. The table gives the figures of the route-04
+the late arrivals of section 10. The table gives the figures of the release-1.3
 layout in ns, the same in func and shift.
 
-======  =====  =============================================  =======  =======
-Corner  Clock  Reference pin                                  Mean     Pin
-======  =====  =============================================  =======  =======
-slow    clk    u_pyr2.row_buffer[4][37]$_DFFE_PP_/CLK         1.85576  1.85576
-slow    pclk   u_regs.shadow_default_gain[3]$_DFFE_PN0P_/CLK  0.96771  0.96774
-fast    clk    u_inj.detail_delay[5][8]$_DFFE_PP_/CLK         0.84191  0.84191
-fast    pclk   u_regs.shadow_var_floor[5]$_DFFE_PN0P_/CLK     0.40775  0.40750
-======  =====  =============================================  =======  =======
+======  =====  ================================================  =======  =======
+Corner  Clock  Reference pin                                     Mean     Pin
+======  =====  ================================================  =======  =======
+slow    clk    u_regr.column_sp[0][10]$_DFFE_PP_/CLK             2.18193  2.18194
+slow    pclk   u_regs.shadow_gain_limit[1]$_DFFE_PN0P_/CLK       1.10579  1.10432
+fast    clk    u_win.data_out[44]$_DFFE_PP_/CLK                  0.90513  0.90513
+fast    pclk   u_regs.shadow_default_gain[13]$_DFFE_PN0P_/CLK    0.46835  0.46830
+======  =====  ================================================  =======  =======
 
-The pins differ between the corners because no pclk register lies within
-1 ps of the mean at both. A file read at the other corner would therefore
-count the pclk budgets from a pin up to 6 ps off that corner's mean. The
-pins change with every layout, so the SDC must come from the same build as
-the netlist and SPEF.
+The pins differ between the corners because the register nearest the mean
+is not the same at both; at slow, the nearest pclk register lies 1.5 ps
+before the mean. A file read at the other corner would therefore count the
+budgets from a pin that is not the nearest to that corner's mean. The pins
+change with every layout, so the SDC must come from the same build as the
+netlist and SPEF.
 
 12. Reset and test pins
 =======================
@@ -341,14 +362,14 @@ clk and chain 8 on pclk, so no chain crosses a clock domain. Every chain
 shifts on the rising edge, and no chain ends between the two stages of a
 synchronizer.
 
-The table gives the chain lengths of the placement of run route-04, from the
-floorplan check.
+The table gives the chain lengths of the placement of run release-1.3, from
+the floorplan check. Release 1.3 has one flop more than release 1.2
+(u_seq.back_end_active), and chain 0 one flop more with it.
 
 =======  =====  ======
 Chain    Clock  Flops
 =======  =====  ======
-0        clk    1,052
-1 to 7   clk    1,053 each
+0 to 7   clk    1,053 each
 8        pclk   211
 =======  =====  ======
 
@@ -356,17 +377,17 @@ A full load or unload therefore takes 1,053 shift cycles, 42.1 us at the 40 ns
 shift period. In shift the scan inputs and outputs have budgets of 10 ns in and
 out, counted like the func budgets from the mean arrival of the chain's own
 clock, and the functional ports are only bounded to 10 ns. The final netlist
-of run route-04 shifted patterns through all nine chains in the project's scan
+of run release-1.3 shifted patterns through all nine chains in the project's scan
 shift simulation (``make final-scan-shift``).
 
 14. Views
 =========
 
-``make eco-views`` builds every hand-off view of release 1.2 from the ECO's
-finished layout in build/eco/views, running the release 1.1 flow and the
-ECO first where their results are missing. ``make views`` builds the views
-of release 1.1 in build/flow/views, and ``make gds`` its GDS alone. The
-table lists the views, one file to a row.
+``make views`` builds every hand-off view of the current release in
+build/flow/views, running the flow first where its results are missing, and
+``make gds`` the GDS alone. The views of releases 1.2, 1.1 and 1.0 are built
+from their tags (README, section "Releases"). The table lists the views, one
+file to a row.
 
 ====================================  ===================================================
 File                                  Content

@@ -29,6 +29,9 @@ route-05             b8b4c49   sign-off    +0.707     0          +0.075    0    
 release-1.1          0377321   sign-off    +0.707     0          +0.075    0         1      1.142 mm2
 eco-01               dad13aa   sign-off    +0.707     0          +0.075    -         1      1.142 mm2
 release-1.2          a135fae   sign-off    +0.707     0          +0.075    -         1      1.142 mm2
+power-02 enables     63d51ba   finish      +0.511     0          +0.065    0         -      n/r
+power-02 root8       b4baf3c   finish      +0.602     0          +0.064    0         -      n/r
+release-1.3          48d9b0a   sign-off    +0.705     0          +0.060    0         1      1.091 mm2
 ===================  ========  ==========  =========  =========  ========  ========  =====  ===========
 
 From route-01 on, WNS, TNS and hold are the flow's own figures after fill,
@@ -50,12 +53,19 @@ eco-01 that `make signoff` made for the release (run record eco-01, section
 8). n/r marks a figure that was not recorded, and n/f a check that did not
 finish.
 
+The power-02 rows are the two trial layouts of release 1.3 that were
+finished: enables, whose final DEF is the release's, and root8, with
+smaller clock tree roots, which was not taken (run record power-02). Their
+figures are the flow's after finish, without fill. release-1.3 is the
+clean rebuild that `make signoff` made for the release (run record
+power-02, section 4).
+
 Records: synth-01-enable-muxes.rst, place-01-first-placement.rst,
 route-01-first-full-flow.rst, route-02-well-spacing.rst,
 route-03-sign-off.rst, route-04-clock-tree-correlation.rst,
 views-01-model-comparison.rst, views-02-model-comparison.rst,
 views-03-handoff-sdc.rst, route-05-fill.rst, eco-01-stripe-done.rst,
-power-01-analysis.rst.
+power-01-analysis.rst, power-02-recovery.rst.
 
 power-01 analyses the power of release 1.2 from its sign-off run and the
 workload run of the bench, and changes no layout, so it has no row in the
