@@ -57,19 +57,50 @@ $(FINAL_DIR)/pansharp.gds $(FINAL_DIR)/pansharp_fill.txt &: $(FINAL_DIR)/panshar
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each Liberty model is written in a session of its own mode and corner.
+# The routed block is extracted again with the metal fill of the GDS as
+# grounded shapes, since sign-off's extraction skips fill. The hand-off SPEF
+# and every Liberty model rest on that extraction.
+FILL_SPEF_DIR := $(FLOW_DIR)/parasitics/fill
+FILL_NOMINAL  := $(FILL_SPEF_DIR)/nominal.spef
+VIEW_SPEF     := $(VIEWS_DIR)/pansharp_slow.spef $(VIEWS_DIR)/pansharp_fast.spef
+
+$(FILL_NOMINAL): $(FINAL_DIR)/pansharp.def $(FINAL_DIR)/pansharp_fill.txt scripts/fill_timing.tcl
+	mkdir -p $(FILL_SPEF_DIR) $(FLOW_DIR)/logs
+	FILL_PART=extract FILL_DEF=$(FINAL_DIR)/pansharp.def FILL_SHAPES=$(FINAL_DIR)/pansharp_fill.txt FILL_SPEF=$@ \
+	    openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/fill_timing.tcl \
+	    > $(FLOW_DIR)/logs/10_views_fill_extract.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/10_views_fill_extract.log; exit 1; }
+	grep "fill shapes added" $(FLOW_DIR)/logs/10_views_fill_extract.log
+
+$(VIEW_SPEF) &: export VIEW_PART := parasitics
+$(VIEW_SPEF) &: export VIEW_FILL_SPEF := $(FILL_NOMINAL)
+$(VIEW_SPEF) &: $(FILL_NOMINAL) flow/views.tcl $(BACKEND_SCRIPTS)
+	$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/10_views_parasitics.log)
+
+# Each Liberty model is written in a session of its own mode, corner and
+# cell library. The models read by sign-off's cell library keep their
+# names, and those of the kit's revision 0.1.4 carry it in theirs.
 VIEW_MODES    := func shift
 VIEW_CORNERS  := slow_1p08V_125C fast_1p32V_m40C
 VIEW_MODELS   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-                     $(VIEWS_DIR)/pansharp_$(mode)_$(corner).lib))
+                     $(VIEWS_DIR)/pansharp_$(mode)_$(corner).lib \
+                     $(VIEWS_DIR)/pansharp_$(mode)_$(corner)_cells0p1p4.lib))
 
-$(VIEWS_DIR)/pansharp_%.lib:                  export VIEW_PART   := model
-$(VIEWS_DIR)/pansharp_func_%.lib:             export VIEW_MODE   := func
-$(VIEWS_DIR)/pansharp_shift_%.lib:            export VIEW_MODE   := shift
-$(VIEWS_DIR)/pansharp_%_slow_1p08V_125C.lib:  export VIEW_CORNER := slow
-$(VIEWS_DIR)/pansharp_%_fast_1p32V_m40C.lib:  export VIEW_CORNER := fast
-$(VIEWS_DIR)/pansharp_%.lib: $(FINAL_DIR)/pansharp.odb flow/views.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
-	$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/10_views_$*.log)
+# $(call view_model,MODE,CORNER,CORNER_NAME,CELLS,SUFFIX)
+define view_model
+$(VIEWS_DIR)/pansharp_$(1)_$(3)$(5).lib: export VIEW_PART   := model
+$(VIEWS_DIR)/pansharp_$(1)_$(3)$(5).lib: export VIEW_MODE   := $(1)
+$(VIEWS_DIR)/pansharp_$(1)_$(3)$(5).lib: export VIEW_CORNER := $(2)
+$(VIEWS_DIR)/pansharp_$(1)_$(3)$(5).lib: export VIEW_CELLS  := $(4)
+$(VIEWS_DIR)/pansharp_$(1)_$(3)$(5).lib: $(FINAL_DIR)/pansharp.odb $(VIEWS_DIR)/pansharp_$(2).spef \
+        flow/views.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
+	$$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/10_views_$(1)_$(3)$(5).log)
+endef
+
+$(foreach mode,$(VIEW_MODES), \
+    $(eval $(call view_model,$(mode),slow,slow_1p08V_125C,platform,)) \
+    $(eval $(call view_model,$(mode),fast,fast_1p32V_m40C,platform,)) \
+    $(eval $(call view_model,$(mode),slow,slow_1p08V_125C,kit,_cells0p1p4)) \
+    $(eval $(call view_model,$(mode),fast,fast_1p32V_m40C,kit,_cells0p1p4)))
 
 # The constraints of each mode and corner, with every value that the
 # sign-off helper gives written out, so that the top reads them without it.
@@ -136,7 +167,7 @@ route:           $(FLOW_DIR)/6_route.odb
 eco:             $(FLOW_DIR)/7_eco.odb
 finish:          $(FLOW_DIR)/8_finish.odb
 gds:             $(FINAL_DIR)/pansharp.gds
-views:           $(VIEWS_DIR)/pansharp.lef $(VIEW_MODELS) $(VIEW_SDC)
+views:           $(VIEWS_DIR)/pansharp.lef $(VIEW_SPEF) $(VIEW_MODELS) $(VIEW_SDC)
 insertion-delay: $(FLOW_DIR)/insertion_delay.txt
 
 # Constraint files of earlier forms (copies of the project's constraints,

@@ -178,34 +178,38 @@ compare-lef: $(ABSTRACT_LEF) $(PIN_TABLE) scripts/compare_lef.py
 
 # Each Liberty model and the abstract are read back in a session of their
 # own and timed as one instance under the mode's constraints, against the
-# routed block with its parasitics. MODELS_DIR can point at other models,
-# with VIEWS_CHECK_DIR apart so that the results of the two don't mix.
+# routed block with the hand-off parasitics, which carry the fill, and the
+# same cell library. MODELS_DIR can point at other models, with
+# VIEWS_CHECK_DIR apart so that the results of the two don't mix.
 MODELS_DIR       ?= $(VIEWS_DIR)
 VIEWS_CHECK_DIR  ?= $(CHECKS_DIR)/views
 VIEWS_TOLERANCE  ?= 0.010
 VIEWS_PAIRS      :=
 
-# $(call view_timing,MODE,CORNER,LIBRARY CORNER)
+# $(call view_timing,MODE,CORNER,CORNER_NAME,CELLS,SUFFIX)
 define view_timing
-$(VIEWS_CHECK_DIR)/flat_$(1)_$(2).txt: $(FINAL_DIR)/pansharp.odb scripts/time_views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(VIEWS_CHECK_DIR)/flat_$(1)_$(2)$(5).txt: $(FINAL_DIR)/pansharp.odb $(VIEWS_DIR)/pansharp_$(2).spef \
+        scripts/time_views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	mkdir -p $(VIEWS_CHECK_DIR)
-	VIEWS_ROLE=flat VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_RESULTS=$$@ \
-	    VIEWS_DB=$(FINAL_DIR)/pansharp.odb VIEWS_SPEF=$(FINISH_SPEF)/$(2).spef \
+	VIEWS_ROLE=flat VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_CELLS=$(4) VIEWS_RESULTS=$$@ \
+	    VIEWS_DB=$(FINAL_DIR)/pansharp.odb VIEWS_SPEF=$(VIEWS_DIR)/pansharp_$(2).spef \
 	    $(LAYOUT) scripts/time_views.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 
-$(VIEWS_CHECK_DIR)/model_$(1)_$(2).txt: $(VIEWS_CHECK_DIR)/flat_$(1)_$(2).txt \
-        $(MODELS_DIR)/pansharp_$(1)_$(3).lib $(ABSTRACT_LEF) scripts/time_views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
-	VIEWS_ROLE=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_RESULTS=$$@ \
-	    VIEWS_LIB=$(MODELS_DIR)/pansharp_$(1)_$(3).lib VIEWS_LEF=$(ABSTRACT_LEF) \
-	    VIEWS_REFERENCE=$(VIEWS_CHECK_DIR)/flat_$(1)_$(2).txt \
+$(VIEWS_CHECK_DIR)/model_$(1)_$(2)$(5).txt: $(VIEWS_CHECK_DIR)/flat_$(1)_$(2)$(5).txt \
+        $(MODELS_DIR)/pansharp_$(1)_$(3)$(5).lib $(ABSTRACT_LEF) scripts/time_views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	VIEWS_ROLE=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_CELLS=$(4) VIEWS_RESULTS=$$@ \
+	    VIEWS_LIB=$(MODELS_DIR)/pansharp_$(1)_$(3)$(5).lib VIEWS_LEF=$(ABSTRACT_LEF) \
+	    VIEWS_REFERENCE=$(VIEWS_CHECK_DIR)/flat_$(1)_$(2)$(5).txt \
 	    $(LAYOUT) scripts/time_views.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 
-VIEWS_PAIRS += $(VIEWS_CHECK_DIR)/flat_$(1)_$(2).txt $(VIEWS_CHECK_DIR)/model_$(1)_$(2).txt
+VIEWS_PAIRS += $(VIEWS_CHECK_DIR)/flat_$(1)_$(2)$(5).txt $(VIEWS_CHECK_DIR)/model_$(1)_$(2)$(5).txt
 endef
 
 $(foreach mode,func shift, \
-    $(eval $(call view_timing,$(mode),slow,slow_1p08V_125C)) \
-    $(eval $(call view_timing,$(mode),fast,fast_1p32V_m40C)))
+    $(eval $(call view_timing,$(mode),slow,slow_1p08V_125C,platform,)) \
+    $(eval $(call view_timing,$(mode),fast,fast_1p32V_m40C,platform,)) \
+    $(eval $(call view_timing,$(mode),slow,slow_1p08V_125C,kit,_cells0p1p4)) \
+    $(eval $(call view_timing,$(mode),fast,fast_1p32V_m40C,kit,_cells0p1p4)))
 
 compare-views: $(VIEWS_PAIRS) scripts/compare_views.tcl
 	tclsh scripts/compare_views.tcl $(VIEWS_TOLERANCE) $(VIEWS_PAIRS) > $(VIEWS_CHECK_DIR)/comparison.txt; \
@@ -273,10 +277,10 @@ $(FILL_TIMING_DIR)/nofill.spef: $(FINAL_DIR)/pansharp.def scripts/fill_timing.tc
 	mkdir -p $(FILL_TIMING_DIR)
 	FILL_SHAPES= FILL_SPEF=$@ $(FILL_EXTRACT) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(FILL_TIMING_DIR)/fill.spef: $(FINAL_DIR)/pansharp.def $(FINAL_DIR)/pansharp_fill.txt scripts/fill_timing.tcl
+# The extraction with fill is the one that the hand-off views rest on.
+$(FILL_TIMING_DIR)/fill.spef: $(FILL_NOMINAL)
 	mkdir -p $(FILL_TIMING_DIR)
-	FILL_SHAPES=$(FINAL_DIR)/pansharp_fill.txt FILL_SPEF=$@ $(FILL_EXTRACT) > $@.log 2>&1 \
-	    || { tail -20 $@.log; exit 1; }
+	ln -sfn $(abspath $<) $@
 
 # $(call fill_timing,FILL,LIBRARY,MODE,CORNER)
 define fill_timing

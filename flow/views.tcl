@@ -12,7 +12,6 @@ set_thread_count $threads
 set part       $::env(VIEW_PART)
 set final_dir  [file join $flow_dir final]
 set views_dir  [file join $flow_dir views]
-set spef_dir   [file join $flow_dir parasitics 8_finish]
 file mkdir $views_dir
 
 # ----------------------------------------------------------------------------
@@ -37,18 +36,48 @@ if {$part eq "model"} {
         close $copy
     }
 
-    foreach lib [set ${corner}_libs] {
+    # Models of the cell library that sign-off reads keep their names. The
+    # kit's own revision gets a set of its own, named by revision.
+    set libs [set ${corner}_libs]
+    set name pansharp_${mode}_[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+    if {$::env(VIEW_CELLS) eq "kit"} {
+        set cell_lib [file join $kit sg13g2_stdcell lib [file tail [lindex $libs 0]]]
+        set libs [lreplace $libs 0 0 $cell_lib]
+        append name _cells0p1p4
+    } elseif {$::env(VIEW_CELLS) ne "platform"} {
+        error "VIEW_CELLS is $::env(VIEW_CELLS), not platform or kit"
+    }
+    foreach lib $libs {
+        if {![file readable $lib]} { error "missing Liberty file $lib" }
         read_liberty $lib
     }
     read_db [file join $final_dir pansharp.odb]
-    read_spef [file join $spef_dir $corner.spef]
+    read_spef [file join $views_dir pansharp_$corner.spef]
     set ::clock_tree_built 1
     read_sdc [file join $model_sdc_dir pansharp.$mode.sdc]
     set_propagated_clock [all_clocks]
 
-    set name pansharp_${mode}_[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
     write_timing_model -library_name $name -cell_name pansharp [file join $views_dir $name.lib]
     report_clock_latency
+
+# ----------------------------------------------------------------------------
+# Parasitics with the fill
+# ----------------------------------------------------------------------------
+
+# The hand-off SPEF carries the metal fill of the GDS, extracted as grounded
+# shapes, and is scaled to each corner as the routed parasitics are.
+} elseif {$part eq "parasitics"} {
+    set source [open $::env(VIEW_FILL_SPEF)]
+    set text [read $source]
+    close $source
+    dict for {corner scale} $::rc_spread {
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" corner_text]} {
+            error "$::env(VIEW_FILL_SPEF) has no capacitance unit of 1 PF to scale"
+        }
+        set target [open [file join $views_dir pansharp_$corner.spef] w]
+        puts -nonewline $target $corner_text
+        close $target
+    }
 
 # ----------------------------------------------------------------------------
 # Abstract, netlist and parasitics
@@ -62,11 +91,8 @@ if {$part eq "model"} {
     write_abstract_lef -bloat_occupied_layers [file join $views_dir pansharp.lef]
     write_verilog -remove_cells $fill_cells [file join $views_dir pansharp.v]
 
-    foreach corner {slow fast} {
-        file copy -force [file join $spef_dir $corner.spef] [file join $views_dir pansharp_$corner.spef]
-    }
     file copy -force [file join $final_dir pansharp.gds] [file join $views_dir pansharp.gds]
 
 } else {
-    error "VIEW_PART is $part, not layout or model"
+    error "VIEW_PART is $part, not model, parasitics or layout"
 }

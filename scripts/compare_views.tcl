@@ -98,7 +98,7 @@ proc ps {value} {
     return [format %+.1f [expr {$value * 1000.0}]]
 }
 
-set row "%-6s %-5s %-7s %-14s %9s %9s %9s %9s %9s  %s"
+set row "%-6s %-10s %-7s %-14s %9s %9s %9s %9s %9s  %s"
 puts [format $row mode corner check item flat no_crpr model diff_ps drive_ps rule]
 
 foreach {flat_path model_path} $pairs {

@@ -18,6 +18,19 @@ set common   [file join [file dirname $sdc_func] pansharp.common.sdc]
 
 set_thread_count $threads
 
+# The kit's own revision of the cell library stands in for sign-off's when
+# the models of that revision are compared.
+set cells $::env(VIEWS_CELLS)
+if {$cells eq "kit"} {
+    foreach side {slow fast} {
+        set cell_lib [file join $kit sg13g2_stdcell lib [file tail [lindex [set ${side}_libs] 0]]]
+        if {![file readable $cell_lib]} { error "missing Liberty file $cell_lib" }
+        set ${side}_libs [lreplace [set ${side}_libs] 0 0 $cell_lib]
+    }
+} elseif {$cells ne "platform"} {
+    error "VIEWS_CELLS is $cells, not platform or kit"
+}
+
 # ----------------------------------------------------------------------------
 # Port groups
 # ----------------------------------------------------------------------------
@@ -289,7 +302,8 @@ if {$role eq "flat"} {
 # ----------------------------------------------------------------------------
 
 set file [open $results w]
-puts $file "# $role $mode $corner"
+set label [expr {$cells eq "kit" ? "$corner-0.1.4" : $corner}]
+puts $file "# $role $mode $label"
 foreach figure $figures {
     puts $file [join $figure " "]
 }
