@@ -42,20 +42,21 @@ FINAL_NETLIST := $(FLOW_DIR)/views/pansharp.v
 # sign-off command and every own check then run. The target fails if any of
 # them fails.
 signoff:
-	rm -rf $(FLOW_DIR) $(CHECKS_DIR) $(SIGNOFF_DIR)/full
+	rm -rf $(FLOW_DIR) $(CHECKS_DIR) $(SIGNOFF_DIR)/full $(SIGNOFF_DIR)/density
 	$(MAKE) gds views
 	$(MAKE) -k signoff-checks
 	$(MAKE) margins
 
-.PHONY: signoff-checks final-scan-shift final-reset-xcheck signoff-full fill-timing-parallel
+.PHONY: signoff-checks final-scan-shift final-reset-xcheck signoff-runs signoff-full signoff-density \
+        fill-timing-parallel
 
 signoff-checks: insertion-delay check-floorplan utilization reset-xcheck unit-checks \
                 final-scan-shift final-reset-xcheck check-abstract compare-lef compare-views bench-line-limit bench-lanes2 \
-                fill-timing-parallel density signoff-full check-handoff-sdc bank-holds
+                fill-timing-parallel density signoff-runs check-handoff-sdc bank-holds
 
 # The hand-off SDC is held to the figures of the sign-off run made here.
 ifneq ($(filter signoff-checks,$(MAKECMDGOALS)),)
-$(HANDOFF_RESULTS): | signoff-full
+$(HANDOFF_RESULTS): | signoff-runs
 endif
 
 final-scan-shift:
@@ -74,3 +75,21 @@ SIGNOFF_ARGS ?=
 
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full
+
+# The kit's density deck runs on the same GDS in a configuration of its own,
+# side by side with the block's run. Its one open rule, TM2.c, is over the
+# top's TopMetal2 and stands in signoff/pending.
+DENSITY_CONFIG := signoff/pansharp_density.toml
+
+signoff-density:
+	signoff run $(DENSITY_CONFIG) --only drc --out $(SIGNOFF_DIR)/density
+
+signoff-runs:
+	$(MAKE) -j 2 signoff-full signoff-density
+
+# The release bars on the block built by make signoff, in a folder of their
+# own; nothing may be open.
+.PHONY: signoff-release
+
+signoff-release:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/release

@@ -33,9 +33,10 @@ sdc  = ["constraints/pansharp.shift.sdc"]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
-# The GDS carries the block's own fill, so the kit's density rules run too.
-[decks]
-density = true
+# The kit's density deck is left out. Its rules are global minimums of the
+# whole chip, and one of them (TM2.c) is over TopMetal2, which the
+# specification gives to the top, so the block alone can never meet it.
+# signoff/pansharp_density.toml runs the deck on the same filled GDS.
 
 # Scan
 [[inserted]]
