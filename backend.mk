@@ -130,13 +130,20 @@ $(VIEWS_DIR)/pansharp.lef $(VIEWS_DIR)/pansharp.v $(VIEWS_DIR)/pansharp.gds &: \
 # ----------------------------------------------------------------------------
 
 # The limit holds at slow. The fast corner is timed in a session of its own
-# and reported for the top's hold balance.
-$(FLOW_DIR)/insertion_delay.txt: $(FINAL_DIR)/pansharp.odb scripts/insertion_delay.tcl
-	INSERTION_DB=$(FINAL_DIR)/pansharp.odb INSERTION_SPEF=$(FINISH_SPEF)/slow.spef INSERTION_CORNER=slow \
-	    $(LAYOUT) scripts/insertion_delay.tcl > $@.log 2>&1 || { grep -E "^(pass|FAIL)|Error" $@.log; exit 1; }
-	INSERTION_DB=$(FINAL_DIR)/pansharp.odb INSERTION_SPEF=$(FINISH_SPEF)/fast.spef INSERTION_CORNER=fast \
-	    $(LAYOUT) scripts/insertion_delay.tcl > $@.fast.log 2>&1 || { grep -E "^(pass|FAIL)|Error" $@.fast.log; exit 1; }
-	grep -hE "^(pass|FAIL)|corner|_ns|levels|lead" $@.log $@.fast.log | tee $@
+# and reported for the top's hold balance. Both corners are timed again with
+# the hand-off SPEF, which carries the fill, and the limit holds there too.
+INSERTION_RUN = INSERTION_DB=$(FINAL_DIR)/pansharp.odb INSERTION_SPEF=$(1) INSERTION_CORNER=$(2) \
+    $(LAYOUT) scripts/insertion_delay.tcl > $(3) 2>&1 || { grep -E "^(pass|FAIL)|Error" $(3); exit 1; }
+INSERTION_LINES := ^(pass|FAIL)|corner|_ns|levels|lead
+
+$(FLOW_DIR)/insertion_delay.txt: $(FINAL_DIR)/pansharp.odb $(VIEW_SPEF) scripts/insertion_delay.tcl
+	$(call INSERTION_RUN,$(FINISH_SPEF)/slow.spef,slow,$@.log)
+	$(call INSERTION_RUN,$(FINISH_SPEF)/fast.spef,fast,$@.fast.log)
+	$(call INSERTION_RUN,$(VIEWS_DIR)/pansharp_slow.spef,slow,$@.fill.log)
+	$(call INSERTION_RUN,$(VIEWS_DIR)/pansharp_fast.spef,fast,$@.fill_fast.log)
+	grep -hE "$(INSERTION_LINES)" $@.log $@.fast.log > $@
+	grep -hE "$(INSERTION_LINES)" $@.fill.log $@.fill_fast.log | sed 's/^/fill  /' >> $@
+	cat $@
 
 # ----------------------------------------------------------------------------
 # Pictures
