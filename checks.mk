@@ -434,9 +434,10 @@ bank-loads: $(TB_DIR)/pansharp_tb.sv tb/power/bank_load_probe.sv
 	cat $(POWER_DIR)/bank_loads.txt
 
 # The narrowed banks must hold in every cycle outside their loads, with the
-# load rebuilt from the registers that it comes from. The stall run gives
-# the gaps in which the level-1 sample waits for its advance. HOLD_RTL_FILES
-# and HOLD_DIR can point at other RTL and another folder.
+# load rebuilt from the stripe position and the advance. The stall run gives
+# the gaps in which the level-1 sample and the vertical pairs wait for their
+# advance. HOLD_RTL_FILES and HOLD_DIR can point at other RTL and another
+# folder.
 HOLD_RTL_FILES ?= $(RTL_FILES)
 HOLD_DIR       ?= $(POWER_DIR)/holds
 HOLD_RUNS      := +test=workload@+case=workload +test=stalls@+case=edges,mixed_heights@+seed=1
@@ -462,21 +463,45 @@ bank-holds: $(TB_DIR)/pansharp_tb.sv tb/power/bank_hold_check.sv
 	done; \
 	exit $$status
 
-# The two enable faults that the sign-off mutant check left alive, each in a
-# copy of the RTL: the hold check must fail on both.
+# Enable faults, each in a copy of the RTL: the hold check must fail on
+# every one with a bank that changed. back_end (u_inj) and level1 are the
+# two that the sign-off mutant check left alive. The others load their
+# banks in every advance, as release 1.2 did, but for vertical: its pairs
+# would then reload the held taps unchanged, so that mutant loads them in
+# every cycle.
 POWER_MUTANT_DIR := $(POWER_DIR)/mutants
-POWER_MUTANT_FILE_back_end := pansharp_inj.sv
-POWER_MUTANT_EDIT_back_end := s/assign back_end_load = advance \&\& back_end_active;/assign back_end_load = advance;/
-POWER_MUTANT_FILE_level1   := pansharp_pyr1.sv
-POWER_MUTANT_EDIT_level1   := s/if (advance \&\& horizontal_valid)/if (1)/
+POWER_MUTANTS    := back_end level1 gain expansion interpolators delayed_pan live_pixel column_taps \
+                    vertical window horizontal
+
+POWER_MUTANT_FILE_back_end      := pansharp_inj.sv
+POWER_MUTANT_EDIT_back_end      := s/assign back_end_load = advance \&\& back_end_active;/assign back_end_load = advance;/
+POWER_MUTANT_FILE_level1        := pansharp_pyr1.sv
+POWER_MUTANT_EDIT_level1        := s/if (advance \&\& horizontal_valid)/if (1)/
+POWER_MUTANT_FILE_gain          := pansharp_gain.sv
+POWER_MUTANT_EDIT_gain          := $(POWER_MUTANT_EDIT_back_end)
+POWER_MUTANT_FILE_expansion     := pansharp_expn.sv
+POWER_MUTANT_EDIT_expansion     := $(POWER_MUTANT_EDIT_back_end)
+POWER_MUTANT_FILE_interpolators := pansharp_expn_interp.sv
+POWER_MUTANT_EDIT_interpolators := $(POWER_MUTANT_EDIT_back_end)
+POWER_MUTANT_FILE_delayed_pan   := pansharp_ring_ctrl.sv
+POWER_MUTANT_EDIT_delayed_pan   := s/assign delayed_pan_load = advance \&\& back_end_active;/assign delayed_pan_load = advance;/
+POWER_MUTANT_FILE_live_pixel    := pansharp_ring_ctrl.sv
+POWER_MUTANT_EDIT_live_pixel    := s/assign live_load = advance \&\& current_tap_line;/assign live_load = advance;/
+POWER_MUTANT_FILE_column_taps   := pansharp_ring_ctrl.sv
+POWER_MUTANT_EDIT_column_taps   := s/assign taps_load = advance \&\& output_tap_line;/assign taps_load = advance;/
+POWER_MUTANT_FILE_vertical      := pansharp_pyr1.sv
+POWER_MUTANT_EDIT_vertical      := s/assign vertical_load = advance \&\& column_taps_valid;/assign vertical_load = 1;/
+POWER_MUTANT_FILE_window        := pansharp_pyr1.sv
+POWER_MUTANT_EDIT_window        := s/assign window_load = advance \&\& (vertical_valid || window_valid\[0\] || window_valid\[1\]);/assign window_load = advance;/
+POWER_MUTANT_FILE_horizontal    := pansharp_pyr1.sv
+POWER_MUTANT_EDIT_horizontal    := s/assign horizontal_load = advance \&\& output_due;/assign horizontal_load = advance;/
 
 power-mutants:
-	@for mutant in back_end level1; do \
+	@for mutant in $(POWER_MUTANTS); do \
 	    rm -rf $(POWER_MUTANT_DIR)/$$mutant; mkdir -p $(POWER_MUTANT_DIR)/$$mutant/rtl; \
 	    cp $(RTL_FILES) $(POWER_MUTANT_DIR)/$$mutant/rtl/; \
 	    case $$mutant in \
-	        back_end) file=$(POWER_MUTANT_FILE_back_end); edit='$(POWER_MUTANT_EDIT_back_end)';; \
-	        level1)   file=$(POWER_MUTANT_FILE_level1);   edit='$(POWER_MUTANT_EDIT_level1)';; \
+	        $(foreach mutant,$(POWER_MUTANTS),($(mutant)) file=$(POWER_MUTANT_FILE_$(mutant)); edit='$(POWER_MUTANT_EDIT_$(mutant))';;) \
 	    esac; \
 	    sed -i "$$edit" $(POWER_MUTANT_DIR)/$$mutant/rtl/$$file; \
 	    if cmp -s rtl/$$file $(POWER_MUTANT_DIR)/$$mutant/rtl/$$file; then \
@@ -486,6 +511,9 @@ power-mutants:
 	           HOLD_RTL_FILES="$(addprefix $(POWER_MUTANT_DIR)/$$mutant/rtl/,$(notdir $(RTL_FILES)))" \
 	           > $(POWER_MUTANT_DIR)/$$mutant/result.txt 2>&1; then \
 	        echo "mutant $$mutant: FAIL, the hold check passed"; exit 1; \
+	    fi; \
+	    if ! grep -q "changed outside" $(POWER_MUTANT_DIR)/$$mutant/result.txt; then \
+	        echo "mutant $$mutant: FAIL, no bank changed"; head -5 $(POWER_MUTANT_DIR)/$$mutant/result.txt; exit 1; \
 	    fi; \
 	    echo "mutant $$mutant: caught"; grep -h "^FAIL\|changed outside" $(POWER_MUTANT_DIR)/$$mutant/result.txt | head -3; \
 	done
