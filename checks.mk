@@ -149,6 +149,41 @@ unit-checks: $(TB_DIR)/pansharp_tb.sv $(TB_DIR)/pansharp_bind.sv $(DESIGN_JSON)
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Sign-off survivor
+# ----------------------------------------------------------------------------
+
+# The mutant that the sign-off mutant check keeps alive, bit 1 of u_pyr1's
+# window_valid stuck at 1 from the first edge after reset, in a copy of the
+# RTL. It adds a level-1 sample on every line after one without taps and
+# shifts the window there, so the unit checks and the bank hold check must
+# both fail on it.
+SURVIVOR_DIR  := $(CHECKS_DIR)/survivor
+SURVIVOR_RTL   = $(addprefix $(SURVIVOR_DIR)/rtl/,$(notdir $(RTL_FILES)))
+SURVIVOR_EDIT := s/    else if \(advance\) begin\n      vertical_valid <= column_taps_valid;\n      window_valid   <= \{window_valid\[1:0\], vertical_valid\};\n    end\n/    else begin\n      if (advance) begin\n        vertical_valid <= column_taps_valid;\n        window_valid   <= {window_valid[1:0], vertical_valid};\n      end\n      window_valid[1] <= 1\x27b1;\n    end\n/
+
+.PHONY: survivor-check
+
+survivor-check:
+	@rm -rf $(SURVIVOR_DIR); mkdir -p $(SURVIVOR_DIR)/rtl
+	@cp $(RTL_FILES) $(SURVIVOR_DIR)/rtl/
+	@perl -0pi -e '$(SURVIVOR_EDIT)' $(SURVIVOR_DIR)/rtl/pansharp_pyr1.sv
+	@if cmp -s rtl/pansharp_pyr1.sv $(SURVIVOR_DIR)/rtl/pansharp_pyr1.sv; then \
+	    echo "survivor: the edit changed nothing"; exit 1; \
+	fi
+	@for check in unit-checks bank-holds; do \
+	    result=$(SURVIVOR_DIR)/$$check.txt; \
+	    if $(MAKE) -s $$check CHECKS_DIR=$(SURVIVOR_DIR) HOLD_DIR=$(SURVIVOR_DIR)/holds \
+	           UNIT_RTL_FILES="$(SURVIVOR_RTL)" HOLD_RTL_FILES="$(SURVIVOR_RTL)" > $$result 2>&1; then \
+	        echo "survivor, $$check: FAIL, the check passed"; exit 1; \
+	    fi; \
+	    if ! grep -q "ERROR: tb/" $$result; then \
+	        echo "survivor, $$check: FAIL, no check failed"; head -5 $$result; exit 1; \
+	    fi; \
+	    echo "survivor, $$check: caught in $$(grep -c '^FAIL' $$result) of $$(grep -c -E '^(pass|FAIL) ' $$result) runs"; \
+	    grep -h -m 1 "ERROR: tb/" $$result; \
+	done
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
