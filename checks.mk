@@ -396,6 +396,119 @@ bench-long: bench-line-limit bench-count-wrap
 ci: bench-lanes2 bank-holds power-mutants
 
 # ----------------------------------------------------------------------------
+# Stripe done cases
+# ----------------------------------------------------------------------------
+
+# Four cases at the end of a stripe that the sign-off bench does not place,
+# each a run of tb/stripe_done_cases.sv that must end with its pass line:
+# rst_n just after a held last output is taken, presetn while it waits,
+# rst_n while the first pass's last output waits with two lanes, and the
+# pclk cycle in which STATUS.BUSY falls. STRIPE_DONE_RTL_FILES and
+# STRIPE_DONE_DIR can point at other RTL and another folder, and
+# STRIPE_DONE_RUNS can name some of the cases.
+STRIPE_DONE_DIR       ?= $(CHECKS_DIR)/stripe_done
+STRIPE_DONE_RTL_FILES ?= $(RTL_FILES)
+STRIPE_DONE_RUNS      ?= taken_reset held_apb_reset first_pass_reset busy_fall
+STRIPE_DONE_BENCH     := $(TB_DIR)/stripe_done_cases.sv
+STRIPE_DONE_LANES2    := $(TB_DIR)/stripe_done_lanes2.sv --top stripe_done_lanes2
+
+.PHONY: stripe-done-cases stripe-done-mutants
+
+stripe-done-cases: $(STRIPE_DONE_BENCH) $(TB_DIR)/stripe_done_lanes2.sv
+	$(require_simulator)
+	mkdir -p $(STRIPE_DONE_DIR)
+	@status=0; \
+	for run in $(STRIPE_DONE_RUNS); do \
+	    log=$(STRIPE_DONE_DIR)/$$run.log; \
+	    top=; \
+	    if [ $$run = first_pass_reset ]; then top="$(STRIPE_DONE_LANES2)"; fi; \
+	    if $(call simulate,pansharp_stripe_done_tb,$$log,$(SIM_MODELS) $(STRIPE_DONE_RTL_FILES) \
+	           $(STRIPE_DONE_BENCH) $$top +test=$$run) && grep -qx "CASE PASS $$run" $$log; then \
+	        echo "pass  $$run, $$(grep -h '^simulated' $$log)"; \
+	    else \
+	        echo "FAIL  $$run"; \
+	        grep -m 2 -E "CASE FAIL|rror" $$log; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# Faults, each in a copy of the RTL, and the cases that must fail on each.
+# release_1_1 is the RTL of release 1.1, which recorded STRIPE_DONE one cycle
+# after the last advance and dropped BUSY there. The others are one-line
+# edits of the current RTL.
+STRIPE_DONE_FAULT_DIR := $(STRIPE_DONE_DIR)/faults
+STRIPE_DONE_FAULTS    := release_1_1 request_kept core_on_presetn request_sync_on_presetn \
+                         band_pass_kept busy_unregistered busy_until_request busy_without_output
+RELEASE_1_1_COMMIT    := 0377321
+
+FAULT_CASES_release_1_1             := taken_reset held_apb_reset first_pass_reset busy_fall
+FAULT_FILE_request_kept             := pansharp_regs.sv
+FAULT_EDIT_request_kept             := s/event_cross_request <= 2.b00;/event_cross_request <= event_cross_request;/
+FAULT_CASES_request_kept            := taken_reset
+FAULT_FILE_core_on_presetn          := pansharp.sv
+FAULT_EDIT_core_on_presetn          := s/\.reset_n      (rst_n),/.reset_n      (rst_n \&\& presetn),/
+FAULT_CASES_core_on_presetn         := held_apb_reset
+FAULT_FILE_request_sync_on_presetn  := pansharp_regs.sv
+FAULT_EDIT_request_sync_on_presetn  := /u_stripe_request_sync (/,/rst_n/ s/\.rst_n (1.b1)/.rst_n (presetn_sync)/
+FAULT_CASES_request_sync_on_presetn := held_apb_reset
+FAULT_FILE_band_pass_kept           := pansharp_seq.sv
+FAULT_EDIT_band_pass_kept           := s/band_pass <= 1.b0;/band_pass <= band_pass;/
+FAULT_CASES_band_pass_kept          := first_pass_reset
+FAULT_FILE_busy_unregistered        := pansharp_regs.sv
+FAULT_EDIT_busy_unregistered        := /u_busy_sync (/,/\.d/ s/\.d     (busy_level)/.d     (core_busy)/
+FAULT_CASES_busy_unregistered       := busy_fall
+FAULT_FILE_busy_until_request       := pansharp_regs.sv
+FAULT_EDIT_busy_until_request       := /u_busy_sync (/,/\.d/ s/\.d     (busy_level)/.d     (busy_level || event_cross_request[STRIPE_DONE])/
+FAULT_CASES_busy_until_request      := busy_fall
+FAULT_FILE_busy_without_output      := pansharp_seq.sv
+FAULT_EDIT_busy_without_output      := s/(state != IDLE) || out_valid/(state != IDLE)/
+FAULT_CASES_busy_without_output     := busy_fall
+
+# Each case arm is written as (pattern), so that its parentheses balance
+# inside the foreach.
+STRIPE_DONE_FAULT_ARMS = $(foreach fault,$(filter-out release_1_1,$(STRIPE_DONE_FAULTS)), \
+    ($(fault)) file=$(FAULT_FILE_$(fault)); edit='$(FAULT_EDIT_$(fault))'; cases="$(FAULT_CASES_$(fault))";;)
+
+stripe-done-mutants: $(STRIPE_DONE_BENCH) $(TB_DIR)/stripe_done_lanes2.sv
+	@status=0; \
+	for fault in $(STRIPE_DONE_FAULTS); do \
+	    dir=$(STRIPE_DONE_FAULT_DIR)/$$fault; \
+	    rm -rf $$dir; mkdir -p $$dir/rtl; \
+	    file=; \
+	    case $$fault in \
+	        (release_1_1) cases="$(FAULT_CASES_release_1_1)";; \
+	        $(STRIPE_DONE_FAULT_ARMS) \
+	        (*) echo "fault $$fault: not defined"; exit 1;; \
+	    esac; \
+	    if [ -z "$$file" ]; then \
+	        for name in $(notdir $(RTL_FILES)); do \
+	            git show $(RELEASE_1_1_COMMIT):rtl/$$name > $$dir/rtl/$$name \
+	                || { echo "fault $$fault: no rtl/$$name at commit $(RELEASE_1_1_COMMIT)"; exit 1; }; \
+	        done; \
+	    else \
+	        cp $(RTL_FILES) $$dir/rtl/; \
+	        sed -i "$$edit" $$dir/rtl/$$file; \
+	        if cmp -s rtl/$$file $$dir/rtl/$$file; then \
+	            echo "fault $$fault: the edit changed nothing"; exit 1; \
+	        fi; \
+	    fi; \
+	    $(MAKE) -s stripe-done-cases STRIPE_DONE_DIR=$$dir STRIPE_DONE_RUNS="$$cases" \
+	        STRIPE_DONE_RTL_FILES="$(addprefix $$dir/rtl/,$(notdir $(RTL_FILES)))" > $$dir/result.txt 2>&1; \
+	    for run in $$cases; do \
+	        if grep -q "^FAIL  $$run" $$dir/result.txt && grep -q "CASE FAIL" $$dir/$$run.log; then \
+	            echo "fault $$fault: caught by $$run"; \
+	            grep -h -m 1 "CASE FAIL" $$dir/$$run.log; \
+	        else \
+	            echo "fault $$fault: FAIL, $$run did not catch it"; \
+	            grep -h -m 2 -E "^(pass|FAIL)|rror" $$dir/result.txt; \
+	            status=1; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Power analysis
 # ----------------------------------------------------------------------------
 
