@@ -391,9 +391,9 @@ bench-count-wrap: $(TB_DIR)/pansharp_tb.sv
 
 bench-long: bench-line-limit bench-count-wrap
 
-# The two-lane runs, the bank hold check and its two mutants take seconds,
-# so CI runs them with the unit checks.
-ci: bench-lanes2 bank-holds power-mutants
+# The two-lane runs, the bank hold check with its mutants, the survivor and
+# the stripe done cases take seconds to a minute, so CI runs them.
+ci: bench-lanes2 bank-holds power-mutants survivor-check stripe-done-cases
 
 # ----------------------------------------------------------------------------
 # Stripe done cases
