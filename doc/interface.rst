@@ -209,8 +209,11 @@ IRQ_ENABLE, in the same pclk cycle. Reads of the shadow registers return the
 shadow values, and bits that the map does not name read 0 and ignore writes.
 STATUS.BUSY is high from the snapshot request of a stripe to the cycle in
 which its last output is accepted (section 2.4), seen through a
-synchronizer, so that BUSY falls with the stripe done event. With LANES = 2
-it stays high between the two passes of a stripe. IRQ_STATUS.CORE_RESET is
+synchronizer, so that BUSY falls with the stripe done event. BUSY reads 0
+from the pclk cycle before STRIPE_DONE is set in IRQ_STATUS, which is the
+second or third rising edge of pclk after the clk edge that accepts the last
+output, as the phase of the two clocks falls. With LANES = 2 it stays high
+between the two passes of a stripe. IRQ_STATUS.CORE_RESET is
 set once for each core reset that the pclk side sees while presetn is
 released. A core reset at
 power-up, or one already in progress when presetn is released, is not
@@ -324,4 +327,8 @@ Release  Change                                               Reason
 1.3      none at the interface: the same function, latency,   power recovery: register banks that loaded values
          throughput, outline and pins, at lower power         that no later stage reads hold instead, and clock
          (implementation specification, section 10)           gates that share an enable are merged
+1.4      none at the interface: the layout of release 1.3,    the top times the block with views that carry
+         with the metal fill in the SPEF and the timing       the fill; the pclk cycle in which STATUS.BUSY
+         models; section 4.2 now gives the cycle in which     falls was measured by the stripe done cases and
+         STATUS.BUSY falls                                    is stated, with no change of the RTL
 =======  ===================================================  =================================================
