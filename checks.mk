@@ -734,3 +734,35 @@ $(FLOW_DIR)/reports/power_$(1)$(POWER_SUFFIX).txt: $(FLOW_DIR)/power/$(1)/activi
 endef
 
 $(foreach stage,$(POWER_STAGES),$(eval $(call power_estimate,$(stage))))
+
+# ----------------------------------------------------------------------------
+# Endpoints by kind
+# ----------------------------------------------------------------------------
+
+# Timing endpoints of a finished layout by pin kind, in each mode at slow.
+# The setup endpoints of both modes add up to sign-off's timed_endpoints.
+# ENDPOINT_DEF can point at another layout, with ENDPOINT_DIR apart, and
+# ENDPOINT_REFERENCE at the folder of an earlier count, which each mode is
+# then compared with, kind by kind and pin by pin.
+ENDPOINT_DEF       ?= $(FINAL_DIR)/pansharp.def
+ENDPOINT_DIR       ?= $(CHECKS_DIR)/endpoints
+ENDPOINT_REFERENCE ?=
+
+.PHONY: endpoint-kinds
+
+endpoint-kinds: $(ENDPOINT_DEF) scripts/endpoint_kinds.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	mkdir -p $(ENDPOINT_DIR)
+	@for mode in func shift; do \
+	    ENDPOINT_DEF=$(ENDPOINT_DEF) ENDPOINT_MODE=$$mode ENDPOINT_REPORT=$(ENDPOINT_DIR)/$$mode.txt \
+	        ENDPOINT_LIST=$(ENDPOINT_DIR)/$$mode.tsv \
+	        openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/endpoint_kinds.tcl \
+	        > $(ENDPOINT_DIR)/$$mode.log 2>&1 || { tail -20 $(ENDPOINT_DIR)/$$mode.log; exit 1; }; \
+	    cat $(ENDPOINT_DIR)/$$mode.txt; \
+	    if [ -n "$(ENDPOINT_REFERENCE)" ]; then \
+	        tclsh scripts/endpoint_kinds.tcl compare $(ENDPOINT_REFERENCE)/$$mode.tsv $(ENDPOINT_DIR)/$$mode.tsv \
+	            > $(ENDPOINT_DIR)/$$mode.comparison.txt || exit 1; \
+	        cat $(ENDPOINT_DIR)/$$mode.comparison.txt; \
+	    fi; \
+	done
+	@awk '/^setup endpoints/ { sum += $$3 } END { print "setup endpoints of func and shift:", sum }' \
+	    $(ENDPOINT_DIR)/func.txt $(ENDPOINT_DIR)/shift.txt
