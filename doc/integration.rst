@@ -194,8 +194,8 @@ shapes (purpose 22) in the top cell on Metal1 to Metal5 and TopMetal1, and
 Activ and GatPoly fill outside every cell. The fill keeps 0.45 um from any
 drawn shape of its layer (3.5 um on TopMetal1), 3 um from the pins and 1 um
 from the outline (3.5 um on TopMetal1), and Metal1 to Metal4 fill stays off
-the SRAMs. The database and DEF hold no fill, and neither do the abstract
-and the SPEF.
+the SRAMs. The database, the DEF and the abstract hold no fill. The SPEF of
+the views carries the metal fill, extracted as grounded shapes (section 14).
 
 The top must therefore draw nothing inside the outline on Activ, GatPoly,
 Metal1 to Metal5 or TopMetal1, its own fill included. TopMetal2 over the
@@ -203,17 +203,39 @@ block belongs to the top and holds no shape of the block, so the kit's
 minimum global TopMetal2 density (TM2.c, 25%), which the block cannot meet
 alone, is left to the top's grid and fill (signoff/pending).
 
-The kit's density rules ran on the block in sign-off (run record route-05).
-Global density is a rule of the whole chip, so the top still checks every
-global and window rule on the merged GDS, where the block's figures count
-with its own. Sign-off's extraction does not see the GDS fill, so the SPEF
-in the views holds none. The fill's effect on timing was extracted apart,
-with the metal fill taken as grounded: in release 1.3 it costs the block's
-worst setup slack 264 ps at slow and 84 ps at fast, and its worst hold
-slack 39 ps at slow and 17 ps at fast, and the block keeps +0.442 ns of
-setup and +0.043 ns of hold with it (run record power-02; release 1.2 lost
-at most 128 ps, run record route-05). The top need not add margin for it
-beyond that.
+The block's sign-off runs DRC with the kit's main and extra rules and LVS,
+without the density deck. Density is a rule of the whole chip, and TM2.c
+can only be met by the top, which owns TopMetal2. The density deck still
+runs on the block's filled GDS through the sign-off command, in a
+configuration of its own (signoff/pansharp_density.toml), where every rule
+but TM2.c passes. The table gives the density of each layer of the GDS of
+run release-1.4 over the die, from ``make density``, which judges nothing.
+Windows are 800 um squares stepped by 400 um, as the kit's window rules
+place them.
+
+==========  ==========  ===========  ==================  ===================
+Layer       Global (%)  Rule (%)     Lowest window (%)   Highest window (%)
+==========  ==========  ===========  ==================  ===================
+Activ       38.91       35 to 55     38.04               40.85
+GatPoly     24.37       15 or more   20.77               33.72
+Metal1      42.31       35 to 60     40.28               47.27
+Metal2      42.49       35 to 60     34.31               69.72
+Metal3      42.27       35 to 60     32.87               69.73
+Metal4      49.22       35 to 60     41.95               68.35
+Metal5      53.24       35 to 60     47.97               61.84
+TopMetal1   33.80       25 to 70     33.59               34.31
+TopMetal2   0.00        25 to 70     0.00                0.00
+==========  ==========  ===========  ==================  ===================
+
+The window rules of Metal1 to Metal5 allow 25 to 75%. The top checks every
+global and window rule again on the merged GDS, where the block's figures
+count with its own.
+
+The fill's effect on timing is carried by the views (section 14). With the
+fill, taken as grounded, the block keeps +0.442 ns of setup at slow and
++0.043 ns of hold at fast, against +0.706 ns and +0.060 ns at sign-off
+without it (run record views-04). The top need not add margin for the fill
+when it times the block with the views of release 1.4.
 
 10. Clocks
 ==========
@@ -225,36 +247,45 @@ pin to every flop and SRAM clock pin. The SRAM clock pins are tapped ahead of
 the mean register arrival, which widens the SRAM read path and the address
 hold, so the earliest clk sinks are SRAMs.
 
-The table gives the insertion delay of the layout of run release-1.3, with
+The table gives the insertion delay of the layout of run release-1.4, with
 the clock ideal at the pin and driven by an sg13g2_buf_4, as ``make
 insertion-delay`` reports it. That target times the slow and the fast corner
-in sessions of their own, each with its own libraries and parasitics. The clk
-tree has 8 to 11 buffer and clock-gate levels to a flop, the pclk tree 6 to 7.
-Release 1.2's figures (run route-04) stand beside them, since a top balanced
-to release 1.2 must add the difference.
+in sessions of their own, each with its own libraries, once with the
+sign-off parasitics and once with the SPEF of the views, which carries the
+fill, and holds the limit at slow in both. The clk tree has 8 to 11 buffer
+and clock-gate levels to a flop, the pclk tree 6 to 7. Release 1.2's figures
+(run route-04, no fill) stand beside them, since a top balanced to release
+1.2 must add the difference.
 
-===========================================  ===============  ===============  ===============
-Figure (ns)                                  Slow, 1.3        Fast, 1.3        Slow, 1.2
-===========================================  ===============  ===============  ===============
-clk, latest flop or SRAM clock pin           2.431            0.994            2.083
-clk, flops, earliest to latest               2.133 to 2.431   0.873 to 0.994   1.771 to 2.083
-clk, mean flop arrival                       2.291            0.951            1.949
-clk, SRAM clock pins                         1.802 to 1.931   0.722 to 0.798   1.324 to 1.592
-SRAM clock lead on the mean flop arrival     0.36 to 0.49     0.15 to 0.23     0.36 to 0.63
-pclk, latest flop                            1.285            0.519            1.048
-pclk, flops, earliest to latest              1.129 to 1.285   0.467 to 0.519   0.978 to 1.048
-===========================================  ===============  ===============  ===============
+=====================================  ===============  ===============  ===============  ===============  ===============
+Figure (ns)                            Slow             Fast             Slow, fill       Fast, fill       Slow, 1.2
+=====================================  ===============  ===============  ===============  ===============  ===============
+clk, latest flop or SRAM clock pin     2.431            0.994            2.625            1.079            2.083
+clk, flops, earliest to latest         2.133 to 2.431   0.873 to 0.994   2.305 to 2.625   0.934 to 1.079   1.771 to 2.083
+clk, mean flop arrival                 2.291            0.951            2.460            1.012            1.949
+clk, SRAM clock pins                   1.802 to 1.931   0.722 to 0.798   1.936 to 2.098   0.769 to 0.885   1.324 to 1.592
+SRAM clock lead on the mean arrival    0.36 to 0.49     0.15 to 0.23     0.36 to 0.52     0.13 to 0.24     0.36 to 0.63
+pclk, latest flop                      1.285            0.519            1.352            0.543            1.048
+pclk, flops, earliest to latest        1.129 to 1.285   0.467 to 0.519   1.179 to 1.352   0.494 to 0.543   0.978 to 1.048
+=====================================  ===============  ===============  ===============  ===============  ===============
+
+The fill adds 0.19 ns to the latest clk arrival at slow, because the clock
+nets gain capacitance from it like the others. With the fill the clk tree
+stays 75 ps inside the budget of 2.7 ns, and 54 ps with the kit's cell
+library revision 0.1.4 (2.646 ns, run record views-04). The Liberty models
+carry the filled figures.
 
 The mean clk arrival lies 0.34 ns later than in release 1.2. The gates
 that share an enable are merged after placement into gates of up to 64
 registers, each with a local tree behind it (specification, section 6), and
-the tree builder gave the trunk one level more. The clk figure stays 0.27 ns
-inside the budget of 2.7 ns.
+the tree builder gave the trunk one level more.
 
 The root buffer of each tree stands inside the block, about 125 um from the
 clk pin and 290 um from the pclk pin (Manhattan distance), so the slow
-Liberty models of release 1.3 give the clock pins 27 fF (clk) and 50 fF
-(pclk), against 57 fF and 63 fF in release 1.2 (run record views-02).
+Liberty models of release 1.4, with the fill, give the clock pins 32 fF
+(clk) and 60 fF (pclk), and 33 fF and 61 fF with revision 0.1.4 (run record
+views-04). Release 1.3's models, without fill, gave 27 fF and 50 fF, and
+release 1.2's 57 fF and 63 fF (run record views-02).
 
 The Liberty models carry each tree as min_clock_tree_path and
 max_clock_tree_path arcs on clk and pclk, indexed by the slew at the pin. The
@@ -385,44 +416,91 @@ shift simulation (``make final-scan-shift``).
 
 ``make views`` builds every hand-off view of the current release in
 build/flow/views, running the flow first where its results are missing, and
-``make gds`` the GDS alone. The views of releases 1.2, 1.1 and 1.0 are built
-from their tags (README, section "Releases"). The table lists the views, one
-file to a row.
+``make gds`` the GDS alone. The views of an earlier release are built by
+``make signoff`` in a clean clone checked out at that release's commit,
+which the table gives. A clone carries no tags, so the commits are named
+here, and the tags v1.0 to v1.3 name the same commits where a repository
+has them.
 
-====================================  ===================================================
-File                                  Content
-====================================  ===================================================
-pansharp.gds                          layout merged with the kit's cell and SRAM GDS,
-                                      with the block's fill (section 9)
-pansharp.lef                          abstract, every used layer blocked over the outline
-pansharp_func_slow_1p08V_125C.lib     timing model, func, slow (1.08 V, 125 C)
-pansharp_func_fast_1p32V_m40C.lib     timing model, func, fast (1.32 V, -40 C)
-pansharp_shift_slow_1p08V_125C.lib    timing model, shift, slow (1.08 V, 125 C)
-pansharp_shift_fast_1p32V_m40C.lib    timing model, shift, fast (1.32 V, -40 C)
-pansharp.v                            final netlist, without filler cells
-pansharp_slow.spef                    parasitics at slow, maximum wire capacitance
-pansharp_fast.spef                    parasitics at fast, minimum wire capacitance
-pansharp_func_slow_1p08V_125C.sdc     constraints, func, slow, values resolved
-pansharp_func_fast_1p32V_m40C.sdc     constraints, func, fast, values resolved
-pansharp_shift_slow_1p08V_125C.sdc    constraints, shift, slow, values resolved
-pansharp_shift_fast_1p32V_m40C.sdc    constraints, shift, fast, values resolved
-====================================  ===================================================
+=======  ==========================================  ============================
+Release  Commit to check out                         Views folder
+=======  ==========================================  ============================
+1.3      48d9b0a (figures recorded at 7fe12e7)       build/flow/views
+1.2      a135fae                                     build/eco/views
+1.1      0377321                                     build/flow/views
+1.0      5221607                                     build/flow/views
+=======  ==========================================  ============================
 
-Each library holds one cell, pansharp, so the top reads one mode's model at a
-time. The models, the SPEF and the SDC all rest on revision 0.1.3 of the
-kit's cell library, the copy that the sign-off command reads. Timed with the
-kit's own revision 0.1.4, whose pin capacitances are larger, the filled block
-keeps +0.282 ns of setup slack at slow and +0.056 ns of hold at fast, against
-+0.579 ns and +0.075 ns with 0.1.3 (fill taken as grounded, run record
-route-05). A top that reads 0.1.4 must therefore expect the block's paths to
-be up to 0.3 ns slower at slow than its models say. ``make check-abstract`` holds the
-abstract to the die size, pin edges and layers, supply pins and blockages,
-and ``make compare-views`` times each model as an instance against the flat
-block (run record views-02).
+The views of releases 1.0 to 1.3 carry no fill in their SPEF and models.
+The table below lists
+the views of release 1.4, one file to a row, with the extraction and the
+cell library revision that each rests on. Sign-off reads revision 0.1.3 of
+the kit's cell library, the copy in the flow platform. The kit's own
+revision is 0.1.4.
 
-Each timing model is written in a session that loads its own corner alone,
-from that corner's parasitics and from a copy of the constraints without the
-set_driving_cell lines, so the top does not count the input driver twice. The
+=============================================  =====================================  ===============  ========
+File                                           Content                                Parasitics       Cells
+=============================================  =====================================  ===============  ========
+pansharp.gds                                   layout merged with the kit's cell      -                -
+                                               and SRAM GDS, with the block's fill
+                                               (section 9)
+pansharp.lef                                   abstract, every used layer blocked     -                -
+                                               over the outline
+pansharp.v                                     final netlist, without filler cells    -                -
+pansharp_slow.spef                             parasitics at slow, maximum wire       with fill        -
+                                               capacitance
+pansharp_fast.spef                             parasitics at fast, minimum wire       with fill        -
+                                               capacitance
+pansharp_func_slow_1p08V_125C.lib              timing model, func, slow               with fill        0.1.3
+pansharp_func_fast_1p32V_m40C.lib              timing model, func, fast               with fill        0.1.3
+pansharp_shift_slow_1p08V_125C.lib             timing model, shift, slow              with fill        0.1.3
+pansharp_shift_fast_1p32V_m40C.lib             timing model, shift, fast              with fill        0.1.3
+pansharp_func_slow_1p08V_125C_cells0p1p4.lib   timing model, func, slow               with fill        0.1.4
+pansharp_func_fast_1p32V_m40C_cells0p1p4.lib   timing model, func, fast               with fill        0.1.4
+pansharp_shift_slow_1p08V_125C_cells0p1p4.lib  timing model, shift, slow              with fill        0.1.4
+pansharp_shift_fast_1p32V_m40C_cells0p1p4.lib  timing model, shift, fast              with fill        0.1.4
+pansharp_func_slow_1p08V_125C.sdc              constraints, func, slow, values        sign-off         0.1.3
+                                               resolved
+pansharp_func_fast_1p32V_m40C.sdc              constraints, func, fast, values        sign-off         0.1.3
+                                               resolved
+pansharp_shift_slow_1p08V_125C.sdc             constraints, shift, slow, values       sign-off         0.1.3
+                                               resolved
+pansharp_shift_fast_1p32V_m40C.sdc             constraints, shift, fast, values       sign-off         0.1.3
+                                               resolved
+=============================================  =====================================  ===============  ========
+
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. In
+the parasitics column, "with fill" is the routed block extracted again with
+the GDS's metal fill added as grounded shapes, by the same extractor and
+rules as sign-off. No extractor here models floating fill. Grounded fill
+gives each net more capacitance than floating fill, so the filled views err
+toward slower wires: pessimistic for setup, and not a bound for hold, since
+the clock nets slow down too. "Sign-off" is the sign-off command's own
+extraction, which skips the fill.
+
+A top that times the block with revision 0.1.3 reads the models without a
+revision in their names, and one that reads 0.1.4 reads the _cells0p1p4
+set, each with the SPEF of the same corner for flat timing. The two sets
+must not be mixed. With the fill the block keeps, at slow and fast:
+
+==================  ============  ============  ============  ============
+Cell library        Setup, slow   Setup, fast   Hold, slow    Hold, fast
+==================  ============  ============  ============  ============
+0.1.3 (sign-off)    +0.442        +1.602        +0.179        +0.043
+0.1.4 (kit)         +0.217        +1.599        +0.128        +0.013
+==================  ============  ============  ============  ============
+
+Slack is in ns, in mode func, from ``make fill-timing`` on run release-1.4.
+``make check-abstract`` holds the abstract to the die size, pin edges and
+layers, supply pins and blockages, and ``make compare-views`` times each of
+the eight models as an instance against the flat block with the same filled
+SPEF and the same cell library (run record views-04). All 200 figures lie
+within 10 ps.
+
+Each timing model is written in a session that loads its own corner and
+cell library alone, from that corner's filled SPEF and from a copy of the
+constraints without the set_driving_cell lines, so the top does not count
+the input driver twice. The
 fast model uses the kit's SRAM library at 1.32 V and -55 C, the nearest that
 the kit gives to the cells' -40 C.
 
