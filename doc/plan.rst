@@ -845,7 +845,15 @@ prints FIGURE output_pixels_per_cycle over the span from the first to the
 last output of a stripe. It also gives the activity for power.
 
 Sign-off is the installed sign-off command on signoff/pansharp.toml, which
-includes the locked limits. The block is flat, so flat timing across a
+includes the locked limits. It runs DRC with the kit's main and extra rules,
+and LVS, without the kit's density deck. The density rules are global
+minimums of the whole chip, and one of them, TM2.c, is over TopMetal2, which
+section 7 gives to the top, so the block alone can never meet it. From
+release 1.4 on, the density deck runs on the block's filled GDS in a
+configuration of its own, signoff/pansharp_density.toml, with the main
+rules. Its TM2.c row stays pending there with the top as the owner of
+TopMetal2, and any other density rule that fails there is a fault of the
+block. The block is flat, so flat timing across a
 hierarchy does not apply. Scan shift through every chain, the four-state
 reset simulation, insertion delay, utilization and the floorplan checks are
 the project's own scripts.
@@ -902,9 +910,18 @@ advances and the output its bit-exact values.
   advances rather than 43,688.
 
 The synthesis of release 1.3 gives the 16 pclk bits of
-u_regs.snapshot_count no clock gate, where release 1.2's had three: they
-load through enable logic instead. The RTL of u_regs did not change. The
+u_regs.snapshot_count no clock gate, where release 1.2's synthesis had
+three: they load through enable logic instead, as in release 1.1. The RTL
+of u_regs did not change. The narrowed enables of u_pyr1's vertical pairs
+or window make synthesis keep the count as one 16-bit enable register,
+which it does not split into gated banks (run record timing-01). Release
+1.2's layout, made on release 1.1's, never gated the count either. The
 synthesized netlist has 8,349 of its 8,639 register bits behind a gate,
 against 8,365 of 8,638 in release 1.2 (run record power-02). The layout changes that go with the release,
 the clock gates merged after placement and the smaller tree roots, are in
 section 6 and in run record power-02.
+
+Release 1.4 changes no RTL, constraint or layout script, and its layout is
+release 1.3's. Its hand-off views carry the GDS's metal fill (run record
+views-04), and the block's sign-off leaves the density deck to a
+configuration of its own (section 9).
