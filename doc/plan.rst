@@ -917,9 +917,10 @@ or window make synthesis keep the count as one 16-bit enable register,
 which it does not split into gated banks (run record timing-01). Release
 1.2's layout, made on release 1.1's, never gated the count either. The
 synthesized netlist has 8,349 of its 8,639 register bits behind a gate,
-against 8,365 of 8,638 in release 1.2 (run record power-02). The layout changes that go with the release,
-the clock gates merged after placement and the smaller tree roots, are in
-section 6 and in run record power-02.
+against 8,365 of 8,638 in release 1.2 (run record power-02). The layout
+change that goes with the release, the clock gates merged after placement,
+is in section 6. Smaller tree roots were tried and taken back (run record
+power-02).
 
 Release 1.4 changes no RTL, constraint or layout script, and its layout is
 release 1.3's. Its hand-off views carry the GDS's metal fill (run record
