@@ -159,11 +159,12 @@ wide at a 30.24 um pitch, which also feed the SRAMs through their Metal4
 supply pins. VDDARRAY of every SRAM is tied to VDD, and there is no other
 supply or power domain.
 
-The table gives the supply figures of run release-1.3 from the sign-off
-report, with release 1.2's (run eco-01) beside them.
+The table gives the supply figures of run release-1.4 from the sign-off
+report, with release 1.2's (run eco-01) beside them. Release 1.4's layout
+is release 1.3's, and its figures are the same.
 
 ===========================================  ==========================  ==========================
-Figure                                       Release 1.3                 Release 1.2
+Figure                                       Release 1.4                 Release 1.2
 ===========================================  ==========================  ==========================
 Power, workload run, typical (1.20 V, 25 C)  51.81 mW, 7.46 mW of it in  65.37 mW, 17.06 mW of it
                                              the clock network           in the clock network
@@ -340,8 +341,8 @@ that pin. The pin is the register of the clock whose arrival lies nearest
 the mean arrival of all its registers at the file's corner, and each file
 gives the mean and the pin's own arrival in a comment. Arrivals are taken
 midway between early and late, so they lie about half the OCV spread below
-the late arrivals of section 10. The table gives the figures of the release-1.3
-layout in ns, the same in func and shift.
+the late arrivals of section 10. The table gives the figures of the layout of
+run release-1.4, which is release 1.3's, in ns, the same in func and shift.
 
 ======  =====  ================================================  =======  =======
 Corner  Clock  Reference pin                                     Mean     Pin
@@ -393,7 +394,7 @@ clk and chain 8 on pclk, so no chain crosses a clock domain. Every chain
 shifts on the rising edge, and no chain ends between the two stages of a
 synchronizer.
 
-The table gives the chain lengths of the placement of run release-1.3, from
+The table gives the chain lengths of the placement of run release-1.4, from
 the floorplan check. Release 1.3 has one flop more than release 1.2
 (u_seq.back_end_active), and chain 0 one flop more with it.
 
@@ -408,7 +409,7 @@ A full load or unload therefore takes 1,053 shift cycles, 42.1 us at the 40 ns
 shift period. In shift the scan inputs and outputs have budgets of 10 ns in and
 out, counted like the func budgets from the mean arrival of the chain's own
 clock, and the functional ports are only bounded to 10 ns. The final netlist
-of run release-1.3 shifted patterns through all nine chains in the project's scan
+of run release-1.4 shifted patterns through all nine chains in the project's scan
 shift simulation (``make final-scan-shift``).
 
 14. Views
