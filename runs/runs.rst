@@ -33,6 +33,8 @@ power-02 enables     63d51ba   finish      +0.511     0          +0.065    0    
 power-02 root8       b4baf3c   finish      +0.602     0          +0.064    0         -      n/r
 release-1.3          48d9b0a   sign-off    +0.705     0          +0.060    0         1      1.091 mm2
 timing-01            a135fae   finish      +0.707     0          +0.075    -         n/r    n/r
+views-04             d9ff25d   views       +0.705     0          +0.060    -         -      -
+release-1.4          d9c998d   sign-off    +0.705     0          +0.060    0         0      1.091 mm2
 ===================  ========  ==========  =========  =========  ========  ========  =====  ===========
 
 From route-01 on, WNS, TNS and hold are the flow's own figures after fill,
@@ -66,12 +68,22 @@ a135fae, release 1.1 from its RTL and then the ECO, made to count the
 endpoints of both releases (run record timing-01). It changes no layout,
 and its figures are the flow's after the ECO, as for eco-01.
 
+views-04 builds the hand-off views of the release 1.3 layout again with
+the metal fill in their SPEF and models (run record views-04). Its figures
+are the flow's, without fill; with the fill the block keeps +0.442 ns of
+setup and +0.043 ns of hold. release-1.4 is the clean rebuild that `make
+signoff` made for the release, whose final DEF equals release 1.3's. Its
+DRC figure is that of the block's configuration, which no longer runs the
+density deck; the density configuration's one marker, TM2.c, stays pending
+there (run record views-04, section 6).
+
 Records: synth-01-enable-muxes.rst, place-01-first-placement.rst,
 route-01-first-full-flow.rst, route-02-well-spacing.rst,
 route-03-sign-off.rst, route-04-clock-tree-correlation.rst,
 views-01-model-comparison.rst, views-02-model-comparison.rst,
 views-03-handoff-sdc.rst, route-05-fill.rst, eco-01-stripe-done.rst,
-power-01-analysis.rst, power-02-recovery.rst, timing-01-endpoints.rst.
+power-01-analysis.rst, power-02-recovery.rst, timing-01-endpoints.rst,
+views-04-fill.rst.
 
 power-01 analyses the power of release 1.2 from its sign-off run and the
 workload run of the bench, and changes no layout, so it has no row in the

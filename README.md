@@ -12,28 +12,34 @@ regression rows and the expansion rows.
 
 ![Layout of pansharp](doc/figures/layout_small.png)
 
-The finished block of release 1.3 (run release-1.3), drawn by `make
+The finished block of release 1.4 (run release-1.4), drawn by `make
 layout-picture` from the final DEF, which holds no fill: eight SRAMs in four
 rows of two with their pins facing the two logic bands, the west channel and
 the spine between the columns, the east column with the gain, injection and
 register units, and the Metal5 and TopMetal1 power grid over the whole core.
-Larger pictures of the layout and of the cells by unit are in the
-specification, section 7.1.
+Its layout is that of release 1.3. Larger pictures of the layout and of the
+cells by unit are in the specification, section 7.1.
 
-Release 1.3 is the current design. It keeps the function, latency,
-throughput, outline and pins of release 1.2 and draws 51.81 mW at typical
-with the workload run's activity, against 65.37 mW for release 1.2
-(20.7% less). Register banks that loaded values that no later stage
-reads now hold, and the clock gates that share an enable are merged after
-placement (run records power-01 and power-02). Its sign-off run ends in SIGNOFF OPEN with one item pending, the kit's global TopMetal2 density minimum, which the block cannot meet because TopMetal2 belongs to the top; every other check passes, the power goal among them.
+Release 1.4 is the current design. It keeps the RTL, constraints and layout
+of release 1.3, and with them its function, latency, throughput, outline,
+pins and power (51.81 mW at typical on the workload run). Its hand-off views
+carry the GDS's metal fill: the SPEF of both corners and the Liberty models
+rest on an extraction with the fill, and a second set of models is written
+with the kit's cell library revision 0.1.4 (run record views-04). The
+block's sign-off configuration runs DRC and LVS without the kit's density
+deck, whose global rules belong to the whole chip, and the density deck
+runs on the same GDS in a configuration of its own. The block's
+sign-off ends in SIGNOFF PASS, its release run passes, and the density
+configuration is open on TM2.c alone, the TopMetal2 minimum that belongs to
+the top.
 Section "Releases" gives the commits and runs, and section "Status" lists
 what was not checked.
 
 ## Targets and results
 
 The table gives each target of the specification, and the power target of
-release 1.3, against the result of run release-1.3, read from the sign-off
-report of the clean rebuild and from the project's own checks. The run
+release 1.3, against the result of run release-1.4, read from the sign-off
+reports of the clean rebuild and from the project's own checks. The run
 records in runs/ give the history.
 
 | Target | Specification | Result | Measured by |
@@ -44,7 +50,7 @@ records in runs/ give the history.
 | Scan shift mode | 25 MHz on clk and pclk | met; 9 chains shift their patterns through on the final netlist | sign-off slack, `make final-scan-shift` |
 | Full scan | every flop on a chain | 8,635 of 8,639 flops on 9 chains; the 4 reset synchronizer flops are off the chains (specification section 6) | floorplan check, scan shift |
 | Clock gating | register banks and SRAMs behind gates | synthesis: 1,444 sg13g2_slgcp_1 gates, 8 of them in the SRAM wrappers, 8,349 of 8,639 register bits behind a gate; layout: gates that share an enable merged into 210 gates | synthesis netlist, `make power-breakdown` |
-| Insertion delay at slow, clock pin to every flop and SRAM clock pin | at most 2.7 ns | clk 2.431 ns (0.994 ns at fast), pclk 1.285 ns; clk tree 8 to 10 levels | `make insertion-delay` |
+| Insertion delay at slow, clock pin to every flop and SRAM clock pin | at most 2.7 ns | clk 2.431 ns (0.994 ns at fast), pclk 1.285 ns; with the fill clk 2.625 ns and pclk 1.352 ns; clk tree 8 to 11 levels | `make insertion-delay` |
 | Input delay on pan and MS | 3.5 ns | met | sign-off slack |
 | Output delay on the sharpened output | 4.3 ns | met | sign-off slack |
 | APB input and output delay | 9 ns | met | sign-off slack |
@@ -56,15 +62,16 @@ records in runs/ give the history.
 | Gain-path latency | fixed, at most 13 cycles, equal in RTL and every netlist | 13 advances; the bench checks the pan-to-output latency exactly on the RTL and in gate simulation of the synthesized and final netlists | bench, sign-off gatesim |
 | Throughput | one four-band pixel per cycle across a stripe | 1.0000 output pixels per cycle | bench workload run, sign-off goals |
 | Size | about 33,000 cells (estimate), at most 66,000 | 56,747 cells after synthesis (56,734 in release 1.2) | sign-off size |
-| DRC and LVS | clean, no waiver | no DRC marker with the kit's main and extra rules but TM2.c; LVS clean with the fill (327,543 instances, 66,213 nets, 233 ports) | sign-off drc and lvs |
-| Density (kit's rules) | every rule met | all met but TM2.c: TopMetal2 is the top's and holds 0% against a global minimum of 25% (pending) | sign-off drc with density, `make density` |
+| DRC and LVS | clean, no waiver | no DRC marker with the kit's main and extra rules; LVS clean with the fill (327,543 instances, 66,213 nets, 233 ports) | sign-off drc and lvs |
+| Density (kit's rules) | every rule met | all met but TM2.c: TopMetal2 is the top's and holds 0% against a global minimum of 25% (pending in the density configuration) | sign-off drc of signoff/pansharp_density.toml, `make density` |
 | Power, workload run, typical (1.20 V, 25 C) | release 1.3: at most 58.8 mW, 10% below release 1.2's 65.37 mW | 51.81 mW, 7.46 mW of it in the clock network | sign-off power and goals |
 
 The flow's own timing gives setup +0.705 ns at slow and hold +0.060 ns at
-fast. Neither the flow's nor sign-off's extraction sees the GDS fill.
-Extracted apart with the metal fill taken as grounded, the block keeps
-setup +0.442 ns at slow and hold +0.043 ns at fast, and with the kit's own cell
-library revision 0.1.4 as well, +0.217 ns and +0.013 ns (`make fill-timing`).
+fast. Neither the flow's nor sign-off's extraction sees the GDS fill, so
+the views rest on an extraction of their own with the metal fill taken as
+grounded. With it the block keeps setup +0.442 ns at slow and hold
++0.043 ns at fast, and with the kit's own cell library revision 0.1.4 as
+well, +0.217 ns and +0.013 ns (`make fill-timing`, run record views-04).
 
 ## Build and test
 
@@ -75,26 +82,31 @@ The test command, which CI runs through `.ci/run`:
 It runs the model self-test and the case check, the sign-off command's
 function checks (lock, design, bench, coverage, mutants), the bench again
 with the unit checks bound in, the two-lane bench runs, the bank hold check
-and its two mutants, synthesis, the floorplan, scan replacement, power grid
+with its eleven enable faults, the survivor check, the four stripe done
+cases, synthesis, the floorplan, scan replacement, power grid
 and placement, the floorplan check, the early sign-off on the placed DEF,
 the equivalence proofs of the synthesized netlist against the RTL and of
 the placed netlist against the synthesized one, the scan shift simulation
 through all nine chains, the four-state reset check of the RTL and the
-utilization check. From an empty build folder it took 9 minutes on 8
-threads (clean clone, empty HOME).
+utilization check. From an empty build folder it took 10 minutes on 8
+threads (clean clone of commit d9c998d, empty HOME, beside other jobs).
 
 `make signoff` builds the current release from a clean checkout: it runs
 the flow from an empty folder to the GDS and the hand-off views, then the
-sign-off command on signoff/pansharp.toml and the project's own checks:
+sign-off command on signoff/pansharp.toml and, side by side with it, the
+kit's density deck on signoff/pansharp_density.toml (`--only drc`), and the
+project's own checks:
 insertion delay at slow and fast, floorplan and utilization, unit checks,
 the scan shift and four-state reset checks on the final netlist, the
 abstract check, the comparison of the abstract with release 1.2's pin
 table, the comparison of each timing model with the flat block, the
 line-limit and two-lane bench runs, the timing with fill, the density
-report, the hand-off SDC against the sign-off run's slack and the bank hold
-check. It then prints the worst endpoints by class (`make margins`). It
-runs outside CI and takes about 150 minutes, most of them in the DRC with
-the kit's extra and density rules. `make bench-count-wrap` (65,538
+report, the hand-off SDC against the sign-off run's slack, the bank hold
+check, the survivor check and the stripe done cases. It then prints the
+worst endpoints by class (`make margins`). It runs outside CI and takes
+about 120 minutes, most of them in the DRC with the kit's extra rules.
+`make signoff-release` then runs the release bars on the same build
+(`signoff run --release`). `make bench-count-wrap` (65,538
 stripes, about 90 minutes) runs outside both.
 
 The power analysis runs on a sign-off folder (POWER_RUN) and its final
@@ -108,10 +120,12 @@ activity, with which changes are judged before routing (run record
 power-02).
 
 `make views` builds the hand-off views in build/flow/views: the GDS, the
-abstract LEF, Liberty models of the func and shift modes at the slow and
-fast corners, the netlist, SPEF at both corners and the SDC of each mode
-and corner. The integration notes (doc/integration.rst) describe them and
-what the chip top needs.
+abstract LEF, the netlist, SPEF at both corners extracted with the metal
+fill, Liberty models of the func and shift modes at the slow and fast
+corners for the cell library revision that sign-off reads (0.1.3) and for
+the kit's revision 0.1.4, and the SDC of each mode and corner. The
+integration notes (doc/integration.rst) describe them and what the chip top
+needs.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -139,51 +153,97 @@ together with OpenROAD, KLayout, Magic, Netgen and Verilator.
 
 ## Releases
 
-Release 1.3 is the design of commit 48d9b0a, tagged v1.3: release 1.2's
-function, latency, throughput, outline and pins at lower power (run records
-power-01 and power-02). Its RTL changes narrow the enables of register banks
-that loaded in advances whose value no later stage reads: the level-1 taps
-and the u_pyr1 banks load only on tap lines and for samples, and the
-back-end banks of u_expn, u_gain and u_inj load only from the stripe's
-first expansion read (specification, section 10). The layout merges the
-clock gates that share an enable into one gate for each cluster of at most
-64 registers (specification, section 6). `make signoff` in a clean clone of that commit, on 2026-12-23, rebuilt the block from an empty folder to the hand-off views in 148 minutes beside other jobs, and the sign-off command ended in SIGNOFF OPEN: 27 checks passed, the power goal (51.806 mW against at most 58.8) among them, and the DRC is open on TM2.c alone. Every own check of that target passed, the abstract comparison with release 1.2's pin table and the timing with fill among them. The run recorded its figures in runs/signoff.csv. Tag v1.3 marks the commit that adds them; its design files are those of commit 48d9b0a. `signoff run --release` on the same build is recorded in run record power-02, section 12.
+A clone of the repository carries no tags, so each release is named by its
+commit. The tags v1.0 to v1.4 name the same commits where a repository has
+them.
 
-Release 1.2 is the design of commit a135fae, tagged v1.2. It records
-STRIPE_DONE, and drops STATUS.BUSY, only when the stripe's last output has
-been accepted (interface specification, sections 2.4, 4.2, 4.4 and 6). The
-change was made as a functional ECO on the routed database of release 1.1,
-from patches of rtl/ and tb/ that were folded into them in commit b1491fe.
-The ECO added 7 cells and removed 2, moved and resized none, and rerouted
-15 nets. `make signoff` in a clean clone of that commit ended in SIGNOFF
-OPEN on TM2.c alone, and `signoff run --release` in SIGNOFF FAIL on that
-same item alone (run record eco-01).
+| Release | Design files at | Figures recorded at | Run records |
+|---|---|---|---|
+| 1.4 | d9c998d | 7fe12e7 (the run recorded equal figures) | views-04, timing-01 |
+| 1.3 | 48d9b0a | 7fe12e7 | power-01, power-02 |
+| 1.2 | a135fae | a135fae | eco-01 |
+| 1.1 | 0377321 | 0377321 | route-05 |
+| 1.0 | 5221607 | 5221607 | route-04 |
 
-Release 1.1 is the design of commit 0377321, tagged v1.1. It adds decap
-cells in the rows and fill in the GDS, the kit's density rules in sign-off,
-a hand-off SDC for each mode and corner with every value resolved, and three
-core reset runs of the testbench. `make signoff` in a clean clone of that
-commit ended in SIGNOFF OPEN on TM2.c alone, and `signoff run --release` in
+Release 1.4 is the build of commit d9c998d. Its RTL, constraints and
+layout scripts are those of release 1.3, and its final DEF equals release
+1.3's byte for byte (same SHA-256). It adds the views with the fill, the
+density configuration and the checks of the release 1.3 review (run records
+views-04 and timing-01). `make signoff` in a clean clone of that commit, on
+2026-12-23, rebuilt the block to the GDS and the views in 25 minutes, and
+every own check that it ran passed. Its block sign-off run was killed by
+the kernel's out-of-memory handler 26 minutes in, because the release run
+had been started beside it by hand and three sign-off runs shared the
+machine's 48 GB. `make signoff-full SIGNOFF_ARGS=--record` then ran alone
+on the same build, followed by `make check-handoff-sdc margins`, which
+make signoff had skipped after the failure. The block's
+configuration ended in SIGNOFF PASS with 29 checks passed, frozen,
+rebuilt, levels, faults and record not applicable, and the hand-off SDC
+check passed in all four sessions. The density
+configuration ended in SIGNOFF PARTIAL, its drc open on TM2.c alone, and
+`make signoff-release` on the same build in SIGNOFF PASS with 30 checks
+passed (run record views-04, section 6). The run recorded its figures in
+runs/signoff.csv, and they equal release 1.3's, so the file is unchanged.
+
+Release 1.3 is the design of commit 48d9b0a: release 1.2's function,
+latency, throughput, outline and pins at lower power (run records power-01
+and power-02). Its RTL changes narrow the enables of register banks that
+loaded in advances whose value no later stage reads: the level-1 taps and
+the u_pyr1 banks load only on tap lines and for samples, and the back-end
+banks of u_expn, u_gain and u_inj load only from the stripe's first
+expansion read (specification, section 10). The layout merges the clock
+gates that share an enable into one gate for each cluster of at most 64
+registers (specification, section 6). `make signoff` in a clean clone of
+that commit, on 2026-12-23, ended in SIGNOFF OPEN: 27 checks passed, the
+power goal (51.806 mW against at most 58.8) among them, and the DRC was open
+on TM2.c alone, since the block's configuration then ran the density deck.
+Every own check of that target passed. The run recorded its
+figures in runs/signoff.csv at commit 7fe12e7. Its `signoff run --release`
+was started on the same build but was stopped before it ended, and its
+result is not recorded (run record power-02, section 12).
+
+Release 1.2 is the design of commit a135fae. It records STRIPE_DONE, and
+drops STATUS.BUSY, only when the stripe's last output has been accepted
+(interface specification, sections 2.4, 4.2, 4.4 and 6). The change was
+made as a functional ECO on the routed database of release 1.1, from
+patches of rtl/ and tb/ that were folded into them in commit b1491fe. The
+ECO added 7 cells and removed 2, moved and resized none, and rerouted 15
+nets. `make signoff` in a clean clone of that commit ended in SIGNOFF OPEN
+on TM2.c alone, and `signoff run --release` in SIGNOFF FAIL on that same
+item alone (run record eco-01).
+
+Release 1.1 is the design of commit 0377321. It adds decap cells in the
+rows and fill in the GDS, the kit's density rules in sign-off, a hand-off
+SDC for each mode and corner with every value resolved, and three core
+reset runs of the testbench. `make signoff` in a clean clone of that commit
+ended in SIGNOFF OPEN on TM2.c alone, and `signoff run --release` in
 SIGNOFF FAIL on that same item alone (run record route-05).
 
-Release 1.0 is the design of commit 5221607, tagged v1.0, signed off with
-SIGNOFF PASS before the density rules were run (run record route-04,
-section 5).
+Release 1.0 is the design of commit 5221607, signed off with SIGNOFF PASS
+before the density rules were run (run record route-04, section 5).
 
-Each earlier release is rebuilt from its tag in a clean clone:
+Each earlier release is rebuilt from its commit in a clean clone:
 
     git clone <repository> pansharp && cd pansharp
-    git checkout v1.2     # or v1.1, v1.0
+    git checkout 48d9b0a     # 1.3; a135fae for 1.2, 0377321 for 1.1, 5221607 for 1.0
     make signoff
 
-At v1.2 this rebuilds release 1.1, makes the ECO on its routed database and
-builds the views in build/eco/views (`make eco-views`); at v1.1 and v1.0 it
-builds the views in build/flow/views (`make views`). Each tag's README gives
-its own targets and figures. These rebuilds were run when each release was
-made, and were not repeated for release 1.3.
+At a135fae this rebuilds release 1.1, makes the ECO on its routed database
+and builds the views in build/eco/views (`make eco-views`); at the other
+commits it builds the views in build/flow/views (`make views`). The README
+of each commit gives its own targets and figures. These rebuilds were run
+when each release was made, and were not repeated for release 1.4.
 
 ## Status
 
+Closed in release 1.4: hand-off views that carry the metal fill at both
+corners, with a second set of models for the kit's cell library revision
+0.1.4, each compared with the flat block on the same filled parasitics;
+sign-off of the block on its own rules, with the density deck in a
+configuration of its own; the insertion delay limit held with the fill; the
+survivor of release 1.1 tried on the current RTL; the bank hold check over
+every bank whose enable release 1.3 narrowed; four stripe done cases that
+no earlier run simulated.
 Closed in release 1.3: a sign-off power of 51.81 mW at typical on the
 workload run against the goal of 58.8 mW, with the function, latency,
 throughput, outline and pins of release 1.2; the abstract compared pin by
@@ -203,10 +263,14 @@ block (run record views-02).
 The points below were not checked, or hold with a limitation:
 
 - The kit's global TopMetal2 density minimum (TM2.c, 25%) is not met and
-  stands in signoff/pending, since the specification gives TopMetal2 to the
-  top and the block holds none. The top's grid and fill must meet it over
-  the block. Every other density rule passes at block level, but global
-  density is a rule of the whole chip, so the top checks it again.
+  stands in signoff/pending under the density configuration
+  (pansharp_density), since the specification gives TopMetal2 to the top,
+  which owns the layer, and the block holds none. The top's grid and fill
+  must meet it over the block. Every other density rule passes at block
+  level, but global density is a rule of the whole chip, so the top checks
+  it again. The density configuration runs the main rules with the density
+  deck and leaves out the extra rules, which the block's configuration
+  runs on the same GDS.
 - The power tool prices the SRAMs at 10.97 mW, while their reads and writes
   on the workload run, priced at the kit's typical Liberty energies, come to
   24.95 mW: the tool multiplies the clock rises by the static probabilities
@@ -222,21 +286,44 @@ The points below were not checked, or hold with a limitation:
   back_end_active stuck at 1 in u_inj's back-end load, and the level-1
   load of u_pyr1 (advance with horizontal_valid) stuck at 1. Neither changes
   an output, only the power. The bank hold check (`make bank-holds`) catches
-  both (`make power-mutants`), outside the sign-off bench. The sign-off mutant check also keeps the survivor of release 1.1, bit 1 of window_valid in u_pyr1 stuck at 1, which the unit checks caught on release 1.1's RTL and were not run against again (tb/README.rst, sections 7 and 9).
-- The synthesis of release 1.3 gives the 16 pclk bits of
-  u_regs.snapshot_count no clock gate, where release 1.2's had three; the
-  RTL of u_regs did not change (specification, section 10).
-- The fill lives in the GDS alone. The sign-off extraction and the SPEF of
-  the views do not see it, and its effect on timing was bounded by an
-  extraction with the metal fill taken as grounded (`make fill-timing`),
-  not by one that models floating fill.
+  both, and nine more enable faults (`make power-mutants`), outside the
+  sign-off bench. A vertical-pair or l1_data load on every advance keeps
+  their values and is not detected (tb/README.rst, section 11). The
+  sign-off mutant check also keeps the survivor of release 1.1, bit 1 of
+  window_valid in u_pyr1 stuck at 1. On the release 1.4 RTL the unit checks
+  catch it in 12 of 12 runs and the bank hold check in 2 of 2
+  (`make survivor-check`), neither of which the sign-off bench runs
+  (tb/README.rst, section 9).
+- Synthesis of release 1.3 leaves the 16 pclk bits of
+  u_regs.snapshot_count without a clock gate, as did release 1.1's. Release
+  1.2's synthesis gave them three, but release 1.2's layout, built on
+  release 1.1's, had none. The narrowed enables of u_pyr1's vertical pairs
+  or window make synthesis keep the count as one 16-bit enable register,
+  which it then turns back into multiplexers; the rule inside synthesis that
+  decides it was not found. Banks fixed at eight bits would gate it, but
+  change every gate bank of the layout, and were not taken (run record
+  timing-01).
+- Sign-off's timed endpoints fell from 39,031 in release 1.2 to 36,571 in
+  release 1.3. The figure counts each setup endpoint once in func and once
+  in shift at slow. The gate merge removed the enables of 1,233 gates
+  (2,466 endpoints), and u_seq.back_end_active added 6 (`make
+  endpoint-kinds`, run record timing-01).
+- The fill lives in the GDS alone, and the sign-off extraction does not
+  see it. The SPEF and models of the views rest on an extraction with the
+  metal fill taken as grounded, since no extractor here models floating
+  fill. That errs toward slower wires: pessimistic for setup, and no bound
+  for hold, because the clock nets slow down as well. With the fill the clk
+  tree reaches 2.625 ns at slow, 75 ps inside the limit (run record
+  views-04). The hand-off SDC check compares with the sign-off run, which
+  has no fill.
 - The SRAMs are black boxes to DRC and LVS, and the power figure and the
   SRAM read timing rest on the kit's SRAM models as given.
-- Sign-off, the flow and the views time the cells with the cell library
-  revision that the sign-off command reads (0.1.3, in the flow platform).
-  The kit's newer revision 0.1.4 gives larger pin capacitances; with it and
-  with the fill, the worst setup slack is +0.217 ns at slow and the worst
-  hold slack +0.013 ns at fast.
+- Sign-off and the flow time the cells with the cell library revision that
+  the sign-off command reads (0.1.3, in the flow platform). The kit's newer
+  revision 0.1.4 gives larger pin capacitances; with it and with the fill,
+  the worst setup slack is +0.217 ns at slow and the worst hold slack
+  +0.013 ns at fast, and the views carry a set of models for it, which no
+  sign-off run reads.
 - The hand-off SDC comes as one file for each mode and corner, because no
   single pclk register stands within 1 ps of the mean arrival at both
   corners (run record views-03). There is no file for the typical corner,
@@ -251,10 +338,18 @@ The points below were not checked, or hold with a limitation:
   crossing decides its outcome is judged by the outcome that the bench
   reads back (SNAPSHOT_COUNT, STRIPE_COUNT, IRQ_STATUS, the output), and
   everything after it is held to that one.
-- Some cases of the stripe done event stay unsimulated: a core reset just
-  after a held last output is accepted, presetn while the last output
-  waits, a core reset while the first pass's last output waits with two
-  lanes, and the cycle in which BUSY falls (tb/README.rst, section 6).
+- Four stripe done cases run in a bench of their own (`make
+  stripe-done-cases`, tb/README.rst, section 10), outside the sign-off
+  bench, and all pass on the release 1.4 RTL: a core reset just after a held
+  last output is accepted, presetn while the last output waits, a core
+  reset while the first pass's last output waits with two lanes, and the
+  pclk cycle in which BUSY falls. Each failed on release 1.1's RTL and on
+  one-line faults (`make stripe-done-mutants`, which needs the history back
+  to commit 0377321). The BUSY case rests on the reading that BUSY falls
+  one pclk cycle before STRIPE_DONE is set, now stated in the interface
+  specification (section 4.2). Still unsimulated: presetn while the last
+  output waits with the next stripe's pixels already taken, and a core
+  reset while the second pass's last output waits with two lanes.
   The count-wrap run (`make bench-count-wrap`, 65,538 stripes) passed on
   the release 1.3 RTL (BENCH PASS after 4,874,732 us simulated, 188
   minutes on one simulator thread beside other jobs), so the wrap of
@@ -270,7 +365,7 @@ The points below were not checked, or hold with a limitation:
 - The timing models carry no arc of scan_en or test_mode, which both modes
   hold constant, so a change of scan_en before capture is timed in no view,
   and capture is not timed as a mode of its own. The abstract has not been
-  used in a chip top. The clock pins load the top's driver with 27 fF (clk) and 50 fF (pclk) at slow, because the roots of the trees stand about 125 and 290 um inside the block.
+  used in a chip top. The clock pins load the top's driver with 32 fF (clk) and 60 fF (pclk) at slow with the fill, because the roots of the trees stand about 125 and 290 um inside the block.
 - Scan covers 8,635 of 8,639 flops. The four reset synchronizer flops carry
   no scan bypass and are left off the chains (specification section 6).
 - The south-east corner of the core holds no logic (specification section
