@@ -288,16 +288,16 @@ where release 1.2 had 294 gates with 1,722 sinks open in more than 0.9.
 ``make bank-loads`` counts the loads of the narrowed banks on the workload
 run (advances: 43,688).
 
-==================================================  =========  ===========
-Bank                                                Release    Release
-                                                    1.2        1.3
-==================================================  =========  ===========
-ring column taps and live pixel                     43,688     16,384
-u_pyr1 vertical pairs                               43,688     16,384
-u_pyr1 window                                       43,688     16,512
-u_pyr1 horizontal pairs                             43,688     8,192
-back-end banks (u_expn, u_gain, u_inj, delayed pan) 43,688     32,810
-==================================================  =========  ===========
+====================================================  =========  ===========
+Bank                                                  Release    Release
+                                                      1.2        1.3
+====================================================  =========  ===========
+ring column taps and live pixel                       43,688     16,384
+u_pyr1 vertical pairs                                 43,688     16,384
+u_pyr1 window                                         43,688     16,512
+u_pyr1 horizontal pairs                               43,688     8,192
+back-end banks (u_expn, u_gain, u_inj, delayed pan)   43,688     32,810
+====================================================  =========  ===========
 
 The largest banks by power now read as below (``make power-breakdown``):
 

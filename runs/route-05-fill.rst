@@ -2,9 +2,9 @@
 .. route-05-fill.rst    fill, density rules and timing with fill
 .. ============================================================================
 
-==================================================
+=====================================================
 route-05: filled block under the kit's density rules
-==================================================
+=====================================================
 
 1. Run
 ======

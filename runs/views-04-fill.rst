@@ -139,13 +139,13 @@ failure, ran after it. The three sign-off runs ended as follows.
 .. code-block:: text
 
    signoff/pansharp.toml --record
-PASS  lock         3 of 3 items passed, 1 s
-PASS  slack        42 of 42 items passed, 293 s
-PASS  lvs          10 of 10 items passed, 1996 s
-PASS  drc          3 of 3 items passed, 5121 s
-        pass deck ran 862 KLayout rules; markers in build/signoff/full/drc
-N/A   record       14 figures were written to runs/signoff.csv, not compared
-SIGNOFF PASS pansharp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  slack        42 of 42 items passed, 293 s
+   PASS  lvs          10 of 10 items passed, 1996 s
+   PASS  drc          3 of 3 items passed, 5121 s
+           pass deck ran 862 KLayout rules; markers in build/signoff/full/drc
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pansharp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
    signoff/pansharp_density.toml --only drc
    OPEN  drc          3 of 4 items passed, 2828 s
