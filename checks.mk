@@ -399,18 +399,21 @@ ci: bench-lanes2 bank-holds power-mutants survivor-check stripe-done-cases
 # Stripe done cases
 # ----------------------------------------------------------------------------
 
-# Four cases at the end of a stripe that the sign-off bench does not place,
+# Six cases at the end of a stripe that the sign-off bench does not place,
 # each a run of tb/stripe_done_cases.sv that must end with its pass line:
 # rst_n just after a held last output is taken, presetn while it waits,
-# rst_n while the first pass's last output waits with two lanes, and the
-# pclk cycle in which STATUS.BUSY falls. STRIPE_DONE_RTL_FILES and
+# alone and with the next stripe's first pixels taken, rst_n while the last
+# output of the first or the second pass waits with two lanes, and the pclk
+# cycle in which STATUS.BUSY falls. STRIPE_DONE_RTL_FILES and
 # STRIPE_DONE_DIR can point at other RTL and another folder, and
 # STRIPE_DONE_RUNS can name some of the cases.
 STRIPE_DONE_DIR       ?= $(CHECKS_DIR)/stripe_done
 STRIPE_DONE_RTL_FILES ?= $(RTL_FILES)
-STRIPE_DONE_RUNS      ?= taken_reset held_apb_reset first_pass_reset busy_fall
+STRIPE_DONE_RUNS      ?= taken_reset held_apb_reset first_pass_reset busy_fall \
+                         queued_apb_reset second_pass_reset
 STRIPE_DONE_BENCH     := $(TB_DIR)/stripe_done_cases.sv
 STRIPE_DONE_LANES2    := $(TB_DIR)/stripe_done_lanes2.sv --top stripe_done_lanes2
+STRIPE_DONE_TWO_LANES := first_pass_reset second_pass_reset
 
 .PHONY: stripe-done-cases stripe-done-mutants
 
@@ -421,7 +424,7 @@ stripe-done-cases: $(STRIPE_DONE_BENCH) $(TB_DIR)/stripe_done_lanes2.sv
 	for run in $(STRIPE_DONE_RUNS); do \
 	    log=$(STRIPE_DONE_DIR)/$$run.log; \
 	    top=; \
-	    if [ $$run = first_pass_reset ]; then top="$(STRIPE_DONE_LANES2)"; fi; \
+	    case " $(STRIPE_DONE_TWO_LANES) " in (*" $$run "*) top="$(STRIPE_DONE_LANES2)";; esac; \
 	    if $(call simulate,pansharp_stripe_done_tb,$$log,$(SIM_MODELS) $(STRIPE_DONE_RTL_FILES) \
 	           $(STRIPE_DONE_BENCH) $$top +test=$$run) && grep -qx "CASE PASS $$run" $$log; then \
 	        echo "pass  $$run, $$(grep -h '^simulated' $$log)"; \
@@ -439,10 +442,12 @@ stripe-done-cases: $(STRIPE_DONE_BENCH) $(TB_DIR)/stripe_done_lanes2.sv
 # edits of the current RTL.
 STRIPE_DONE_FAULT_DIR := $(STRIPE_DONE_DIR)/faults
 STRIPE_DONE_FAULTS    := release_1_1 request_kept core_on_presetn request_sync_on_presetn \
-                         band_pass_kept busy_unregistered busy_until_request busy_without_output
+                         band_pass_kept busy_unregistered busy_until_request busy_without_output \
+                         final_at_capture capture_kept done_without_ready last_pass_inverted
 RELEASE_1_1_COMMIT    := 0377321
 
-FAULT_CASES_release_1_1             := taken_reset held_apb_reset first_pass_reset busy_fall
+FAULT_CASES_release_1_1             := taken_reset held_apb_reset first_pass_reset busy_fall \
+                                       queued_apb_reset second_pass_reset
 FAULT_FILE_request_kept             := pansharp_regs.sv
 FAULT_EDIT_request_kept             := s/event_cross_request <= 2.b00;/event_cross_request <= event_cross_request;/
 FAULT_CASES_request_kept            := taken_reset
@@ -464,6 +469,18 @@ FAULT_CASES_busy_until_request      := busy_fall
 FAULT_FILE_busy_without_output      := pansharp_seq.sv
 FAULT_EDIT_busy_without_output      := s/(state != IDLE) || out_valid/(state != IDLE)/
 FAULT_CASES_busy_without_output     := busy_fall
+FAULT_FILE_final_at_capture         := pansharp_regs.sv
+FAULT_EDIT_final_at_capture         := s/ && (hold_cycles == 2.d2);/;/
+FAULT_CASES_final_at_capture        := queued_apb_reset
+FAULT_FILE_capture_kept             := pansharp_regs.sv
+FAULT_EDIT_capture_kept             := /else if (!snapshot_acknowledge_seen)/,/end/ s/snapshot_captured <= 1.b0;/snapshot_captured <= snapshot_captured;/
+FAULT_CASES_capture_kept            := queued_apb_reset
+FAULT_FILE_done_without_ready       := pansharp_seq.sv
+FAULT_EDIT_done_without_ready       := s/out_valid && out_ready && out_eos/out_valid \&\& out_eos/
+FAULT_CASES_done_without_ready      := second_pass_reset
+FAULT_FILE_last_pass_inverted       := pansharp_seq.sv
+FAULT_EDIT_last_pass_inverted       := s/assign last_pass = !band_pass;/assign last_pass = band_pass;/
+FAULT_CASES_last_pass_inverted      := second_pass_reset
 
 # Each case arm is written as (pattern), so that its parentheses balance
 # inside the foreach.

@@ -1088,6 +1088,220 @@ module pansharp_stripe_done_tb #(
   endtask
 
   // ==========================================================================
+  // Case 5: presetn while the last output waits behind the next stripe
+  // ==========================================================================
+
+  // The sink holds the last output of unit 0 while unit 1, the next stripe,
+  // is offered behind it, so its first pixels are taken and its snapshot is
+  // requested. presetn is asserted delay clk edges after the held output is
+  // offered, lasts 12 pclk cycles, and the output is taken after the release.
+  // A presetn that meets the snapshot makes unit 1 run on the default set
+  // and count that snapshot after the release. One that comes later leaves
+  // unit 1 on set A, and the count of that snapshot is cleared with the
+  // others. Each trial repeats the cycles of the last up to presetn, so the
+  // outcome can change only once over the sweep.
+  localparam int QUEUED_DELAYS = 24;
+
+  task automatic queued_trial(input int delay, output bit retaken);
+    int          recorded;
+    int          pan_taken;
+    int          ms_taken;
+    logic [31:0] data;
+    string       where;
+
+    commit_set(0);
+    write_register(IRQ_STATUS, 32'h7);
+    unit_alternative[0] = 1'b0;
+    hold_unit = 0;
+    start_aligned(0, 1);
+    wait (held_edge >= 0);
+    wait (clk_count >= held_edge + delay);
+    #(CONTROL_DELAY);
+    presetn = 1'b0;
+    pclk_wait(RESET_PCLKS);
+    @(negedge pclk);
+    pan_taken = pan_next - stripe_pixels;
+    ms_taken  = ms_next - stripe_ms;
+    presetn   = 1'b1;
+    pclk_wait(STATUS_PCLKS);
+
+    // every register but SNAPSHOT_COUNT at its default, the stripe busy
+    where = $sformatf("after presetn %0d clk edges into the held output", delay);
+    expect_register(IRQ_STATUS, 32'h7, 32'h0, where);
+    expect_register(IRQ_ENABLE, 32'h7, 32'h0, where);
+    expect_register(GAIN_LIMIT, 32'hFFFF_FFFF, RESET_GAIN_LIMIT, where);
+    expect_register(VAR_FLOOR, 32'hFFFF_FFFF, RESET_VAR_FLOOR, where);
+    expect_register(DEFAULT_GAIN, 32'hFFFF_FFFF, RESET_DEFAULT_GAIN, where);
+    expect_register(STRIPE_COUNT, 32'hFFFF_FFFF, 32'h0, where);
+    expect_register(STATUS, 32'h7, 32'h1 << BUSY, where);
+    if (irq !== 1'b0)
+      fail($sformatf("irq high %s", where));
+    write_register(IRQ_ENABLE, 32'h1 << STRIPE_DONE);
+    check_quiet(clk_count + HOLD_CYCLES, 0, 1'b1, {where, ", with the last output still held"});
+
+    // the count tells which set unit 1 took
+    read_register(SNAPSHOT_COUNT, data);
+    if (data[15:0] > 16'd1) begin
+      fail($sformatf("SNAPSHOT_COUNT reads %0d %s, with one snapshot at most", data[15:0], where));
+      return;
+    end
+    retaken = data[0];
+    unit_alternative[1] = retaken;
+    $display("presetn %0d clk edges into the held output, %0d pan and %0d MS pixels of the next stripe taken by the release: SNAPSHOT_COUNT %0d, so the next stripe must run on set %s",
+             delay, pan_taken, ms_taken, retaken, retaken ? "B (snapshot taken again)" : "A");
+    if (pan_taken < 1)
+      fail($sformatf("no pan pixel of the next stripe taken by the release of presetn %0d clk edges into the held output",
+                     delay));
+    if (retaken && (pan_taken > 3 || ms_taken > 4))
+      fail($sformatf("%0d pan and %0d MS pixels of the next stripe taken before the release, while its snapshot waited",
+                     pan_taken, ms_taken));
+
+    // the held stripe counts once, then the next stripe once
+    hold_unit = -1;
+    wait_units(0);
+    settle_events(0, recorded);
+    if (recorded != 1)
+      fail($sformatf("the stripe held through presetn %0d clk edges into its last output raised STRIPE_COUNT by %0d",
+                     delay, recorded));
+    expect_register(STATUS, 32'h7, 32'h1 << BUSY, "with the next stripe in flight");
+    write_register(IRQ_STATUS, 32'h7);
+    wait_units(1);
+    settle_events(1, recorded);
+    if (recorded != 1)
+      fail($sformatf("the next stripe raised STRIPE_COUNT by %0d", recorded));
+    expect_register(SNAPSHOT_COUNT, 32'hFFFF, retaken, "after the next stripe");
+    expect_register(STATUS, 32'h7, 32'h0, "after the next stripe");
+    write_register(IRQ_STATUS, 32'h7);
+
+    // a stripe with no commit runs on the default set
+    run_counted(2, 1'b1, 2, retaken + 1);
+  endtask
+
+  task automatic test_queued_apb_reset();
+    bit retaken;
+    int first_kept = -1;
+    int retakes    = 0;
+
+    load_case("race", 1'b1);
+    if (stripe_total < 3 || stripe_words[0][63:0] == {RESET_GAIN_LIMIT[15:0], RESET_VAR_FLOOR, RESET_DEFAULT_GAIN[15:0]}) begin
+      fail("the queued APB reset case needs three stripes whose set A is not the default set");
+      return;
+    end
+
+    // one clk cycle apart, from the first cycle of the held output to well
+    // past the end of the next stripe's snapshot
+    for (int delay = 0; delay < QUEUED_DELAYS; delay++) begin
+      write_register(IRQ_ENABLE, 32'h1 << STRIPE_DONE);
+      queued_trial(delay, retaken);
+      if (retaken) begin
+        retakes++;
+        if (first_kept >= 0)
+          fail($sformatf("presetn %0d clk edges into the held output retook the snapshot, which presetn %0d edges into it kept",
+                         delay, first_kept));
+      end else if (first_kept < 0) begin
+        first_kept = delay;
+      end
+    end
+    if (retakes == 0 || first_kept < 0)
+      fail($sformatf("the sweep gave %0d trials with the snapshot taken again and %0d without", retakes,
+                     QUEUED_DELAYS - retakes));
+    $display("the next stripe's snapshot was taken again for presetn up to %0d clk edges into the held output, and kept from %0d on",
+             first_kept - 1, first_kept);
+  endtask
+
+  // ==========================================================================
+  // Case 6: rst_n while the second pass's last output waits
+  // ==========================================================================
+
+  // Units 0 and 1 are the two passes of a stripe, started by a core reset
+  // release, and the sink holds the last output of the second. With
+  // next_stripe set the next stripe's first pass is offered behind it and
+  // runs its fill meanwhile. rst_n then cuts the stripe. Every unit runs on
+  // the default set.
+  task automatic second_pass_trial(input bit next_stripe, output int snapshots);
+    int          count_before;
+    int          snapshots_before;
+    int          recorded;
+    int          pan_taken;
+    logic [31:0] data;
+    string       where = next_stripe ? " while the next stripe fills" : "";
+
+    read_count(count_before);
+    read_register(SNAPSHOT_COUNT, data);
+    snapshots_before = int'(data[15:0]);
+    write_register(IRQ_STATUS, 32'h7);
+    hold_unit = 1;
+    release_core_reset(0, next_stripe ? 2 : 1);
+    wait (held_edge >= 0);
+    check_quiet(clk_count + (next_stripe ? 10 : 1) * HOLD_CYCLES, count_before, 1'b1,
+                {"while the sink holds the last output of the second pass", where});
+    @(posedge clk);
+    #(CONTROL_DELAY);
+    pan_taken = pan_next - 2 * stripe_pixels;
+    $display("rst_n with the last output of the second pass held, %0d pan pixels of the next stripe taken",
+             pan_taken);
+    if (next_stripe && pan_taken < 1)
+      fail("no pan pixel of the next stripe taken while the last output of the second pass waited");
+    hold_unit = -1;
+    core_reset("with the last output of the second pass held");
+    settle_events(count_before, recorded);
+    if (recorded != 0)
+      fail($sformatf("rst_n with the second pass's last output held%s raised STRIPE_COUNT by %0d", where,
+                     recorded));
+    expect_register(STATUS, 32'h1 << BUSY, 32'h0, "in the core reset after the cut stripe");
+    read_register(SNAPSHOT_COUNT, data);
+    snapshots = (int'(data[15:0]) - snapshots_before + 65536) % 65536;
+  endtask
+
+  task automatic test_second_pass_reset();
+    int count_before;
+    int recorded;
+    int snapshots;
+    int snapshots_next;
+
+    if (LANES != 2) begin
+      fail("the second pass case needs two lanes (tb/stripe_done_lanes2.sv)");
+      return;
+    end
+    load_case("race", 1'b1);
+    if (stripe_total < 2) begin
+      fail("the second pass case needs two stripes");
+      return;
+    end
+    for (int unit = 0; unit < 2 * MAX_STRIPES; unit++)
+      unit_alternative[unit] = 1'b1;
+    write_register(IRQ_ENABLE, 32'h1 << STRIPE_DONE);
+    rst_n = 1'b0;
+    core_reset("before the first trial");
+
+    // The next stripe's first pass takes pixels only once its snapshot is
+    // final, and that snapshot counts although rst_n cuts the stripe.
+    second_pass_trial(1'b0, snapshots);
+    second_pass_trial(1'b1, snapshots_next);
+    if (snapshots_next != snapshots + 1)
+      fail($sformatf("SNAPSHOT_COUNT rose by %0d with the next stripe's first pass running and by %0d without it",
+                     snapshots_next, snapshots));
+
+    // the restart begins with a first pass, and each stripe counts once
+    read_count(count_before);
+    write_register(IRQ_STATUS, 32'h7);
+    release_core_reset(0, 3);
+    wait_units(0);
+    expect_register(STATUS, 32'h1 << BUSY, 32'h1 << BUSY, "between the passes of the restart");
+    wait_units(1);
+    settle_events(count_before, recorded);
+    if (recorded != 1)
+      fail($sformatf("the restart after the cut stripe raised STRIPE_COUNT by %0d", recorded));
+    write_register(IRQ_STATUS, 32'h7);
+    wait_units(3);
+    settle_events((count_before + 1) % 65536, recorded);
+    if (recorded != 1)
+      fail($sformatf("the stripe after the restart raised STRIPE_COUNT by %0d", recorded));
+    expect_register(STATUS, 32'h7, 32'h0, "after the restart");
+    $display("restart: two stripes, each first pass bands 0 and 1 and second pass bands 2 and 3, each counted once");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1112,11 +1326,13 @@ module pansharp_stripe_done_tb #(
       unit_alternative[unit] = 1'b0;
     power_on();
     case (test_name)
-      "taken_reset":      test_taken_reset();
-      "held_apb_reset":   test_held_apb_reset();
-      "first_pass_reset": test_first_pass_reset();
-      "busy_fall":        test_busy_fall();
-      default:            fail($sformatf("unknown case %s", test_name));
+      "taken_reset":       test_taken_reset();
+      "held_apb_reset":    test_held_apb_reset();
+      "first_pass_reset":  test_first_pass_reset();
+      "busy_fall":         test_busy_fall();
+      "queued_apb_reset":  test_queued_apb_reset();
+      "second_pass_reset": test_second_pass_reset();
+      default:             fail($sformatf("unknown case %s", test_name));
     endcase
 
     if (failures == 0 && units_checked == 0)
