@@ -2,7 +2,7 @@
 # pansharp.func.sdc    functional mode constraints
 # ============================================================================
 
-set core_period     8.70
+set core_period     8.00
 set apb_period      20.0
 set crossing_bound  $core_period
 
