@@ -70,11 +70,9 @@ set route_adjustments {
     Metal5  0.0
 }
 set route_overflow_iterations  100
-# The GDS fill, which no extraction of the flow sees, cost the first
-# release 1.3 layout 0.53 ns of setup at slow on long nets with small
-# drivers (fill taken as grounded, worst -0.066 ns). Repair at global route
-# therefore keeps 0.8 ns of margin (run record power-02, section 4).
-set route_setup_margin         0.8
+# Estimates carry the fill's capacitance at slow, and repair at global route
+# keeps a margin for what the estimate still misses of the extraction.
+set route_setup_margin         0.4
 
 set antenna_diode         sg13g2_antennanp
 set antenna_margin        10
@@ -90,19 +88,13 @@ set antenna_rounds        3
 set rcx_rules             $kit_tech/librelane/openrcx/IHP_rcx_patterns.rules
 set extract_script        [file join [file dirname [info script]] extract.tcl]
 
-# Wire capacitance of each corner against nominal: maximum at slow and
-# minimum at fast.
-set rc_spread {
-    slow  1.12
-    fast  0.88
-}
-
 # Extracts the routed design, writes CORNER.spef for each corner into the
-# folder, scaled by the spread, and annotates the timer with them. OpenROAD's
+# folder, scaled by the spread, and annotates the timer with them. With fill
+# set, the slow corner also carries the fill's capacitance. OpenROAD's
 # extractor runs on a DEF of the design, because the layout tool's own read
 # a median 4.6% more capacitance per net than sign-off's on run route-03 and
 # left the flow's slack 0.12 ns short of sign-off's.
-proc extract_routed {folder} {
+proc extract_routed {folder {fill 0}} {
     file mkdir $folder
     set def     [file join $folder routed.def]
     set nominal [file join $folder nominal.spef]
@@ -115,6 +107,9 @@ proc extract_routed {folder} {
     set text [read $source]
     close $source
     dict for {corner scale} $::rc_spread {
+        if {$fill && $corner eq "slow"} {
+            set scale [format %.4f [expr {$scale * $::fill_capacitance}]]
+        }
         set spef [file join $folder $corner.spef]
         set scaled [open $spef w]
         if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" corner_text]} {

@@ -66,7 +66,7 @@ puts $summary [format "%-6s %8s %9s %8s %6s %6s %6s" round setup tns hold slew c
 
 set best_round {}
 for {set round 0} {1} {incr round} {
-    extract_routed $spef_dir
+    extract_routed $spef_dir 1
     lassign [misses] setup tns hold slews caps fanouts
     puts $summary [format "%-6d %8.3f %9.3f %8.3f %6d %6d %6d" $round $setup $tns $hold $slews $caps $fanouts]
     flush $summary

@@ -81,7 +81,7 @@ save_stage 6_route
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_routed [file join $flow_dir parasitics 6_route]
+extract_routed [file join $flow_dir parasitics 6_route] 1
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -65,6 +65,19 @@ set layer_rc {
     Metal4  6.31424e-04  1.66454e-04
     Metal5  6.84051e-04  8.57431e-05
 }
+# Wire capacitance of each corner against the nominal fit, as the routed
+# design is extracted: maximum at slow and minimum at fast.
+set rc_spread {
+    slow  1.12
+    fast  0.88
+}
+
+# The GDS metal fill, which no extraction of the flow sees, adds 9.15% to
+# the wire capacitance of the routed block (run record grade-01). Estimates
+# and the repair extractions carry it at slow, so that setup is repaired
+# against the filled block; hold at fast keeps the unfilled minimum.
+set fill_capacitance   1.09
+
 set signal_wire_layer  Metal3
 set clock_wire_layer   Metal4
 

@@ -44,11 +44,15 @@ proc load_stage {stage} {
 }
 
 proc read_timing_setup {} {
-    foreach {layer resistance capacitance} $::layer_rc {
-        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    dict for {corner scale} $::rc_spread {
+        if {$corner eq "slow"} { set scale [expr {$scale * $::fill_capacitance}] }
+        foreach {layer resistance capacitance} $::layer_rc {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+                -capacitance [expr {$capacitance * $scale}]
+        }
+        set_wire_rc -corner $corner -signal -layer $::signal_wire_layer
+        set_wire_rc -corner $corner -clock  -layer $::clock_wire_layer
     }
-    set_wire_rc -signal -layer $::signal_wire_layer
-    set_wire_rc -clock  -layer $::clock_wire_layer
     set_dont_use $::dont_use
     read_checked_sdc $::sdc_func
 }
