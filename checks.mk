@@ -550,7 +550,7 @@ power-breakdown: scripts/power_breakdown.py
 
 # The workload run of the sign-off bench, at its activity period, with the
 # access probe bound into every SRAM wrapper.
-POWER_BENCH_ARGS := +test=workload +case=workload +period_ns=8.7
+POWER_BENCH_ARGS := +test=workload +case=workload +period_ns=8.0
 
 sram-accesses: $(TB_DIR)/pansharp_tb.sv tb/power/sram_access_probe.sv
 	$(require_simulator)
@@ -693,8 +693,13 @@ power-mutants:
 # percent of the pins lack a simulated activity.
 STAGE                   ?= 8_finish
 POWER_STAGES            := 4_place 5_cts 6_route 8_finish
-POWER_ESTIMATE_RUN      := +test=workload +case=workload +period_ns=8.7
+# POWER_PERIOD runs the workload at another clock period, such as 8.7 for a
+# top that runs the block at 115 MHz; its files carry the period in their
+# names.
+POWER_PERIOD            ?= 8.0
+POWER_ESTIMATE_RUN      := +test=workload +case=workload +period_ns=$(POWER_PERIOD)
 POWER_SCOPE             := pansharp_tb/dut
+POWER_TAG               := $(if $(filter-out 8.0,$(POWER_PERIOD)),_$(POWER_PERIOD)ns)
 POWER_UNANNOTATED_LIMIT ?= 2
 POWER_SCRIPT            := scripts/power_estimate.tcl
 
@@ -705,7 +710,7 @@ POWER_SCRIPT            := scripts/power_estimate.tcl
 POWER_TIMER             ?= layout
 POWER_COMMAND_layout    := $(LAYOUT)
 POWER_COMMAND_openroad  := openroad -exit -no_splash -threads $(FLOW_THREADS)
-POWER_SUFFIX            := $(if $(filter openroad,$(POWER_TIMER)),_openroad)
+POWER_SUFFIX            := $(if $(filter openroad,$(POWER_TIMER)),_openroad)$(POWER_TAG)
 
 ifneq ($(filter power-estimate,$(MAKECMDGOALS)),)
 ifeq ($(filter $(STAGE),$(POWER_STAGES)),)
@@ -724,12 +729,12 @@ power-estimate: $(FLOW_DIR)/reports/power_$(STAGE)$(POWER_SUFFIX).txt
 # SAIF of the whole run is about 5 MB, where a VCD would hold some 450
 # million changes.
 define power_estimate
-$(FLOW_DIR)/power/$(1)/pansharp.v: $(FLOW_DIR)/$(1).odb $(POWER_SCRIPT)
+$(FLOW_DIR)/power/$(1)$(POWER_TAG)/pansharp.v: $(FLOW_DIR)/$(1).odb $(POWER_SCRIPT)
 	mkdir -p $$(@D)
 	POWER_PART=netlist POWER_STAGE=$(1) POWER_DIR=$$(@D) POWER_NETLIST=$$@ \
 	    $$(LAYOUT) $(POWER_SCRIPT) > $$(@D)/netlist.log 2>&1 || { tail -20 $$(@D)/netlist.log; exit 1; }
 
-$(FLOW_DIR)/power/$(1)/activity.saif: $(FLOW_DIR)/power/$(1)/pansharp.v $(TB_DIR)/pansharp_tb.sv
+$(FLOW_DIR)/power/$(1)$(POWER_TAG)/activity.saif: $(FLOW_DIR)/power/$(1)$(POWER_TAG)/pansharp.v $(TB_DIR)/pansharp_tb.sv
 	$$(require_simulator)
 	rm -f $$@
 	$$(call simulate_activity,pansharp_tb,$$(@D)/bench.log,$$@,$(subst /,.,$(POWER_SCOPE)), \
@@ -739,14 +744,14 @@ $(FLOW_DIR)/power/$(1)/activity.saif: $(FLOW_DIR)/power/$(1)/pansharp.v $(TB_DIR
 	grep -q "^BENCH PASS" $$(@D)/bench.log || { echo "no BENCH PASS in $$(@D)/bench.log"; exit 1; }
 	test -s $$@ || { echo "no activity written to $$@"; exit 1; }
 
-$(FLOW_DIR)/reports/power_$(1)$(POWER_SUFFIX).txt: $(FLOW_DIR)/power/$(1)/activity.saif $(POWER_SCRIPT) $(SDC_FILES)
+$(FLOW_DIR)/reports/power_$(1)$(POWER_SUFFIX).txt: $(FLOW_DIR)/power/$(1)$(POWER_TAG)/activity.saif $(POWER_SCRIPT) $(SDC_FILES)
 	mkdir -p $$(@D)
 	rm -f $$@
-	POWER_PART=report POWER_STAGE=$(1) POWER_DIR=$(FLOW_DIR)/power/$(1) POWER_SAIF=$$< \
+	POWER_PART=report POWER_STAGE=$(1) POWER_DIR=$(FLOW_DIR)/power/$(1)$(POWER_TAG) POWER_SAIF=$$< \
 	    POWER_SCOPE=$(POWER_SCOPE) POWER_RUN="$(POWER_ESTIMATE_RUN)" POWER_REPORT=$$@ \
 	    POWER_UNANNOTATED_LIMIT=$(POWER_UNANNOTATED_LIMIT) POWER_TIMER=$(POWER_TIMER) \
-	    $$(POWER_COMMAND_$(POWER_TIMER)) $(POWER_SCRIPT) > $(FLOW_DIR)/power/$(1)/report$(POWER_SUFFIX).log 2>&1 \
-	    || { grep -E -A 10 "^FAIL|Error" $(FLOW_DIR)/power/$(1)/report$(POWER_SUFFIX).log; exit 1; }
+	    $$(POWER_COMMAND_$(POWER_TIMER)) $(POWER_SCRIPT) > $(FLOW_DIR)/power/$(1)$(POWER_TAG)/report$(POWER_SUFFIX).log 2>&1 \
+	    || { grep -E -A 10 "^FAIL|Error" $(FLOW_DIR)/power/$(1)$(POWER_TAG)/report$(POWER_SUFFIX).log; exit 1; }
 	cat $$@
 endef
 

@@ -83,8 +83,9 @@ scheme = "qualified"
 from   = ["u_regs.committed_gain_limit", "u_regs.committed_var_floor", "u_regs.committed_default_gain"]
 reason = "committed set held stable from the snapshot request until its acknowledge falls, captured on the synchronized acknowledge"
 
-# Goals of release 1.3
-# Power of the workload run at typical, 10% below release 1.2's 65.37 mW.
+# Goals of release 2.0
+# Power of the workload run at typical and 125 MHz: release 1.4's energy per
+# output pixel (0.4505 nJ, 51.81 mW at 115 Mpixel/s) plus 5%.
 [[goal]]
 figure = "power_mw"
-max    = 58.8
+max    = 59.1
