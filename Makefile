@@ -85,8 +85,11 @@ DENSITY_CONFIG := signoff/pansharp_density.toml
 signoff-density:
 	signoff run $(DENSITY_CONFIG) --only drc --out $(SIGNOFF_DIR)/density
 
+# The peak memory of the two runs side by side goes to the run record.
 signoff-runs:
-	$(MAKE) -j 2 signoff-full signoff-density
+	mkdir -p $(SIGNOFF_DIR)
+	python3 scripts/peak_memory.py $(SIGNOFF_DIR)/signoff_runs_memory.txt \
+	    $(MAKE) -j 2 signoff-full signoff-density
 
 # The release bars on the block built by make signoff, in a folder of their
 # own; nothing may be open.
