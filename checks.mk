@@ -113,8 +113,20 @@ MARGINS_RUN ?= $(SIGNOFF_DIR)/full
 
 margins: scripts/margins.py
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/margins.py $(MARGINS_RUN) > $(CHECKS_DIR)/margins.rst
+	python3 scripts/margins.py $(MARGINS_RUN) $(CHECKS_DIR)/class_endpoints.tsv > $(CHECKS_DIR)/margins.rst
 	cat $(CHECKS_DIR)/margins.rst
+
+# The worst setup path of each class in the same run, with its stages, the
+# launch's clock-to-output, the delay on heavy nets and the clock skew.
+.PHONY: class-paths
+
+class-paths: margins scripts/class_paths.tcl scripts/class_paths.py
+	CLASS_RUN=$(MARGINS_RUN) CLASS_ENDPOINTS=$(CHECKS_DIR)/class_endpoints.tsv \
+	    CLASS_REPORT=$(CHECKS_DIR)/class_paths.txt FLOW_THREADS=$(FLOW_THREADS) \
+	    openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/class_paths.tcl \
+	    > $(CHECKS_DIR)/class_paths.log 2>&1 || { tail -20 $(CHECKS_DIR)/class_paths.log; exit 1; }
+	python3 scripts/class_paths.py $(CHECKS_DIR)/class_paths.txt > $(CHECKS_DIR)/class_paths.rst
+	cat $(CHECKS_DIR)/class_paths.rst
 
 # ----------------------------------------------------------------------------
 # Unit checks

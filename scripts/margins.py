@@ -69,16 +69,19 @@ def table(header, rows):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: margins.py SIGNOFF_RUN_FOLDER")
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: margins.py SIGNOFF_RUN_FOLDER [WORST_SETUP_ENDPOINTS]")
     run = Path(sys.argv[1])
     worst = {}
+    worst_end = {}
     for check, corner in CORNERS.items():
         slacks = read_slacks(run / "timing" / "func" / corner / "sta.tsv", KINDS[check])
         rows = []
         for slack, end, start in slacks:
             name = classify(end, start)
             worst.setdefault((check, name), slack)
+            if check == "setup":
+                worst_end.setdefault(name, (slack, end, start))
             if len(rows) < COUNT:
                 rows.append((f"{slack:+.3f}", name, end, start))
         print(f"{COUNT} worst {check} endpoints at {corner}, func mode:\n")
@@ -97,6 +100,12 @@ def main():
             sys.exit(f"class {name} matched no endpoint")
     print("Worst slack of each class, setup at slow and hold at fast:\n")
     print(table(("Class", "Setup (ns)", "Hold (ns)"), summary))
+
+    # The worst setup endpoint of each class, for scripts/class_paths.tcl
+    if len(sys.argv) == 3:
+        with open(sys.argv[2], "w") as out:
+            for name, (slack, end, start) in sorted(worst_end.items(), key=lambda item: item[1][0]):
+                out.write(f"{name}\t{slack:.3f}\t{end}\t{start}\n")
 
 
 if __name__ == "__main__":
