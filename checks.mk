@@ -125,7 +125,8 @@ class-paths: margins scripts/class_paths.tcl scripts/class_paths.py
 	    CLASS_REPORT=$(CHECKS_DIR)/class_paths.txt FLOW_THREADS=$(FLOW_THREADS) \
 	    openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/class_paths.tcl \
 	    > $(CHECKS_DIR)/class_paths.log 2>&1 || { tail -20 $(CHECKS_DIR)/class_paths.log; exit 1; }
-	python3 scripts/class_paths.py $(CHECKS_DIR)/class_paths.txt > $(CHECKS_DIR)/class_paths.rst
+	python3 scripts/class_paths.py $(CHECKS_DIR)/class_paths.txt $(CHECKS_DIR)/class_endpoints.tsv \
+	    > $(CHECKS_DIR)/class_paths.rst || { cat $(CHECKS_DIR)/class_paths.rst; exit 1; }
 	cat $(CHECKS_DIR)/class_paths.rst
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,8 @@
 # Reads the report of scripts/class_paths.tcl and prints a table: stages,
 # clock-to-output of the launch, the delay of stages that drive 100 fF or
 # more (long or wide nets), the clock skew from launch to capture and the
-# setup time. Exits 1 on a path it cannot read.
+# setup time. Exits 1 on a path it cannot read, or whose slack is more than
+# 5 ps off the sign-off run's for that endpoint.
 
 import re
 import sys
@@ -69,11 +70,20 @@ def summarize(name, body):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: class_paths.py REPORT")
+    if len(sys.argv) != 3:
+        sys.exit("usage: class_paths.py REPORT ENDPOINTS")
     rows = [summarize(name, body) for name, body in read_paths(open(sys.argv[1]).read())]
     if not rows:
         sys.exit(f"{sys.argv[1]}: no class path")
+    expected = {}
+    for line in open(sys.argv[2]).read().splitlines():
+        name, slack = line.split("\t")[:2]
+        expected[name] = float(slack)
+    for row in rows:
+        if row[0] not in expected:
+            sys.exit(f"class {row[0]}: not in {sys.argv[2]}")
+        if abs(float(row[1]) - expected[row[0]]) > 0.005:
+            sys.exit(f"class {row[0]}: slack {row[1]} here against {expected[row[0]]:+.3f} in sign-off")
     header = ["Class", "Slack", "Stages", "Launch", "Heavy nets", "Skew", "Setup", "Endpoint"]
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)

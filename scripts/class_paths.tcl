@@ -14,16 +14,26 @@ set libs  [list $flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
                $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
 set spef  [file join $run parasitics slow_1p08V_125C.spef]
 set odb   [file join $run layout final.odb]
-foreach file [concat $libs [list $spef $odb $endpoints]] {
+set script [file join $run timing func slow_1p08V_125C sta.tcl]
+if {![file readable $script]} { error "missing file $script" }
+set source [open $script]
+set text [read $source]
+close $source
+if {![regexp -line {^set ::so::sdc \[list "([^"]+)"\]$} $text -> sdc]} {
+    error "$script names no single constraint file"
+}
+foreach file [concat $libs [list $spef $odb $sdc $endpoints]] {
     if {![file readable $file]} { error "missing file $file" }
 }
 
-# Sign-off's layout, parasitics and functional constraints at slow
+# The layout, parasitics and functional constraints of the sign-off run, at
+# slow. The constraint file is the one that the run read, so that a run of
+# another release is timed at its own clock.
 foreach lib $libs { read_liberty $lib }
 read_db $odb
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/pansharp.func.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_cmd_units -capacitance fF
 
