@@ -35,6 +35,8 @@ release-1.3          48d9b0a   sign-off    +0.705     0          +0.060    0    
 timing-01            a135fae   finish      +0.707     0          +0.075    -         n/r    n/r
 views-04             d9ff25d   views       +0.705     0          +0.060    -         -      -
 release-1.4          d9c998d   sign-off    +0.705     0          +0.060    0         0      1.091 mm2
+grade-01             34efa95   finish      +0.324     0          +0.032    0         n/r    n/r
+grade-02             27ba06e   finish      +0.581     0          +0.051    0         n/r    n/r
 ===================  ========  ==========  =========  =========  ========  ========  =====  ===========
 
 From route-01 on, WNS, TNS and hold are the flow's own figures after fill,
@@ -77,13 +79,22 @@ DRC figure is that of the block's configuration, which no longer runs the
 density deck; the density configuration's one marker, TM2.c, stays pending
 there (run record views-04, section 6).
 
+grade-01 is release 1.4's RTL and flow with the core clock at 8.00 ns, the
+trial of the 125 MHz grade (run record grade-01), and grade-02 the closure
+with the wire capacitance of the filled block in every estimate and
+repair extraction (run record grade-02). Their figures are the flow's after
+finish, without fill, and equal sign-off's timing check of each layout;
+with the fill, grade-01 misses setup by 0.020 ns and grade-02 keeps
++0.299 ns. Neither ran DRC in the flow's folder, and their cell areas were
+not recorded.
+
 Records: synth-01-enable-muxes.rst, place-01-first-placement.rst,
 route-01-first-full-flow.rst, route-02-well-spacing.rst,
 route-03-sign-off.rst, route-04-clock-tree-correlation.rst,
 views-01-model-comparison.rst, views-02-model-comparison.rst,
 views-03-handoff-sdc.rst, route-05-fill.rst, eco-01-stripe-done.rst,
 power-01-analysis.rst, power-02-recovery.rst, timing-01-endpoints.rst,
-views-04-fill.rst.
+views-04-fill.rst, grade-01-trial.rst, grade-02-closure.rst.
 
 power-01 analyses the power of release 1.2 from its sign-off run and the
 workload run of the bench, and changes no layout, so it has no row in the
