@@ -18,8 +18,10 @@ to the MS grid, a 5 x 5 regression of each MS band on the decimated pan gives
 one gain per band and MS pixel, and each band receives its expanded MS value
 plus its gain times the pan detail.
 
-The engine is a flat hard macro on IHP SG13G2 clocked at 115 MHz (8.70 ns).
-It holds eight RM_IHPSG13_1P_512x64_c2_bm_bist single-port SRAMs and about
+The engine is a flat hard macro on IHP SG13G2 clocked at 115 MHz (8.70 ns),
+the longest period that the specification allows. Release 2.0 is a speed
+grade of the same block, with the same outline, pins, function and latency,
+whose layout meets 125 MHz (8.00 ns) and so meets 115 MHz as well. It holds eight RM_IHPSG13_1P_512x64_c2_bm_bist single-port SRAMs and about
 33,000 standard cells. Configuration and status are reached over APB4 on its
 own 50 MHz clock. The ports and registers are specified in the interface
 specification (doc/interface.rst), and the contract with the chip top in the
@@ -27,7 +29,8 @@ integration notes.
 
 Every unit moves on one advance enable, so the whole pipeline moves one pan
 column per advance and stops as one when any port stalls. After the fill the
-engine returns one pixel per cycle (115 Mpixel/s).
+engine returns one pixel per cycle (115 Mpixel/s at 8.70 ns, 125 Mpixel/s
+at the grade's 8.00 ns).
 
 2. Function
 ===========
@@ -491,8 +494,10 @@ The MS writer is the one requester that writes outside advances.
 6. Clocks, resets and modes
 ===========================
 
-clk is the core clock, 8.70 ns in the functional mode, and pclk the APB
-clock, 20 ns, asynchronous to clk. Both run at 40 ns in scan shift. Every
+clk is the core clock, and pclk the APB clock, 20 ns, asynchronous to clk.
+The functional constraints set clk to 8.00 ns from release 2.0 on, the
+period of the 125 MHz grade, against the specification's longest period of
+8.70 ns, which release 1.4 and earlier were built to. Both run at 40 ns in scan shift. Every
 crossing between them is a two-flop synchronizer or data held stable under a
 synchronized handshake, as listed in the sign-off configuration.
 
@@ -521,7 +526,7 @@ The table gives the two modes.
 =======  ====================  ==========================================
 Mode     Clocks                Pins
 =======  ====================  ==========================================
-func     clk 8.70 ns,          test_mode 0, scan_en 0
+func     clk 8.00 ns,          test_mode 0, scan_en 0
          pclk 20 ns
 shift    clk and pclk 40 ns    test_mode 1, scan_en 1, rst_n and presetn 1
 =======  ====================  ==========================================
@@ -834,6 +839,29 @@ The SRAM read path keeps 0.4 ns less than its budget, because the SRAM clock
 to A_DOUT of the kit's model reaches 6.8 ns with the pin loads of the
 layout. The hold figure already counts the 50 ps hold uncertainty.
 
+At the grade's 8.00 ns the period is 0.70 ns shorter and every budget but
+the read path's keeps its figure. The table gives the final figures of the
+grade's layout, run grade-02, whose final DEF is that of release 2.0, from
+its sign-off timing and from ``make insertion-delay`` and ``make margins``
+(run record grade-02).
+
+=========================================  ====================  ======================
+Budget                                     Budget at 8.00 ns     grade-02
+=========================================  ====================  ======================
+SRAM read path, setup slack at slow        about 0.8 ns          +0.582 ns
+SRAM clock lead on the mean flop, slow     0.4 ns aimed          0.34 to 0.57 ns
+SRAM address and data, hold at fast        at least 0            +0.178 ns
+clk insertion delay at slow                at most 2.7 ns        2.084 ns (levels 8 to 9)
+clk insertion delay at slow, with fill     at most 2.7 ns        2.282 ns
+clk insertion delay at fast                reported only         0.925 ns
+Setup slack at slow, whole block           at least 0            +0.582 ns
+Setup slack at slow, with fill             at least 0            +0.299 ns
+Hold slack at fast, whole block            at least 0            +0.051 ns
+=========================================  ====================  ======================
+
+The read path binds the grade. The kit's SRAM clock to A_DOUT is 6.79 ns at
+slow with the layout's loads, and no change of the design shortens it.
+
 9. Verification and sign-off
 ============================
 
@@ -926,3 +954,15 @@ Release 1.4 changes no RTL, constraint or layout script, and its layout is
 release 1.3's. Its hand-off views carry the GDS's metal fill (run record
 views-04), and the block's sign-off leaves the density deck to a
 configuration of its own (section 9).
+
+Release 2.0, the 125 MHz grade, changes no RTL either. The trial of release
+1.4's RTL and flow at 8.00 ns (run record grade-01) traced the worst path
+of every endpoint class. The drive-limited classes, whose long nets leave
+the sequencer with small drivers, fell short once the metal fill was
+counted, and the logic-deep classes (multipliers, expansion, injection)
+kept 0.8 ns or more, so no path called for retiming or restructuring. The
+fix went to the layout's wire capacitance, which every estimate and repair
+extraction now sets by corner with the fill at slow (run record grade-02).
+The freeze therefore stands for the grade too, and the locked testbench,
+the equivalence proofs and every unit and bench check run on the RTL of
+release 1.4.
