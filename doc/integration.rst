@@ -13,7 +13,19 @@ Each of the five pansharp engines sharpens one 256-column stripe that the
 mass-memory reader cuts from the swath, with overlap. An engine takes one pan
 pixel and returns one four-band pixel per cycle of clk once its pipeline is
 full, so five engines at 115 MHz keep pace with the 400 Mpixel/s pan focal
-plane with margin for the overlap and the stripe gaps.
+plane with margin for the overlap and the stripe gaps. Release 2.0 is the
+125 MHz grade of the same block, in the same slot: it meets 8.00 ns, so an
+engine returns 8.7% more pixels at that clock, and it meets 115 MHz as
+well.
+
+A top that runs the engines at 115 MHz may take either release. Release
+1.4 is the one built and signed off at 8.70 ns, and it draws less power
+there: 51.81 mW on the workload run at typical, against about 53.8 mW for
+release 2.0 at the same clock (an estimate with sign-off's timer, section
+8). Release 2.0 keeps 0.70 ns more setup margin at 8.70 ns than it shows at
+8.00 ns. Both have the same outline, pins, function and latency, and each
+must be timed with its own views and SPEF, since their clock trees differ
+(section 10).
 
 2. Latency and line alignment
 =============================
@@ -233,10 +245,11 @@ global and window rule again on the merged GDS, where the block's figures
 count with its own.
 
 The fill's effect on timing is carried by the views (section 14). With the
-fill, taken as grounded, the block keeps +0.442 ns of setup at slow and
-+0.043 ns of hold at fast, against +0.706 ns and +0.060 ns at sign-off
-without it (run record views-04). The top need not add margin for the fill
-when it times the block with the views of release 1.4.
+fill, taken as grounded, release 2.0 keeps +0.299 ns of setup at slow and
++0.052 ns of hold at fast at 8.00 ns, against +0.582 ns and +0.051 ns at
+sign-off without it (run record grade-02). Release 1.4 kept +0.442 ns and
++0.043 ns at 8.70 ns (run record views-04). The top need not add margin
+for the fill when it times the block with the views of either release.
 
 10. Clocks
 ==========
@@ -248,45 +261,43 @@ pin to every flop and SRAM clock pin. The SRAM clock pins are tapped ahead of
 the mean register arrival, which widens the SRAM read path and the address
 hold, so the earliest clk sinks are SRAMs.
 
-The table gives the insertion delay of the layout of run release-1.4, with
-the clock ideal at the pin and driven by an sg13g2_buf_4, as ``make
-insertion-delay`` reports it. That target times the slow and the fast corner
-in sessions of their own, each with its own libraries, once with the
-sign-off parasitics and once with the SPEF of the views, which carries the
-fill, and holds the limit at slow in both. The clk tree has 8 to 11 buffer
-and clock-gate levels to a flop, the pclk tree 6 to 7. Release 1.2's figures
-(run route-04, no fill) stand beside them, since a top balanced to release
-1.2 must add the difference.
+The table gives the insertion delay of the layout of release 2.0 (run
+grade-02, whose final DEF is the release's), with the clock ideal at the
+pin and driven by an sg13g2_buf_4, as ``make insertion-delay`` reports it.
+That target times the slow and the fast corner in sessions of their own,
+each with its own libraries, once with the sign-off parasitics and once
+with the SPEF of the views, which carries the fill, and holds the limit at
+slow in both. The clk tree has 8 to 9 buffer and clock-gate levels to a
+flop, the pclk tree 5 to 6. Release 1.4's figures (run release-1.4, slow,
+no fill and with fill) stand beside them.
 
-=====================================  ===============  ===============  ===============  ===============  ===============
-Figure (ns)                            Slow             Fast             Slow, fill       Fast, fill       Slow, 1.2
-=====================================  ===============  ===============  ===============  ===============  ===============
-clk, latest flop or SRAM clock pin     2.431            0.994            2.625            1.079            2.083
-clk, flops, earliest to latest         2.133 to 2.431   0.873 to 0.994   2.305 to 2.625   0.934 to 1.079   1.771 to 2.083
-clk, mean flop arrival                 2.291            0.951            2.460            1.012            1.949
-clk, SRAM clock pins                   1.802 to 1.931   0.722 to 0.798   1.936 to 2.098   0.769 to 0.885   1.324 to 1.592
-SRAM clock lead on the mean arrival    0.36 to 0.49     0.15 to 0.23     0.36 to 0.52     0.13 to 0.24     0.36 to 0.63
-pclk, latest flop                      1.285            0.519            1.352            0.543            1.048
-pclk, flops, earliest to latest        1.129 to 1.285   0.467 to 0.519   1.179 to 1.352   0.494 to 0.543   0.978 to 1.048
-=====================================  ===============  ===============  ===============  ===============  ===============
+=====================================  ===============  ===============  ===============  ===============  ===============  ===============
+Figure (ns)                            Slow             Fast             Slow, fill       Fast, fill       Slow, 1.4        Slow, fill, 1.4
+=====================================  ===============  ===============  ===============  ===============  ===============  ===============
+clk, latest flop or SRAM clock pin     2.084            0.925            2.282            1.005            2.431            2.625
+clk, flops, earliest to latest         1.816 to 2.084   0.745 to 0.925   1.986 to 2.282   0.812 to 1.005   2.133 to 2.431   2.305 to 2.625
+clk, mean flop arrival                 1.967            0.854            2.139            0.922            2.291            2.460
+clk, SRAM clock pins                   1.401 to 1.627   0.577 to 0.731   1.553 to 1.793   0.634 to 0.801   1.802 to 1.931   1.936 to 2.098
+SRAM clock lead on the mean arrival    0.34 to 0.57     0.12 to 0.28     0.35 to 0.59     0.12 to 0.29     0.36 to 0.49     0.36 to 0.52
+pclk, latest flop                      1.155            0.475            1.208            0.497            1.285            1.352
+pclk, flops, earliest to latest        1.078 to 1.155   0.445 to 0.475   1.135 to 1.208   0.466 to 0.497   1.129 to 1.285   1.179 to 1.352
+=====================================  ===============  ===============  ===============  ===============  ===============  ===============
 
-The fill adds 0.19 ns to the latest clk arrival at slow, because the clock
-nets gain capacitance from it like the others. With the fill the clk tree
-stays 75 ps inside the budget of 2.7 ns, and 54 ps with the kit's cell
-library revision 0.1.4 (2.646 ns, run record views-04). The Liberty models
-carry the filled figures.
+The fill adds 0.20 ns to the latest clk arrival at slow, because the clock
+nets gain capacitance from it like the others, and the clk tree stays
+0.42 ns inside the budget of 2.7 ns with it. The Liberty models carry the
+filled figures. The tree of release 2.0 arrives 0.32 ns earlier than
+release 1.4's at the mean flop, so a top balanced to release 1.4 must take
+up the difference when it swaps in the grade. Release 1.4's flow at
+8.00 ns gave 1.960 ns as well (run record grade-01), so the earlier
+arrival comes with the grade's netlist and placement, not with the change
+of run grade-02. Its cause was not traced.
 
-The mean clk arrival lies 0.34 ns later than in release 1.2. The gates
-that share an enable are merged after placement into gates of up to 64
-registers, each with a local tree behind it (specification, section 6), and
-the tree builder gave the trunk one level more.
-
-The root buffer of each tree stands inside the block, about 125 um from the
-clk pin and 290 um from the pclk pin (Manhattan distance), so the slow
-Liberty models of release 1.4, with the fill, give the clock pins 32 fF
-(clk) and 60 fF (pclk), and 33 fF and 61 fF with revision 0.1.4 (run record
-views-04). Release 1.3's models, without fill, gave 27 fF and 50 fF, and
-release 1.2's 57 fF and 63 fF (run record views-02).
+The root buffer of each tree stands inside the block, so the slow Liberty
+models of release 2.0, with the fill, give the clock pins 49 fF (clk) and
+71 fF (pclk), and 50 fF and 72 fF with revision 0.1.4. Release 1.4's gave
+32 fF and 60 fF (run record views-04), release 1.3's, without fill, 27 fF
+and 50 fF, and release 1.2's 57 fF and 63 fF (run record views-02).
 
 The Liberty models carry each tree as min_clock_tree_path and
 max_clock_tree_path arcs on clk and pclk, indexed by the slew at the pin. The
@@ -297,7 +308,9 @@ clock driver, rather than with the table.
 ===================================
 
 The block was closed against the budgets below, which count from the mean
-clock arrival at the block's own registers. A top that balances the block's
+clock arrival at the block's own registers. They are absolute delays, the
+same in release 2.0 at 8.00 ns as in release 1.4 at 8.70 ns, so the grade
+leaves the top's side of each port path 0.70 ns less. A top that balances the block's
 registers with the registers of the reader and the compressor therefore sees
 them as ordinary input and output delays. Minimum delays are 0 ns throughout.
 
@@ -365,7 +378,8 @@ netlist and SPEF.
 
 rst_n and presetn may be asserted at any time and from any domain. Each reaches
 only the asynchronous clears of its two-stage synchronizer, and the block
-bounds that path to 8.70 ns. The synchronizers carry no scan bypass, so both
+bounds that path to one clk period, 8.00 ns in release 2.0 and 8.70 ns
+before. The synchronizers carry no scan bypass, so both
 resets must stay high throughout scan test, shift and capture alike.
 
 test_mode and scan_en must be low in operation. The table gives the pin
@@ -374,7 +388,7 @@ settings of the two timed modes.
 =======  =========  =======  =====  =======  ==========================
 Mode     test_mode  scan_en  rst_n  presetn  Clocks
 =======  =========  =======  =====  =======  ==========================
-func     0          0        any    any      clk 8.70 ns, pclk 20 ns
+func     0          0        any    any      clk 8.00 ns, pclk 20 ns
 shift    1          1        1      1        clk and pclk 40 ns (25 MHz)
 =======  =========  =======  =====  =======  ==========================
 
@@ -420,12 +434,13 @@ build/flow/views, running the flow first where its results are missing, and
 ``make gds`` the GDS alone. The views of an earlier release are built by
 ``make signoff`` in a clean clone checked out at that release's commit,
 which the table gives. A clone carries no tags, so the commits are named
-here, and the tags v1.0 to v1.3 name the same commits where a repository
+here, and the tags v1.0 to v1.4 name the same commits where a repository
 has them.
 
 =======  ==========================================  ============================
 Release  Commit to check out                         Views folder
 =======  ==========================================  ============================
+1.4      d9c998d                                     build/flow/views
 1.3      48d9b0a (figures recorded at 7fe12e7)       build/flow/views
 1.2      a135fae                                     build/eco/views
 1.1      0377321                                     build/flow/views
@@ -433,8 +448,8 @@ Release  Commit to check out                         Views folder
 =======  ==========================================  ============================
 
 The views of releases 1.0 to 1.3 carry no fill in their SPEF and models.
-The table below lists
-the views of release 1.4, one file to a row, with the extraction and the
+Release 1.4's carry the fill and are timed at 8.70 ns. The table below
+lists the views of release 2.0, built alike, one file to a row, with the extraction and the
 cell library revision that each rests on. Sign-off reads revision 0.1.3 of
 the kit's cell library, the copy in the flow platform. The kit's own
 revision is 0.1.4.
@@ -487,16 +502,18 @@ must not be mixed. With the fill the block keeps, at slow and fast:
 ==================  ============  ============  ============  ============
 Cell library        Setup, slow   Setup, fast   Hold, slow    Hold, fast
 ==================  ============  ============  ============  ============
-0.1.3 (sign-off)    +0.442        +1.602        +0.179        +0.043
-0.1.4 (kit)         +0.217        +1.599        +0.128        +0.013
+0.1.3 (sign-off)    +0.299        +1.445        +0.190        +0.052
+0.1.4 (kit)         +0.083        +1.436        +0.186        +0.050
 ==================  ============  ============  ============  ============
 
-Slack is in ns, in mode func, from ``make fill-timing`` on run release-1.4.
+Slack is in ns, in mode func at 8.00 ns, from ``make fill-timing`` on run
+grade-02, whose final DEF is release 2.0's. Release 1.4 kept +0.442 and
++0.217 ns of setup at slow at 8.70 ns (run record views-04).
 ``make check-abstract`` holds the abstract to the die size, pin edges and
 layers, supply pins and blockages, and ``make compare-views`` times each of
 the eight models as an instance against the flat block with the same filled
-SPEF and the same cell library (run record views-04). All 200 figures lie
-within 10 ps.
+SPEF and the same cell library. All 200 figures lie within 10 ps, as
+for release 1.4 (run records views-04 and grade-02).
 
 Each timing model is written in a session that loads its own corner and
 cell library alone, from that corner's filled SPEF and from a copy of the
