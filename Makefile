@@ -77,19 +77,21 @@ SIGNOFF_ARGS ?=
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full
 
-# The kit's density deck runs on the same GDS in a configuration of its own,
-# side by side with the block's run. Its one open rule, TM2.c, is over the
-# top's TopMetal2 and stands in signoff/pending.
+# The kit's density deck runs on the same GDS in a configuration of its own.
+# Its one open rule, TM2.c, is over the top's TopMetal2 and stands in
+# signoff/pending.
 DENSITY_CONFIG := signoff/pansharp_density.toml
 
 signoff-density:
 	signoff run $(DENSITY_CONFIG) --only drc --out $(SIGNOFF_DIR)/density
 
-# The peak memory of the two runs side by side goes to the run record.
+# The two runs go one after the other: side by side they took 42.2 of the
+# machine's 47.2 GiB (run record grade-02). The peak memory of each goes to
+# the run record.
 signoff-runs:
 	mkdir -p $(SIGNOFF_DIR)
-	python3 scripts/peak_memory.py $(SIGNOFF_DIR)/signoff_runs_memory.txt \
-	    $(MAKE) -j 2 signoff-full signoff-density
+	python3 scripts/peak_memory.py $(SIGNOFF_DIR)/signoff_full_memory.txt $(MAKE) signoff-full
+	python3 scripts/peak_memory.py $(SIGNOFF_DIR)/signoff_density_memory.txt $(MAKE) signoff-density
 
 # The release bars on the block built by make signoff, in a folder of their
 # own; nothing may be open.
