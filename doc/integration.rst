@@ -171,21 +171,33 @@ wide at a 30.24 um pitch, which also feed the SRAMs through their Metal4
 supply pins. VDDARRAY of every SRAM is tied to VDD, and there is no other
 supply or power domain.
 
-The table gives the supply figures of run release-1.4 from the sign-off
-report, with release 1.2's (run eco-01) beside them. Release 1.4's layout
-is release 1.3's, and its figures are the same.
+The table gives the supply figures of release 2.0 from its sign-off report
+(run release-2.0, at 8.00 ns), with release 1.4's (run release-1.4, at
+8.70 ns) beside them. Both are the workload run at typical (1.20 V, 25 C),
+and energy per output pixel is the power over the pixel rate, one pixel a
+cycle.
 
 ===========================================  ==========================  ==========================
-Figure                                       Release 1.4                 Release 1.2
+Figure                                       Release 2.0, 125 MHz        Release 1.4, 115 MHz
 ===========================================  ==========================  ==========================
-Power, workload run, typical (1.20 V, 25 C)  51.81 mW, 7.46 mW of it in  65.37 mW, 17.06 mW of it
-                                             the clock network           in the clock network
-Static IR drop at that power                 VDD 0.040%, VSS 0.037%      VDD 0.042%, VSS 0.042%
+Power, workload run                          58.52 mW, 9.46 mW of it in  51.81 mW, 7.46 mW of it in
+                                             the clock network           the clock network
+Energy per output pixel                      0.468 nJ                    0.4505 nJ
+Static IR drop at that power                 VDD 0.061%, VSS 0.044%      VDD 0.040%, VSS 0.037%
 ===========================================  ==========================  ==========================
+
+A top that runs release 2.0 at 115 MHz draws about 53.8 mW on the same
+workload: ``make power-estimate STAGE=8_finish POWER_TIMER=openroad
+POWER_PERIOD=8.7`` prices the final layout with sign-off's timer at that
+clock and gives 53.77 mW, and the same estimate at 8.00 ns reads 0.52 mW
+below sign-off's figure (run record grade-02). No sign-off run judges that
+figure.
 
 The power tool prices the SRAMs' accesses below their Liberty energies by
-about 14 mW in both releases (run record power-01, section 4), so a top's
-power budget should add that to these figures.
+about 14 mW at 115 MHz (releases 1.2 to 1.4, run record power-01, section
+4). The shortfall was not measured again for release 2.0. It follows the
+access rate, so about 15 mW at 125 MHz, and a top's power budget should
+add it to these figures.
 
 These drops lie inside the block. The drop of the chip grid up to the block's
 pins adds to them, and the two together must fit the chip's budget.
