@@ -3,7 +3,8 @@
 pansharp is the pan-sharpening engine of the Hudson-PSH payload image
 processor: a flat hard macro on IHP SG13G2 that sharpens one 256-column stripe
 of 12-bit pan pixels with the matching four-band MS image, at one four-band
-output pixel per cycle of its 115 MHz clock. It low-passes and decimates pan
+output pixel per cycle of its clock: 115 MHz in the specification, and
+125 MHz in the speed grade of release 2.0. It low-passes and decimates pan
 twice with an MTF-matched 7-tap filter, regresses each MS band on the
 decimated pan over a 5 x 5 window, expands MS, low-pass pan and the statistics
 back to the pan grid, and injects gain times pan detail into each band. Eight
@@ -12,66 +13,72 @@ regression rows and the expansion rows.
 
 ![Layout of pansharp](doc/figures/layout_small.png)
 
-The finished block of release 1.4 (run release-1.4), drawn by `make
-layout-picture` from the final DEF, which holds no fill: eight SRAMs in four
-rows of two with their pins facing the two logic bands, the west channel and
-the spine between the columns, the east column with the gain, injection and
+The finished block of release 2.0 (run release-2.0), drawn by `make
+layout-picture` from the final DEF of run grade-02, which equals the
+release build's byte for byte and holds no fill: eight SRAMs in four rows of
+two with their pins facing the two logic bands, the west channel and the
+spine between the columns, the east column with the gain, injection and
 register units, and the Metal5 and TopMetal1 power grid over the whole core.
-Its layout is that of release 1.3. Larger pictures of the layout and of the
-cells by unit are in the specification, section 7.1.
+Larger pictures of the layout and of the cells by unit are in the
+specification, section 7.1.
 
-Release 1.4 is the current design. It keeps the RTL, constraints and layout
-of release 1.3, and with them its function, latency, throughput, outline,
-pins and power (51.81 mW at typical on the workload run). Its hand-off views
-carry the GDS's metal fill: the SPEF of both corners and the Liberty models
-rest on an extraction with the fill, and a second set of models is written
-with the kit's cell library revision 0.1.4 (run record views-04). The
-block's sign-off configuration runs DRC and LVS without the kit's density
-deck, whose global rules belong to the whole chip, and the density deck
-runs on the same GDS in a configuration of its own. The block's
-sign-off ends in SIGNOFF PASS, its release run passes, and the density
-configuration is open on TM2.c alone, the TopMetal2 minimum that belongs to
-the top.
+Release 2.0 is the current design: the 125 MHz speed grade of release 1.4,
+with its RTL, outline, pins, function, latency and throughput. Its layout
+closes the core clock at 8.00 ns, 0.70 ns inside the specification's
+8.70 ns, so it also meets 115 MHz. The one change is in the layout
+settings: every estimate and every repair extraction sets the wire
+capacitance by corner, the slow corner with the metal fill's measured 9%
+(run records grade-01 and grade-02). The hand-off views carry the fill, as
+in release 1.4, and are rebuilt for the grade. The block's sign-off at
+8.00 ns ends in SIGNOFF PASS, and the density configuration is open on
+TM2.c alone, the TopMetal2 minimum that belongs to the top. Release 1.4
+(commit d9c998d) stays the release built at 8.70 ns, and a top at 115 MHz
+may take either (integration notes, section 1).
 Section "Releases" gives the commits and runs, and section "Status" lists
 what was not checked.
 
 ## Targets and results
 
-The table gives each target of the specification, and the power target of
-release 1.3, against the result of run release-1.4, read from the sign-off
-reports of the clean rebuild and from the project's own checks. The run
-records in runs/ give the history.
+The table gives each target of the specification, the grade's own clock
+and the power goal of release 2.0, against the result of run release-2.0,
+the clean build of commit 8acb46e, read from its sign-off reports and from
+the project's own checks. The last column names the run of each figure.
+The run records in runs/ give the history.
 
-| Target | Specification | Result | Measured by |
-|---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV and 0.26 ns uncertainty | 8.70 ns (115 MHz) | worst slack +0.706 ns, total negative slack 0; +1.685 ns at fast | sign-off slack and corners |
-| Hold at fast and slow, 50 ps uncertainty | no violation | worst slack +0.060 ns at fast, +0.217 ns at slow | sign-off slack and corners |
-| APB clock pclk | 20 ns (50 MHz), asynchronous to clk | met; 8 of 8 crossing items pass | sign-off slack and crossings |
-| Scan shift mode | 25 MHz on clk and pclk | met; 9 chains shift their patterns through on the final netlist | sign-off slack, `make final-scan-shift` |
-| Full scan | every flop on a chain | 8,635 of 8,639 flops on 9 chains; the 4 reset synchronizer flops are off the chains (specification section 6) | floorplan check, scan shift |
-| Clock gating | register banks and SRAMs behind gates | synthesis: 1,444 sg13g2_slgcp_1 gates, 8 of them in the SRAM wrappers, 8,349 of 8,639 register bits behind a gate; layout: gates that share an enable merged into 210 gates | synthesis netlist, `make power-breakdown` |
-| Insertion delay at slow, clock pin to every flop and SRAM clock pin | at most 2.7 ns | clk 2.431 ns (0.994 ns at fast), pclk 1.285 ns; with the fill clk 2.625 ns and pclk 1.352 ns; clk tree 8 to 11 levels | `make insertion-delay` |
-| Input delay on pan and MS | 3.5 ns | met | sign-off slack |
-| Output delay on the sharpened output | 4.3 ns | met | sign-off slack |
-| APB input and output delay | 9 ns | met | sign-off slack |
-| Outline | about 1.6 : 1 at 54% starting utilization | die 2,594.88 x 1,632.96 um (4.237 mm2 against the goal of 4.238), core aspect 1.60, 53.97% at the start of placement, 54.08% after it | floorplan and utilization checks |
-| Pin sides | pan and MS west, output east, APB, interrupt and clocks north | 231 ports on their edges | floorplan check |
-| Abstract | outline and pins of release 1.2 | identical: outline, and the 233 pins' names, directions, layers, rectangles and order equal release 1.2's table | `make compare-lef` |
-| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off routing and grid, floorplan check |
-| Static IR drop | at most 3% per rail | VDD 0.040%, VSS 0.037% | sign-off ir |
-| Gain-path latency | fixed, at most 13 cycles, equal in RTL and every netlist | 13 advances; the bench checks the pan-to-output latency exactly on the RTL and in gate simulation of the synthesized and final netlists | bench, sign-off gatesim |
-| Throughput | one four-band pixel per cycle across a stripe | 1.0000 output pixels per cycle | bench workload run, sign-off goals |
-| Size | about 33,000 cells (estimate), at most 66,000 | 56,747 cells after synthesis (56,734 in release 1.2) | sign-off size |
-| DRC and LVS | clean, no waiver | no DRC marker with the kit's main and extra rules; LVS clean with the fill (327,543 instances, 66,213 nets, 233 ports) | sign-off drc and lvs |
-| Density (kit's rules) | every rule met | all met but TM2.c: TopMetal2 is the top's and holds 0% against a global minimum of 25% (pending in the density configuration) | sign-off drc of signoff/pansharp_density.toml, `make density` |
-| Power, workload run, typical (1.20 V, 25 C) | release 1.3: at most 58.8 mW, 10% below release 1.2's 65.37 mW | 51.81 mW, 7.46 mW of it in the clock network | sign-off power and goals |
+| Target | Specification | Result | Measured by | Run |
+|---|---|---|---|---|
+| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV and 0.26 ns uncertainty | 8.70 ns (115 MHz) at most | met by the grade's 8.00 ns; release 1.4 at 8.70 ns: worst slack +0.706 ns | sign-off slack | release-1.4 |
+| Core clock of the grade | 8.00 ns (125 MHz), release 2.0's own target | worst slack +0.582 ns, total negative slack 0; +1.504 ns at fast; the worst path is an SRAM read | sign-off slack and corners | release-2.0 |
+| Setup and hold with the GDS fill, grounded | at least 0 at 8.00 ns | setup +0.299 ns at slow, hold +0.052 ns at fast; with cell library 0.1.4, +0.083 ns and +0.050 ns (reported) | `make fill-timing` | release-2.0 |
+| Hold at fast and slow, 50 ps uncertainty | no violation | worst slack +0.051 ns at fast, +0.187 ns at slow | sign-off slack and corners | release-2.0 |
+| APB clock pclk | 20 ns (50 MHz), asynchronous to clk | met; 8 of 8 crossing items pass | sign-off slack and crossings | release-2.0 |
+| Scan shift mode | 25 MHz on clk and pclk | met; 9 chains shift their patterns through on the final netlist | sign-off slack, `make final-scan-shift` | release-2.0 |
+| Full scan | every flop on a chain | 8,635 of 8,639 flops on 9 chains; the 4 reset synchronizer flops are off the chains (specification section 6) | floorplan check, scan shift | release-2.0 |
+| Clock gating | register banks and SRAMs behind gates | synthesis: 1,444 sg13g2_slgcp_1 gates, 8 of them in the SRAM wrappers; layout: gates that share an enable merged into 210 gates; release 1.4's synthesis had the same gates and 8,349 of 8,639 register bits behind one (not recounted for the grade) | synthesis and final netlists | release-2.0 |
+| Insertion delay at slow, clock pin to every flop and SRAM clock pin | at most 2.7 ns | clk 2.084 ns (0.925 ns at fast), pclk 1.155 ns; with the fill clk 2.282 ns and pclk 1.208 ns; clk tree 8 to 9 levels | `make insertion-delay` | release-2.0 |
+| Input delay on pan and MS | 3.5 ns | met | sign-off slack | release-2.0 |
+| Output delay on the sharpened output | 4.3 ns | met | sign-off slack | release-2.0 |
+| APB input and output delay | 9 ns | met | sign-off slack | release-2.0 |
+| Outline | about 1.6 : 1 at 54% starting utilization | die 2,594.88 x 1,632.96 um (4.237 mm2 against the goal of 4.238), core aspect 1.60, 54.00% at the start of placement, 54.34% after it | floorplan and utilization checks | release-2.0 |
+| Pin sides | pan and MS west, output east, APB, interrupt and clocks north | 231 ports on their edges | floorplan check | release-2.0 |
+| Abstract | outline and pins of release 1.2 | identical: outline, and the 233 pins' names, directions, layers, rectangles and order equal release 1.2's table | `make compare-lef` | release-2.0 |
+| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off routing and grid, floorplan check | release-2.0 |
+| Static IR drop | at most 3% per rail | VDD 0.061%, VSS 0.044% | sign-off ir | release-2.0 |
+| Gain-path latency | fixed, at most 13 cycles, equal in RTL and every netlist | 13 advances; the bench checks the pan-to-output latency exactly on the RTL and in gate simulation of the synthesized and final netlists | bench, sign-off gatesim | release-2.0 |
+| Throughput | one four-band pixel per cycle across a stripe | 1.0000 output pixels per cycle | bench workload run, sign-off goals | release-2.0 |
+| Size | about 33,000 cells (estimate), at most 66,000 | 57,064 cells after synthesis (56,747 in release 1.4) | sign-off size | release-2.0 |
+| DRC and LVS | clean, no waiver | no DRC marker with the kit's main and extra rules; LVS clean with the fill (325,344 instances, 69,808 nets, 233 ports) | sign-off drc and lvs | release-2.0 |
+| Density (kit's rules) | every rule met | all met but TM2.c: TopMetal2 is the top's and holds 0% against a global minimum of 25% (pending in the density configuration) | sign-off drc of signoff/pansharp_density.toml, `make density` | release-2.0 |
+| Power, workload run, typical (1.20 V, 25 C) | release 2.0: at most 59.1 mW at 125 MHz, release 1.4's energy per pixel (0.4505 nJ) plus 5% | 58.52 mW, 9.46 mW of it in the clock network; 0.468 nJ per pixel; about 53.8 mW at 115 MHz (estimate with sign-off's timer, not judged by sign-off) | sign-off power and goals, `make power-estimate POWER_PERIOD=8.7` | release-2.0, grade-02 |
 
-The flow's own timing gives setup +0.705 ns at slow and hold +0.060 ns at
-fast. Neither the flow's nor sign-off's extraction sees the GDS fill, so
-the views rest on an extraction of their own with the metal fill taken as
-grounded. With it the block keeps setup +0.442 ns at slow and hold
-+0.043 ns at fast, and with the kit's own cell library revision 0.1.4 as
-well, +0.217 ns and +0.013 ns (`make fill-timing`, run record views-04).
+The flow's own timing gives setup +0.581 ns at slow and hold +0.051 ns at
+fast at 8.00 ns. Neither the flow's nor sign-off's extraction sees the GDS
+fill, so the views rest on an extraction of their own with the metal fill
+taken as grounded, and the fill timing row above comes from it. Release 1.4
+kept +0.442 ns and +0.043 ns with the fill at 8.70 ns (run record
+views-04). Energy per output pixel is the workload power over the pixel
+rate: 0.4505 nJ for release 1.4 (51.81 mW at 115 Mpixel/s) and 0.468 nJ
+for release 2.0 (58.52 mW at 125 Mpixel/s).
 
 ## Build and test
 
@@ -82,7 +89,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the model self-test and the case check, the sign-off command's
 function checks (lock, design, bench, coverage, mutants), the bench again
 with the unit checks bound in, the two-lane bench runs, the bank hold check
-with its eleven enable faults, the survivor check, the four stripe done
+with its eleven enable faults, the survivor check, the six stripe done
 cases, synthesis, the floorplan, scan replacement, power grid
 and placement, the floorplan check, the early sign-off on the placed DEF,
 the equivalence proofs of the synthesized netlist against the RTL and of
@@ -93,9 +100,9 @@ threads (clean clone of commit d9c998d, empty HOME, beside other jobs).
 
 `make signoff` builds the current release from a clean checkout: it runs
 the flow from an empty folder to the GDS and the hand-off views, then the
-sign-off command on signoff/pansharp.toml and, side by side with it, the
-kit's density deck on signoff/pansharp_density.toml (`--only drc`), and the
-project's own checks:
+sign-off command on signoff/pansharp.toml and after it the kit's density
+deck on signoff/pansharp_density.toml (`--only drc`), each with its peak
+memory recorded, and the project's own checks:
 insertion delay at slow and fast, floorplan and utilization, unit checks,
 the scan shift and four-state reset checks on the final netlist, the
 abstract check, the comparison of the abstract with release 1.2's pin
@@ -103,10 +110,13 @@ table, the comparison of each timing model with the flat block, the
 line-limit and two-lane bench runs, the timing with fill, the density
 report, the hand-off SDC against the sign-off run's slack, the bank hold
 check, the survivor check and the stripe done cases. It then prints the
-worst endpoints by class (`make margins`). It runs outside CI and takes
-about 120 minutes, most of them in the DRC with the kit's extra rules.
+worst endpoints by class (`make margins`), and `make class-paths` then
+gives the worst path of each class. It runs outside CI. For release 2.0 it
+took 76 minutes on the machine alone, with the two sign-off runs still side
+by side: together they peaked at 42.2 of the machine's 47.2 GiB, so they
+now run one after the other, which adds the density run's 21 minutes.
 `make signoff-release` then runs the release bars on the same build
-(`signoff run --release`). `make bench-count-wrap` (65,538
+(`signoff run --release`), after make signoff and never beside it. `make bench-count-wrap` (65,538
 stripes, about 90 minutes) runs outside both.
 
 The power analysis runs on a sign-off folder (POWER_RUN) and its final
@@ -154,16 +164,29 @@ together with OpenROAD, KLayout, Magic, Netgen and Verilator.
 ## Releases
 
 A clone of the repository carries no tags, so each release is named by its
-commit. The tags v1.0 to v1.4 name the same commits where a repository has
+commit. The tags v1.0 to v2.0 name the same commits where a repository has
 them.
 
-| Release | Design files at | Figures recorded at | Run records |
-|---|---|---|---|
-| 1.4 | d9c998d | 7fe12e7 (the run recorded equal figures) | views-04, timing-01 |
-| 1.3 | 48d9b0a | 7fe12e7 | power-01, power-02 |
-| 1.2 | a135fae | a135fae | eco-01 |
-| 1.1 | 0377321 | 0377321 | route-05 |
-| 1.0 | 5221607 | 5221607 | route-04 |
+| Release | Design files at | Figures recorded at | Run records | release-2.0 |
+|---|---|---|---|---|
+| 2.0 | 8acb46e | a7ffac9 | grade-01, grade-02 |
+| 1.4 | d9c998d | 7fe12e7 (the run recorded equal figures) | views-04, timing-01 | release-2.0 |
+| 1.3 | 48d9b0a | 7fe12e7 | power-01, power-02 | release-2.0 |
+| 1.2 | a135fae | a135fae | eco-01 | release-2.0 |
+| 1.1 | 0377321 | 0377321 | route-05 | release-2.0 |
+| 1.0 | 5221607 | 5221607 | route-04 | release-2.0 |
+
+Release 2.0 is the build of commit 8acb46e, the 125 MHz grade of release
+1.4: the same RTL, outline and pins, with the functional clock at 8.00 ns
+and the layout settings of run grade-02. `make signoff SIGNOFF_ARGS=--record`
+in a clean clone of that commit, on 2026-12-23 and alone on the machine,
+rebuilt the block to the GDS and the views and ran every own check, all of
+which passed, in 76 minutes. Its final DEF equals that of run grade-02. The
+block's configuration ended in SIGNOFF PASS with 29 checks passed (frozen,
+rebuilt, levels, faults and record not applicable), the density
+configuration in SIGNOFF PARTIAL with its drc open on TM2.c alone, and the
+hand-off SDC check passed in 4 of 4 sessions. The run recorded its figures
+in runs/signoff.csv at commit a7ffac9 (run record grade-02, section 6).
 
 Release 1.4 is the build of commit d9c998d. Its RTL, constraints and
 layout scripts are those of release 1.3, and its final DEF equals release
@@ -225,17 +248,29 @@ before the density rules were run (run record route-04, section 5).
 Each earlier release is rebuilt from its commit in a clean clone:
 
     git clone <repository> pansharp && cd pansharp
-    git checkout 48d9b0a     # 1.3; a135fae for 1.2, 0377321 for 1.1, 5221607 for 1.0
+    git checkout d9c998d     # 1.4; 48d9b0a for 1.3, a135fae for 1.2, 0377321 for 1.1, 5221607 for 1.0
     make signoff
 
 At a135fae this rebuilds release 1.1, makes the ECO on its routed database
 and builds the views in build/eco/views (`make eco-views`); at the other
 commits it builds the views in build/flow/views (`make views`). The README
 of each commit gives its own targets and figures. These rebuilds were run
-when each release was made, and were not repeated for release 1.4.
+when each release was made. For release 2.0, release 1.4 was built again to
+its final DEF from a clean clone of d9c998d, whose DEF equals the release
+build's (SHA-256 671b6888...), and timed by sign-off (run record grade-02,
+section 3); the others were not repeated.
 
 ## Status
 
+Closed in release 2.0: the core clock at 8.00 ns (125 MHz) with the
+outline, pins, function and latency of release 1.4, setup and hold at least
+0 with the fill at 8.00 ns, the insertion delay limit with and without the
+fill, the power goal of 59.1 mW at 125 MHz, and the views rebuilt for the
+grade; two more stripe done cases (presetn while the last output waits with
+the next stripe's pixels taken, and a core reset while the second pass's
+last output waits with two lanes), each seen to fail on its faults; the
+run records' literal blocks and tables, which now parse without a warning;
+the peak memory of the sign-off runs of make signoff.
 Closed in release 1.4: hand-off views that carry the metal fill at both
 corners, with a second set of models for the kit's cell library revision
 0.1.4, each compared with the flat block on the same filled parasitics;
@@ -271,12 +306,28 @@ The points below were not checked, or hold with a limitation:
   it again. The density configuration runs the main rules with the density
   deck and leaves out the extra rules, which the block's configuration
   runs on the same GDS.
+- Release 2.0's power at 115 MHz (about 53.8 mW) is an estimate of the
+  project's with sign-off's timer, which read 0.52 mW below sign-off at
+  8.00 ns; no sign-off run judges it. The power goal of 59.1 mW was
+  committed after run grade-02 had been laid out and before the release
+  build.
+- The closure of run grade-02 models the fill as one capacitance factor
+  for every net (1.09, from the trial's layout). The worst path's nets
+  carry more, and the routed repair read +0.463 ns where the timing with
+  fill gives +0.299 ns. Its global-route estimate read 0.58 ns below the
+  routed extraction, and the paths behind that were not traced (run record
+  grade-02, section 7). The earlier clock arrival of the grade's tree
+  (0.32 ns before release 1.4's at the mean flop) was not traced either.
+- The release build of release 2.0 ran its two sign-off runs side by side
+  (42.2 of 47.2 GiB at the peak) before make signoff was changed to run
+  them one after the other, so the peak of each run alone has not been
+  measured yet.
 - The power tool prices the SRAMs at 10.97 mW, while their reads and writes
   on the workload run, priced at the kit's typical Liberty energies, come to
   24.95 mW: the tool multiplies the clock rises by the static probabilities
   of A_MEN, A_REN and A_WEN as if they were independent (run record
   power-01, section 4). The sign-off figure therefore understates the
-  block's power by about 14 mW, in release 1.2 and 1.3 alike. Holding A_REN
+  block's power by about 14 mW, in releases 1.2 to 1.4 at 115 MHz, and it was not measured again for release 2.0. Holding A_REN
   and A_WEN low outside an access would lower the tool's figure by about
   5 mW without changing the circuit's energy, and was not made.
 - The power figure uses activity from a simulation without cell delays, so
@@ -313,16 +364,16 @@ The points below were not checked, or hold with a limitation:
   metal fill taken as grounded, since no extractor here models floating
   fill. That errs toward slower wires: pessimistic for setup, and no bound
   for hold, because the clock nets slow down as well. With the fill the clk
-  tree reaches 2.625 ns at slow, 75 ps inside the limit (run record
-  views-04). The hand-off SDC check compares with the sign-off run, which
+  tree reaches 2.282 ns at slow, 0.42 ns inside the limit, in release 2.0
+  (2.625 ns in release 1.4, run record views-04). The hand-off SDC check compares with the sign-off run, which
   has no fill.
 - The SRAMs are black boxes to DRC and LVS, and the power figure and the
   SRAM read timing rest on the kit's SRAM models as given.
 - Sign-off and the flow time the cells with the cell library revision that
   the sign-off command reads (0.1.3, in the flow platform). The kit's newer
   revision 0.1.4 gives larger pin capacitances; with it and with the fill,
-  the worst setup slack is +0.217 ns at slow and the worst hold slack
-  +0.013 ns at fast, and the views carry a set of models for it, which no
+  the worst setup slack of release 2.0 at 8.00 ns is +0.083 ns at slow and
+  the worst hold slack +0.050 ns at fast, and the views carry a set of models for it, which no
   sign-off run reads.
 - The hand-off SDC comes as one file for each mode and corner, because no
   single pclk register stands within 1 ps of the mean arrival at both
@@ -338,18 +389,21 @@ The points below were not checked, or hold with a limitation:
   crossing decides its outcome is judged by the outcome that the bench
   reads back (SNAPSHOT_COUNT, STRIPE_COUNT, IRQ_STATUS, the output), and
   everything after it is held to that one.
-- Four stripe done cases run in a bench of their own (`make
+- Six stripe done cases run in a bench of their own (`make
   stripe-done-cases`, tb/README.rst, section 10), outside the sign-off
-  bench, and all pass on the release 1.4 RTL: a core reset just after a held
-  last output is accepted, presetn while the last output waits, a core
-  reset while the first pass's last output waits with two lanes, and the
-  pclk cycle in which BUSY falls. Each failed on release 1.1's RTL and on
-  one-line faults (`make stripe-done-mutants`, which needs the history back
-  to commit 0377321). The BUSY case rests on the reading that BUSY falls
-  one pclk cycle before STRIPE_DONE is set, now stated in the interface
-  specification (section 4.2). Still unsimulated: presetn while the last
-  output waits with the next stripe's pixels already taken, and a core
-  reset while the second pass's last output waits with two lanes.
+  bench, and all pass on the RTL of releases 1.4 and 2.0: a core reset just
+  after a held last output is accepted, presetn while the last output
+  waits, presetn while it waits with the next stripe's pixels already
+  taken, a core reset while the first or the second pass's last output
+  waits with two lanes, and the pclk cycle in which BUSY falls. Each failed
+  on release 1.1's RTL and on one-line faults (`make stripe-done-mutants`,
+  which needs the history back to commit 0377321). The BUSY case rests on
+  the reading that BUSY falls one pclk cycle before STRIPE_DONE is set,
+  stated in the interface specification (section 4.2), and the case with
+  the next stripe's pixels taken on the reading written in tb/README.rst,
+  which does not fix the clk edge at which the snapshot outcome changes.
+  Still unsimulated: presetn while the last output of either pass waits
+  with two lanes.
   The count-wrap run (`make bench-count-wrap`, 65,538 stripes) passed on
   the release 1.3 RTL (BENCH PASS after 4,874,732 us simulated, 188
   minutes on one simulator thread beside other jobs), so the wrap of
@@ -358,14 +412,14 @@ The points below were not checked, or hold with a limitation:
   up to three outputs may still wait for out_ready. Tops that take release
   1.1 must wait for the output stream's out_eos instead (integration notes,
   section 4).
-- The synthesized block has 56,747 cells against the estimate of 33,000 in
+- The synthesized block of release 2.0 has 57,064 cells against the estimate of 33,000 in
   the specification, within the limit of 66,000. The specification's sizes
   section explains the difference unit by unit. LANES = 4 is built, because
   LANES = 2 halves the throughput.
 - The timing models carry no arc of scan_en or test_mode, which both modes
   hold constant, so a change of scan_en before capture is timed in no view,
   and capture is not timed as a mode of its own. The abstract has not been
-  used in a chip top. The clock pins load the top's driver with 32 fF (clk) and 60 fF (pclk) at slow with the fill, because the roots of the trees stand about 125 and 290 um inside the block.
+  used in a chip top. The clock pins load the top's driver with 49 fF (clk) and 71 fF (pclk) at slow with the fill in release 2.0 (32 and 60 fF in release 1.4), because the roots of the trees stand inside the block.
 - Scan covers 8,635 of 8,639 flops. The four reset synchronizer flops carry
   no scan bypass and are left off the chains (specification section 6).
 - The south-east corner of the core holds no logic (specification section
