@@ -142,10 +142,46 @@ layout: 4 of 4 sessions).
 6. Release build
 ================
 
-The release build is a clean clone of commit
-8acb46e, whose layout scripts and settings are this run's. Its final DEF
+The release build is a clean clone of commit 8acb46e, whose layout scripts
+and settings are this run's, built with ``make signoff
+SIGNOFF_ARGS=--record`` on 2026-12-23, alone on the machine. Its final DEF
 equals this run's byte for byte (SHA-256 46261fb5...), so the figures of
-sections 2 to 5 are the release's.
+sections 2 to 5 are the release's. It took 76 minutes, and every own check
+of the target passed: insertion delay with and without fill, the floorplan
+and utilization checks, the 12 unit check runs, scan shift and four-state
+reset on the final netlist, the abstract check and the comparison with
+release 1.2's pin table, the 200 model figures, the line-limit and two-lane
+bench runs, the timing with fill, the density report, the hand-off SDC
+(4 of 4 sessions), the bank hold check, the survivor check and the six
+stripe done cases. The two sign-off runs ended as follows.
+
+.. code-block:: text
+
+   signoff/pansharp.toml --record
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 154 s
+   PASS  power        4 of 4 items passed, 370 s
+   PASS  lvs          10 of 10 items passed, 972 s
+   PASS  routing      6 of 6 items passed, 1670 s
+   PASS  drc          3 of 3 items passed, 2766 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=57064 ... power_mw=58.524 period_ns=8 setup_slack_ns=0.58213
+            hold_slack_ns=0.050964 timed_endpoints=36572 ...
+   SIGNOFF PASS pansharp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   signoff/pansharp_density.toml --only drc
+   OPEN  drc          3 of 4 items passed, 1240 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+   SIGNOFF PARTIAL pansharp_density (not signed off): 0 passed; open: drc; not run: ...
+
+The report gives the power goal as 58.524 mW against at most 59.1. The two
+runs went side by side, as make signoff then started them. Their
+processes peaked at 42.6 GiB of resident memory together, and the machine
+at 42.2 of its 47.2 GiB in use (``scripts/peak_memory.py``, 1,383 samples
+over 46 minutes). That leaves too little for anything else, so make signoff
+now runs them one after the other (commit a7ffac9), at the cost of the
+density run's 21 minutes. The peak of each run alone was not measured.
 
 7. Not checked
 ==============
