@@ -37,6 +37,7 @@ views-04             d9ff25d   views       +0.705     0          +0.060    -    
 release-1.4          d9c998d   sign-off    +0.705     0          +0.060    0         0      1.091 mm2
 grade-01             34efa95   finish      +0.324     0          +0.032    0         n/r    n/r
 grade-02             27ba06e   finish      +0.581     0          +0.051    0         n/r    n/r
+release-2.0          8acb46e   sign-off    +0.581     0          +0.051    0         0      1.133 mm2
 ===================  ========  ==========  =========  =========  ========  ========  =====  ===========
 
 From route-01 on, WNS, TNS and hold are the flow's own figures after fill,
@@ -86,7 +87,9 @@ repair extraction (run record grade-02). Their figures are the flow's after
 finish, without fill, and equal sign-off's timing check of each layout;
 with the fill, grade-01 misses setup by 0.020 ns and grade-02 keeps
 +0.299 ns. Neither ran DRC in the flow's folder, and their cell areas were
-not recorded.
+not recorded. release-2.0 is the clean rebuild that `make signoff` made
+for the release, at 8.00 ns, whose final DEF equals grade-02's (run record
+grade-02, section 6).
 
 Records: synth-01-enable-muxes.rst, place-01-first-placement.rst,
 route-01-first-full-flow.rst, route-02-well-spacing.rst,
