@@ -593,9 +593,10 @@ the chip top.
 7.1 Placement of the units
 --------------------------
 
-The figures and tables of this section come from the finished layout of run
-route-04. ``make layout-picture`` draws them from the final DEF and writes
-the tables' figures to the report final_units.txt of the flow. Coordinates are
+The figures of this section come from the finished layout of release 2.0
+(run grade-02), and its tables from that of run route-04. ``make
+layout-picture`` draws the figures from the final DEF and writes the
+tables' figures to the report final_units.txt of the flow. Coordinates are
 in um from the lower left corner of the core. A cell belongs to the unit that
 its instance name begins with, and the cells that the layout tools add are
 counted as clock tree or repair buffers. Fill cells are not counted.
