@@ -183,6 +183,23 @@ over 46 minutes). That leaves too little for anything else, so make signoff
 now runs them one after the other (commit a7ffac9), at the cost of the
 density run's 21 minutes. The peak of each run alone was not measured.
 
+``make signoff-release`` ran after make signoff had ended, alone, on the
+same build, and took 29 minutes on 14 jobs:
+
+.. code-block:: text
+
+   signoff/pansharp.toml --release
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  lvs          10 of 10 items passed, 1014 s
+   PASS  drc          3 of 3 items passed, 1198 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  routing      6 of 6 items passed, 1726 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS pansharp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release run's record check compared its figures with runs/signoff.csv
+as the block run had written it, and all 16 agreed.
+
 7. Not checked
 ==============
 

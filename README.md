@@ -186,7 +186,9 @@ block's configuration ended in SIGNOFF PASS with 29 checks passed (frozen,
 rebuilt, levels, faults and record not applicable), the density
 configuration in SIGNOFF PARTIAL with its drc open on TM2.c alone, and the
 hand-off SDC check passed in 4 of 4 sessions. The run recorded its figures
-in runs/signoff.csv at commit a7ffac9 (run record grade-02, section 6).
+in runs/signoff.csv at commit a7ffac9. `make signoff-release` then ran
+alone on the same build and ended in SIGNOFF PASS with 30 checks passed,
+the lock among them (run record grade-02, section 6).
 
 Release 1.4 is the build of commit d9c998d. Its RTL, constraints and
 layout scripts are those of release 1.3, and its final DEF equals release
