@@ -197,8 +197,8 @@ same build, and took 29 minutes on 14 jobs:
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS pansharp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The release run's record check compared its figures with runs/signoff.csv
-as the block run had written it, and all 16 agreed.
+The release run's record check read runs/signoff.csv of the clone, as the
+block run had written it, and passed its 16 items.
 
 7. Not checked
 ==============
