@@ -95,8 +95,8 @@ and placement, the floorplan check, the early sign-off on the placed DEF,
 the equivalence proofs of the synthesized netlist against the RTL and of
 the placed netlist against the synthesized one, the scan shift simulation
 through all nine chains, the four-state reset check of the RTL and the
-utilization check. From an empty build folder it took 10 minutes on 8
-threads (clean clone of commit d9c998d, empty HOME, beside other jobs).
+utilization check. From an empty build folder it took 6 minutes on 8
+threads (clean clone of commit 1f3b10a, empty HOME, alone on the machine).
 
 `make signoff` builds the current release from a clean checkout: it runs
 the flow from an empty folder to the GDS and the hand-off views, then the
