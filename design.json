@@ -15,6 +15,7 @@
     "rtl/pansharp_expn.sv",
     "rtl/pansharp_gain.sv",
     "rtl/pansharp_inj.sv",
+    "rtl/pansharp_revision.sv",
     "rtl/pansharp_regs.sv",
     "rtl/pansharp.sv"
   ],

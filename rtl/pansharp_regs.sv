@@ -47,7 +47,7 @@ module pansharp_regs (
   localparam logic [11:0] STRIPE_COUNT_OFFSET   = 12'h024;
   localparam logic [11:0] ERROR_COUNT_OFFSET    = 12'h028;
 
-  localparam logic [31:0] BLOCK_ID              = 32'h5053_0001;
+  localparam logic [15:0] BLOCK_CODE            = 16'h5053;
   localparam logic [15:0] GAIN_LIMIT_DEFAULT    = 16'h4000;
   localparam logic [31:0] VAR_FLOOR_DEFAULT     = 32'h0000_0040;
   localparam logic [15:0] DEFAULT_GAIN_DEFAULT  = 16'h1000;
@@ -482,6 +482,13 @@ module pansharp_regs (
     READ_ERROR_COUNT
   } read_select_t;
 
+  // ID: block code and revision
+  logic [15:0] revision;
+
+  pansharp_revision u_revision (
+    .revision (revision)
+  );
+
   read_select_t read_select;
   read_select_t read_select_next;
 
@@ -518,7 +525,7 @@ module pansharp_regs (
   always_comb begin
     prdata = 32'd0;
     unique case (read_select)
-      READ_ID:             prdata = BLOCK_ID;
+      READ_ID:             prdata = {BLOCK_CODE, revision};
       READ_STATUS:         prdata[2:0] = {commit_pending, busy_seen, !core_running_seen};
       READ_IRQ_STATUS:     prdata[2:0] = irq_status;
       READ_IRQ_ENABLE:     prdata[2:0] = irq_enable;
