@@ -54,7 +54,12 @@ set_clock_gating -cells sg13g2_slgcp_1
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top pansharp -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+# RTL_DEFINES holds NAME=VALUE words, such as the revision of a metal ECO.
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top pansharp -parameter LANES=$::env(LANES) {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 synthesize -stages $out_dir/stages

@@ -16,10 +16,13 @@ LAYOUT       := laypnr -exit -no_splash -threads $(FLOW_THREADS)
 EQUIVALENCE  := eqcheck
 EQUIV_WALL_S ?= 1800
 
-# $(call synthesize,OUT_DIR,LANES): the netlist OUT_DIR/pansharp.v
+# $(call synthesize,OUT_DIR,LANES): the netlist OUT_DIR/pansharp.v, with the
+# RTL defines of RTL_DEFINES (NAME=VALUE words)
+RTL_DEFINES ?=
+
 define synthesize
 	mkdir -p $(1)
-	SYNTH_DIR=$(abspath $(1)) LANES=$(2) RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) \
+	SYNTH_DIR=$(abspath $(1)) LANES=$(2) RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" SDC_FUNC=$(SDC_FUNC) \
 	FLOW_THREADS=$(FLOW_THREADS) $(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1 \
 	    || { tail -40 $(1)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(1)/synth.log
