@@ -8,6 +8,7 @@ SIGNOFF_DIR    := build/signoff
 include flow.mk
 include backend.mk
 include checks.mk
+include spares.mk
 
 .PHONY: all ci function model-check signoff
 
@@ -29,7 +30,7 @@ function:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-check function unit-checks flow-ci scan-shift reset-xcheck utilization
+ci: model-check function unit-checks flow-ci spare-check-place spare-check-fault scan-shift reset-xcheck utilization
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -53,7 +54,7 @@ signoff:
 signoff-checks: insertion-delay check-floorplan utilization reset-xcheck unit-checks \
                 final-scan-shift final-reset-xcheck check-abstract compare-lef compare-views bench-line-limit bench-lanes2 \
                 fill-timing-parallel density signoff-runs check-handoff-sdc bank-holds survivor-check \
-                stripe-done-cases
+                stripe-done-cases spare-check
 
 # The hand-off SDC is held to the figures of the sign-off run made here.
 ifneq ($(filter signoff-checks,$(MAKECMDGOALS)),)

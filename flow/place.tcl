@@ -11,6 +11,16 @@ file mkdir $report_dir
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The revision's tie cells and their nets are held against repair, which
+# would fold their constants into the ID read multiplexer.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *u_revision.g_bit* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Start of placement
 # ----------------------------------------------------------------------------
@@ -109,6 +119,9 @@ foreach inst [$block getInsts] {
 set channels [list \
     [odb::dbBlockage_create $block [$core xMin] [$core yMin] $sram_left [$core yMax]] \
     [odb::dbBlockage_create $block $spine_left [$core yMin] $spine_right [$core yMax]]]
+# Spares stand fixed among the logic before it is legalized.
+source [file join [file dirname [info script]] spares.tcl]
+
 detailed_placement
 foreach blockage $channels {
     odb::dbBlockage_destroy $blockage

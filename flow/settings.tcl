@@ -194,3 +194,37 @@ set port_register_reach 100.0
 # eight-register gates of synthesis, so the gates' enable timing is kept.
 set gate_merge_cell      sg13g2_slgcp_1
 set gate_merge_registers 64
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# Each group holds the functions that late fixes of this design took most
+# often in synthesis's cell usage: the two-input gates and inverters, the
+# AND-OR and OR-AND forms that make up most of the logic, an exclusive NOR
+# for the arithmetic, a medium buffer for a long net, and two reset flops of
+# the type that synthesis maps. The library's mux is left out, because
+# synthesis never chose it.
+set spare_group_cells {
+    sg13g2_nand2_1   1
+    sg13g2_nor2_1    1
+    sg13g2_inv_1     1
+    sg13g2_a22oi_1   1
+    sg13g2_a21oi_1   1
+    sg13g2_o21ai_1   1
+    sg13g2_xnor2_1   1
+    sg13g2_buf_4     1
+    sg13g2_dfrbpq_1  2
+}
+set spare_tie_cell     sg13g2_tielo
+set spare_tie_fanout   8
+set spare_row_width    30.0
+
+# Every logic cell must lie within spare_reach of a spare of each function.
+# Groups are placed to aims below it, for the spread of a group and the
+# moves of legalization, and closer in the units where fixes are likeliest.
+set spare_reach        200.0
+set spare_aim          170.0
+set spare_aim_dense    120.0
+set spare_dense_units  {u_regs.* u_seq.* u_core_reset.* u_apb_reset.*}
+set spare_least_cells  500

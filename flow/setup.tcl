@@ -114,6 +114,8 @@ proc read_checked_sdc {sdc} {
 # Every timing endpoint must be constrained and every register clocked. The
 # timer lists an endpoint whose only bound is a set_max_delay from an
 # unclocked port, so such an endpoint counts once a bounded path reaches it.
+# Spare flops are tied off and clocked by nothing, and their pins are passed
+# over.
 proc check_constrained {report} {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report
     set file [open $report]
@@ -124,9 +126,13 @@ proc check_constrained {report} {
     foreach line $lines {
         if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?} $line]} {
             set kind endpoint
+        } elseif {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?} $line]} {
+            set kind unclocked
         } elseif {[regexp {^Warning} $line]} {
             set kind other
             lappend open_ends $line
+        } elseif {[string match spare_* [string trim $line]]} {
+            continue
         } elseif {$kind eq "endpoint" && [string trim $line] ne ""} {
             set name [string trim $line]
             set objects [get_pins -quiet $name]
