@@ -412,21 +412,27 @@ ci: bench-lanes2 bank-holds power-mutants survivor-check stripe-done-cases
 # Stripe done cases
 # ----------------------------------------------------------------------------
 
-# Six cases at the end of a stripe that the sign-off bench does not place,
+# Seven cases at the end of a stripe that the sign-off bench does not place,
 # each a run of tb/stripe_done_cases.sv that must end with its pass line:
 # rst_n just after a held last output is taken, presetn while it waits,
-# alone and with the next stripe's first pixels taken, rst_n while the last
-# output of the first or the second pass waits with two lanes, and the pclk
-# cycle in which STATUS.BUSY falls. STRIPE_DONE_RTL_FILES and
-# STRIPE_DONE_DIR can point at other RTL and another folder, and
+# alone and with the next stripe's first pixels taken, rst_n or presetn
+# while the last output of the first or the second pass waits with two
+# lanes, and the pclk cycle in which STATUS.BUSY falls. STRIPE_DONE_RTL_FILES
+# and STRIPE_DONE_DIR can point at other RTL and another folder, and
 # STRIPE_DONE_RUNS can name some of the cases.
+#
+# A case with a row stripe-done-cases/NAME in signoff/pending is a listed
+# miss. It still runs, and passes the target only while its first failure
+# line is the one that the row quotes. Any other failure fails the target,
+# and so does a pass, because the row must then go.
 STRIPE_DONE_DIR       ?= $(CHECKS_DIR)/stripe_done
 STRIPE_DONE_RTL_FILES ?= $(RTL_FILES)
 STRIPE_DONE_RUNS      ?= taken_reset held_apb_reset first_pass_reset busy_fall \
-                         queued_apb_reset second_pass_reset
+                         queued_apb_reset second_pass_reset pass_apb_reset
 STRIPE_DONE_BENCH     := $(TB_DIR)/stripe_done_cases.sv
 STRIPE_DONE_LANES2    := $(TB_DIR)/stripe_done_lanes2.sv --top stripe_done_lanes2
-STRIPE_DONE_TWO_LANES := first_pass_reset second_pass_reset
+STRIPE_DONE_TWO_LANES := first_pass_reset second_pass_reset pass_apb_reset
+STRIPE_DONE_PENDING   := signoff/pending
 
 .PHONY: stripe-done-cases stripe-done-mutants
 
@@ -438,9 +444,19 @@ stripe-done-cases: $(STRIPE_DONE_BENCH) $(TB_DIR)/stripe_done_lanes2.sv
 	    log=$(STRIPE_DONE_DIR)/$$run.log; \
 	    top=; \
 	    case " $(STRIPE_DONE_TWO_LANES) " in (*" $$run "*) top="$(STRIPE_DONE_LANES2)";; esac; \
+	    listed=$$(grep "^stripe-done-cases/$$run " $(STRIPE_DONE_PENDING)); \
 	    if $(call simulate,pansharp_stripe_done_tb,$$log,$(SIM_MODELS) $(STRIPE_DONE_RTL_FILES) \
 	           $(STRIPE_DONE_BENCH) $$top +test=$$run) && grep -qx "CASE PASS $$run" $$log; then \
-	        echo "pass  $$run, $$(grep -h '^simulated' $$log)"; \
+	        if [ -n "$$listed" ]; then \
+	            echo "FAIL  $$run passed, so its row in $(STRIPE_DONE_PENDING) must go"; \
+	            status=1; \
+	        else \
+	            echo "pass  $$run, $$(grep -h '^simulated' $$log)"; \
+	        fi; \
+	    elif first=$$(grep -m 1 "CASE FAIL" $$log) && [ -n "$$listed" ] \
+	            && printf '%s\n' "$$listed" | grep -qF -- "$$first"; then \
+	        echo "miss  $$run, listed in $(STRIPE_DONE_PENDING)"; \
+	        echo "$$first"; \
 	    else \
 	        echo "FAIL  $$run"; \
 	        grep -m 2 -E "CASE FAIL|rror" $$log; \
@@ -456,11 +472,12 @@ stripe-done-cases: $(STRIPE_DONE_BENCH) $(TB_DIR)/stripe_done_lanes2.sv
 STRIPE_DONE_FAULT_DIR := $(STRIPE_DONE_DIR)/faults
 STRIPE_DONE_FAULTS    := release_1_1 request_kept core_on_presetn request_sync_on_presetn \
                          band_pass_kept busy_unregistered busy_until_request busy_without_output \
-                         final_at_capture capture_kept done_without_ready last_pass_inverted
+                         final_at_capture capture_kept done_without_ready last_pass_inverted \
+                         pass_on_presetn captured_on_presetn
 RELEASE_1_1_COMMIT    := 0377321
 
 FAULT_CASES_release_1_1             := taken_reset held_apb_reset first_pass_reset busy_fall \
-                                       queued_apb_reset second_pass_reset
+                                       queued_apb_reset second_pass_reset pass_apb_reset
 FAULT_FILE_request_kept             := pansharp_regs.sv
 FAULT_EDIT_request_kept             := s/event_cross_request <= 2.b00;/event_cross_request <= event_cross_request;/
 FAULT_CASES_request_kept            := taken_reset
@@ -494,6 +511,14 @@ FAULT_CASES_done_without_ready      := second_pass_reset
 FAULT_FILE_last_pass_inverted       := pansharp_seq.sv
 FAULT_EDIT_last_pass_inverted       := s/assign last_pass = !band_pass;/assign last_pass = band_pass;/
 FAULT_CASES_last_pass_inverted      := second_pass_reset
+# pass_on_presetn names the APB reset by its hierarchical path, because the
+# sequencer has no port for it.
+FAULT_FILE_pass_on_presetn          := pansharp_seq.sv
+FAULT_EDIT_pass_on_presetn          := /band_pass <= 1.b0;/,/band_pass <= !band_pass;/ s/end else if (last_advance) begin/end else if (!pansharp.apb_rst_n) begin band_pass <= 0; end else if (last_advance) begin/
+FAULT_CASES_pass_on_presetn         := pass_apb_reset
+FAULT_FILE_captured_on_presetn      := pansharp_regs.sv
+FAULT_EDIT_captured_on_presetn      := /\/\/ captured set/,/end else if/ s/if (!rst_n) begin/if (!rst_n || !presetn_sync) begin/
+FAULT_CASES_captured_on_presetn     := pass_apb_reset
 
 # Each case arm is written as (pattern), so that its parentheses balance
 # inside the foreach.

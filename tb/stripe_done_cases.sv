@@ -1302,6 +1302,169 @@ module pansharp_stripe_done_tb #(
   endtask
 
   // ==========================================================================
+  // Case 7: presetn while the last output of either pass waits
+  // ==========================================================================
+
+  // Units 0 and 1 are the two passes of a stripe on set A, offered to the
+  // idle block. Units 2 and 3 are the stripe after it, with no commit, so
+  // it runs on the default set (set B of the case).
+  localparam int PASS_FILL_HOLDS = 10;
+
+  // both passes of the stripe at unit first, from set B if default_set,
+  // counted once; snapshots is the rise of SNAPSHOT_COUNT over the stripe
+  task automatic run_pass_pair(input int first, input bit default_set, input int count_before,
+                               output int snapshots);
+    int          recorded;
+    int          snapshots_before;
+    logic [31:0] data;
+
+    read_register(SNAPSHOT_COUNT, data);
+    snapshots_before = int'(data[15:0]);
+    unit_alternative[first]     = default_set;
+    unit_alternative[first + 1] = default_set;
+    start_aligned(first, first + 1);
+    wait_units(first + 1);
+    settle_events(count_before, recorded);
+    if (recorded != 1)
+      fail($sformatf("the stripe of units %0d and %0d raised STRIPE_COUNT by %0d", first, first + 1,
+                     recorded));
+    read_register(SNAPSHOT_COUNT, data);
+    snapshots = (int'(data[15:0]) - snapshots_before + 65536) % 65536;
+    expect_register(STATUS, 32'h7, 32'h0, $sformatf("after the stripe of units %0d and %0d", first,
+                                                    first + 1));
+    write_register(IRQ_STATUS, 32'h7);
+  endtask
+
+  // The sink holds the last output of the second pass if second is set, and
+  // of the first pass if not. With filling set the second pass is offered
+  // behind the first and fills for ten holds before presetn, which then
+  // meets it on its own snapshot. Without it the second pass is offered only
+  // once the first has ended after the release. presetn lasts 12 pclk
+  // cycles, and with taken_in_reset the sink takes the held output 4 pclk
+  // cycles into it. snapshots is the rise of SNAPSHOT_COUNT over a whole
+  // stripe, one or two.
+  task automatic pass_apb_trial(input bit second, input bit filling, input bit taken_in_reset,
+                                input int snapshots);
+    int          count_before;
+    int          held;
+    int          recorded;
+    int          expected;
+    int          next_snapshots;
+    int          pan_taken;
+    string       pass_name = second ? "second" : "first";
+    string       where;
+
+    where = $sformatf("presetn with the last output of the %s pass held%s, taken %s", pass_name,
+                      filling ? " and the second pass filling" : "",
+                      taken_in_reset ? "in presetn" : "after the release");
+    read_count(count_before);
+    commit_set(0);
+    write_register(IRQ_STATUS, 32'h7);
+    write_register(IRQ_ENABLE, 32'h1 << STRIPE_DONE);
+    unit_alternative[0] = 1'b0;
+    unit_alternative[1] = 1'b0;
+    held      = second ? 1 : 0;
+    hold_unit = held;
+    start_aligned(0, 1);
+    if (!second && !filling) begin
+      pan_limit = stripe_pixels;
+      ms_limit  = stripe_ms;
+    end
+    wait (held_edge >= 0);
+    check_quiet(clk_count + (filling ? PASS_FILL_HOLDS : 1) * HOLD_CYCLES, count_before, 1'b1,
+                $sformatf("while the sink holds the last output of the %s pass", pass_name));
+    pan_taken = pan_next - stripe_pixels;
+    if (filling && pan_taken < 1)
+      fail("no pan pixel of the second pass taken while the last output of the first pass waited");
+
+    // presetn, with the held output taken after the release or inside it
+    @(posedge pclk);
+    #(CONTROL_DELAY);
+    presetn = 1'b0;
+    if (taken_in_reset) begin
+      pclk_wait(4);
+      hold_unit = -1;
+      wait_units(held);
+    end
+    pclk_wait(RESET_PCLKS);
+    @(negedge pclk);
+    presetn = 1'b1;
+    pclk_wait(STATUS_PCLKS);
+    expect_defaults($sformatf("after %s", where));
+    if (irq !== 1'b0)
+      fail($sformatf("irq high after %s", where));
+    if (!(second && taken_in_reset))
+      expect_register(STATUS, 32'h7, 32'h1 << BUSY, $sformatf("after %s", where));
+    write_register(IRQ_ENABLE, 32'h1 << STRIPE_DONE);
+
+    if (!taken_in_reset) begin
+      check_quiet(clk_count + HOLD_CYCLES, 0, 1'b1,
+                  $sformatf("after presetn, with the last output of the %s pass still held", pass_name));
+      hold_unit = -1;
+      wait_units(held);
+    end
+
+    // a second pass not yet offered starts after a pause
+    if (!second && !filling) begin
+      check_quiet(clk_count + 2 * HOLD_CYCLES, 0, 1'b0, "between the passes after presetn");
+      pan_limit = 2 * stripe_pixels;
+      ms_limit  = 2 * stripe_ms;
+    end
+    wait_units(1);
+
+    // the stripe counts once, unless its event came inside presetn
+    expected = second && taken_in_reset ? 0 : 1;
+    settle_events(0, recorded);
+    if (recorded != expected)
+      fail($sformatf("the stripe after %s raised STRIPE_COUNT by %0d, expected %0d", where, recorded,
+                     expected));
+    expect_register(SNAPSHOT_COUNT, 32'hFFFF, !second && !filling ? snapshots - 1 : 0,
+                    $sformatf("once the stripe is done, after %s", where));
+    expect_register(STATUS, 32'h7, 32'h0, $sformatf("once the stripe is done, after %s", where));
+    write_register(IRQ_STATUS, 32'h7);
+    $display("%s: %0d pan pixels of the second pass taken by presetn, STRIPE_COUNT up by %0d", where,
+             second ? stripe_pixels : pan_taken, recorded);
+
+    // the next stripe takes the default set
+    run_pass_pair(2, 1'b1, recorded, next_snapshots);
+    if (next_snapshots != snapshots)
+      fail($sformatf("the stripe after %s raised SNAPSHOT_COUNT by %0d, not %0d", where, next_snapshots,
+                     snapshots));
+  endtask
+
+  task automatic test_pass_apb_reset();
+    int snapshots;
+
+    if (LANES != 2) begin
+      fail("the pass APB reset case needs two lanes (tb/stripe_done_lanes2.sv)");
+      return;
+    end
+    load_case("race", 1'b1);
+    if (stripe_total < 2 || stripe_words[0][63:0] == {RESET_GAIN_LIMIT[15:0], RESET_VAR_FLOOR, RESET_DEFAULT_GAIN[15:0]}) begin
+      fail("the pass APB reset case needs two stripes whose set A is not the default set");
+      return;
+    end
+    write_register(IRQ_ENABLE, 32'h1 << STRIPE_DONE);
+
+    // a stripe on set A with no reset gives the snapshots of a stripe
+    commit_set(0);
+    run_pass_pair(0, 1'b0, 0, snapshots);
+    if (snapshots < 1 || snapshots > 2) begin
+      fail($sformatf("a stripe of two passes raised SNAPSHOT_COUNT by %0d", snapshots));
+      return;
+    end
+    $display("a stripe of two passes takes %0d snapshots", snapshots);
+
+    // The trial whose second pass starts after presetn runs last, so that
+    // the other trials are judged before it.
+    pass_apb_trial(1'b1, 1'b0, 1'b0, snapshots);
+    pass_apb_trial(1'b1, 1'b0, 1'b1, snapshots);
+    pass_apb_trial(1'b0, 1'b1, 1'b0, snapshots);
+    pass_apb_trial(1'b0, 1'b1, 1'b1, snapshots);
+    pass_apb_trial(1'b0, 1'b0, 1'b0, snapshots);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1332,6 +1495,7 @@ module pansharp_stripe_done_tb #(
       "busy_fall":         test_busy_fall();
       "queued_apb_reset":  test_queued_apb_reset();
       "second_pass_reset": test_second_pass_reset();
+      "pass_apb_reset":    test_pass_apb_reset();
       default:             fail($sformatf("unknown case %s", test_name));
     endcase
 
