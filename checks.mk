@@ -525,19 +525,27 @@ FAULT_CASES_captured_on_presetn     := pass_apb_reset
 STRIPE_DONE_FAULT_ARMS = $(foreach fault,$(filter-out release_1_1,$(STRIPE_DONE_FAULTS)), \
     ($(fault)) file=$(FAULT_FILE_$(fault)); edit='$(FAULT_EDIT_$(fault))'; cases="$(FAULT_CASES_$(fault))";;)
 
+# Release 1.1's RTL is taken with the file list of its own design.json,
+# which has no revision module.
+RELEASE_1_1_FILES = $(shell git show $(RELEASE_1_1_COMMIT):design.json \
+                        | python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))")
+
 stripe-done-mutants: $(STRIPE_DONE_BENCH) $(TB_DIR)/stripe_done_lanes2.sv
 	@status=0; \
 	for fault in $(STRIPE_DONE_FAULTS); do \
 	    dir=$(STRIPE_DONE_FAULT_DIR)/$$fault; \
 	    rm -rf $$dir; mkdir -p $$dir/rtl; \
 	    file=; \
+	    names="$(notdir $(RTL_FILES))"; \
 	    case $$fault in \
 	        (release_1_1) cases="$(FAULT_CASES_release_1_1)";; \
 	        $(STRIPE_DONE_FAULT_ARMS) \
 	        (*) echo "fault $$fault: not defined"; exit 1;; \
 	    esac; \
 	    if [ -z "$$file" ]; then \
-	        for name in $(notdir $(RTL_FILES)); do \
+	        names="$(notdir $(RELEASE_1_1_FILES))"; \
+	        [ -n "$$names" ] || { echo "fault $$fault: no file list at commit $(RELEASE_1_1_COMMIT)"; exit 1; }; \
+	        for name in $$names; do \
 	            git show $(RELEASE_1_1_COMMIT):rtl/$$name > $$dir/rtl/$$name \
 	                || { echo "fault $$fault: no rtl/$$name at commit $(RELEASE_1_1_COMMIT)"; exit 1; }; \
 	        done; \
@@ -549,7 +557,8 @@ stripe-done-mutants: $(STRIPE_DONE_BENCH) $(TB_DIR)/stripe_done_lanes2.sv
 	        fi; \
 	    fi; \
 	    $(MAKE) -s stripe-done-cases STRIPE_DONE_DIR=$$dir STRIPE_DONE_RUNS="$$cases" \
-	        STRIPE_DONE_RTL_FILES="$(addprefix $$dir/rtl/,$(notdir $(RTL_FILES)))" > $$dir/result.txt 2>&1; \
+	        STRIPE_DONE_RTL_FILES="$$(for name in $$names; do printf '%s ' $$dir/rtl/$$name; done)" \
+	        > $$dir/result.txt 2>&1; \
 	    for run in $$cases; do \
 	        if grep -q "^FAIL  $$run" $$dir/result.txt && grep -q "CASE FAIL" $$dir/$$run.log; then \
 	            echo "fault $$fault: caught by $$run"; \
