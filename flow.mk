@@ -47,7 +47,7 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl $(FLOW_SCRIPTS)
 	$(call layout,flow/pdn.tcl,$(FLOW_DIR)/logs/3_pdn.log)
 
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/port_registers.tcl \
-                         flow/scan_stitch.tcl flow/gate_merge.tcl $(FLOW_SCRIPTS)
+                         flow/scan_stitch.tcl flow/gate_merge.tcl flow/spares.tcl $(FLOW_SCRIPTS)
 	$(call layout,flow/place.tcl,$(FLOW_DIR)/logs/4_place.log)
 
 $(FLOW_DIR)/3_pdn.def: $(FLOW_DIR)/3_pdn.odb

@@ -228,3 +228,8 @@ set spare_aim          170.0
 set spare_aim_dense    120.0
 set spare_dense_units  {u_regs.* u_seq.* u_core_reset.* u_apb_reset.*}
 set spare_least_cells  500
+
+# Points on every so many rows, at this pitch, stand for the cells that come
+# after placement.
+set spare_sample_pitch 20.0
+set spare_sample_rows  8

@@ -34,10 +34,11 @@ foreach row [$block getRows] {
 }
 set row_height [expr {[lindex $row_boxes 0 3] - [lindex $row_boxes 0 1]}]
 
-# Hard blockages and fixed cells, as {x_low y_low x_high y_high}
+# Hard blockages and fixed cells, as {x_low y_low x_high y_high}. The
+# channels keep logic out only while it is legalized, and take spares.
 set obstacles {}
 foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} continue
+    if {[$blockage isSoft] || $blockage in $channels} continue
     set box [$blockage getBBox]
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -220,6 +221,18 @@ foreach inst [$block getInsts] {
         if {[string match $pattern [$inst getName]]} { set aim $spare_aim_dense }
     }
     lappend logic $centre_x $centre_y [to_dbu $aim]
+}
+
+# Points along the rows stand for cells that the tree and repair add later,
+# in the channels and wherever else the placement leaves no logic yet.
+set sample_pitch [to_dbu $spare_sample_pitch]
+foreach row $row_boxes {
+    lassign $row rx1 ry1 rx2 ry2
+    if {(($ry1 - $y_base) / $row_height) % $spare_sample_rows == 0} {
+        for {set x [expr {$rx1 + $sample_pitch / 2}]} {$x < $rx2} {incr x $sample_pitch} {
+            lappend logic $x [expr {($ry1 + $ry2) / 2}] [to_dbu $spare_aim]
+        }
+    }
 }
 
 # Sites start on a hexagonal grid whose cells lie within the aim of their
