@@ -38,6 +38,7 @@ release-1.4          d9c998d   sign-off    +0.705     0          +0.060    0    
 grade-01             34efa95   finish      +0.324     0          +0.032    0         n/r    n/r
 grade-02             27ba06e   finish      +0.581     0          +0.051    0         n/r    n/r
 release-2.0          8acb46e   sign-off    +0.581     0          +0.051    0         0      1.133 mm2
+trace-01             8acb46e   route       -0.659     -16.118    +0.054    0         -      -
 ===================  ========  ==========  =========  =========  ========  ========  =====  ===========
 
 From route-01 on, WNS, TNS and hold are the flow's own figures after fill,
@@ -91,13 +92,19 @@ not recorded. release-2.0 is the clean rebuild that `make signoff` made
 for the release, at 8.00 ns, whose final DEF equals grade-02's (run record
 grade-02, section 6).
 
+trace-01 traces the global-route estimate and the clk tree of release 2.0's
+databases and changes no layout (run record trace-01). Its figures are the
+global-route estimate after repair that it reproduces from the route
+database, 0.58 ns below that database's own extraction (-0.079 ns).
+
 Records: synth-01-enable-muxes.rst, place-01-first-placement.rst,
 route-01-first-full-flow.rst, route-02-well-spacing.rst,
 route-03-sign-off.rst, route-04-clock-tree-correlation.rst,
 views-01-model-comparison.rst, views-02-model-comparison.rst,
 views-03-handoff-sdc.rst, route-05-fill.rst, eco-01-stripe-done.rst,
 power-01-analysis.rst, power-02-recovery.rst, timing-01-endpoints.rst,
-views-04-fill.rst, grade-01-trial.rst, grade-02-closure.rst.
+views-04-fill.rst, grade-01-trial.rst, grade-02-closure.rst,
+trace-01-estimate-and-tree.rst.
 
 power-01 analyses the power of release 1.2 from its sign-off run and the
 workload run of the bench, and changes no layout, so it has no row in the
