@@ -17,12 +17,9 @@ create_clock -name pclk -period $apb_period  [get_ports pclk]
 # Test pins and resets
 # ----------------------------------------------------------------------------
 
-# test_mode is held high through scan test, which keeps the SRAMs disabled.
+# test_mode is held high through scan test, shift and capture alike. With
+# scan_en high it keeps the SRAMs disabled.
 set_case_analysis 1 [get_ports test_mode]
-
-# scan_en is held high while the chains shift, which selects the scan input
-# of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds both resets released while the chains shift, so that no
 # clear reaches a flop on a chain.
@@ -49,6 +46,22 @@ set_input_delay  {*}$apb_clock -max 10.0 [get_ports {scan_in[8]}]
 set_input_delay  {*}$apb_clock -min 0.0  [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_clock -max 10.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_clock -min 0.0  [get_ports {scan_out[8]}]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# scan_en is left free, so that shift, capture and the enable's own change
+# between them are all timed at the shift period. It reaches the chains and
+# clock gates of both clocks, so it has a budget on each. The top drives it
+# from one pad or test register to every engine through a tree of its own,
+# so it gets half the period, twice a chain input's budget, and must not
+# change before the edge at the registers' mean arrival.
+set scan_enable [get_ports scan_en]
+set_input_delay  {*}$core_clock -max 20.0 $scan_enable
+set_input_delay  {*}$core_clock -min 0.0  $scan_enable
+set_input_delay  {*}$apb_clock  -max 20.0 -add_delay $scan_enable
+set_input_delay  {*}$apb_clock  -min 0.0  -add_delay $scan_enable
 
 # ----------------------------------------------------------------------------
 # Functional ports
