@@ -348,6 +348,39 @@ fill-timing: $(FILL_RUNS) scripts/fill_timing.py
 	    status=$$?; cat $(FILL_TIMING_DIR)/summary.txt; exit $$status
 
 # ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# scan_en at its flop and clock gate loads, its slew and insertion delay,
+# and the capture paths, in mode shift on the finished layout with the
+# finish stage's parasitics, which sign-off's equal. Each corner is timed
+# in a session of its own. The layout is no prerequisite, so that make never
+# rebuilds it here, and a missing file stops the session. SCAN_ENABLE_SDC
+# and SCAN_ENABLE_SPEF can point at other constraints and parasitics, with
+# SCAN_ENABLE_DIR apart.
+SCAN_ENABLE_SDC  ?= $(SDC_SHIFT)
+SCAN_ENABLE_SPEF ?= $(FINISH_SPEF)
+SCAN_ENABLE_DIR  ?= $(CHECKS_DIR)/scan_enable
+
+.PHONY: scan-enable
+
+scan-enable: scripts/scan_enable.tcl
+	mkdir -p $(SCAN_ENABLE_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	    result=$(SCAN_ENABLE_DIR)/$$corner.txt; \
+	    rm -f $$result; \
+	    SCAN_ENABLE_DEF=$(FINAL_DIR)/pansharp.def SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF)/$$corner.spef \
+	        SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC) SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_REPORT=$$result \
+	        openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/scan_enable.tcl \
+	        > $(SCAN_ENABLE_DIR)/$$corner.log 2>&1; \
+	    if [ -s $$result ]; then cat $$result; else tail -5 $(SCAN_ENABLE_DIR)/$$corner.log; fi; \
+	    grep -qx "scan enable check $$corner: pass" $$result 2>/dev/null || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "scan enable check: FAIL"; exit 1; fi; \
+	echo "scan enable check: pass, slow and fast"
+
+# ----------------------------------------------------------------------------
 # Density
 # ----------------------------------------------------------------------------
 
