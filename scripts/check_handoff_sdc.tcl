@@ -44,6 +44,7 @@ set port_groups {
         scan_out_clk    {setup hold}  {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
                                        scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
         scan_out_pclk   {setup hold}  {scan_out[8]}
+        scan_enable     {setup hold}  {scan_en}
         functional_in   {setup}       {pan_valid pan_data pan_eol pan_eos ms_valid ms_data
                                        out_ready paddr psel penable pwrite pwdata pstrb pprot}
         functional_out  {setup}       {pan_ready ms_ready out_valid out_data out_eol out_eos
@@ -280,17 +281,25 @@ foreach key $keys {
         $group $check $signoff_ends $here_ends $signoff_slack $here_slack $diff $verdict]
 }
 
-# Largest difference at one endpoint, for the record
-set endpoint_slack {}
-foreach row $signoff_rows {
-    lassign $row side endpoint startpoint slack
-    dict set endpoint_slack [list $side $endpoint] $slack
+# Largest difference at one endpoint, for the record. An endpoint that two
+# path groups reach (scan_en's SE pins, under their own clock and the
+# crossing bound) is taken at its worst on both sides.
+proc endpoint_worst {rows} {
+    set worst {}
+    foreach row $rows {
+        lassign $row side endpoint startpoint slack
+        set key [list $side $endpoint]
+        if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+            dict set worst $key $slack
+        }
+    }
+    return $worst
 }
+set endpoint_slack [endpoint_worst $signoff_rows]
 set largest 0.0
 set largest_at none
-foreach row $here_rows {
-    lassign $row side endpoint startpoint slack
-    set key [list $side $endpoint]
+dict for {key slack} [endpoint_worst $here_rows] {
+    lassign $key side endpoint
     if {[dict exists $endpoint_slack $key]} {
         set diff [expr {$slack - [dict get $endpoint_slack $key]}]
         if {abs($diff) > abs($largest)} {

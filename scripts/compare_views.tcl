@@ -52,7 +52,8 @@ set group_clocks {
     apb_out        {pclk  out}
     rst_n          {clk   in}
     presetn        {pclk  in}
-    test_pins      {clk   in}
+    scan_en_clk    {clk   in}
+    scan_en_pclk   {pclk  in}
     scan_in_clk    {clk   in}
     scan_in_pclk   {pclk  in}
     scan_out_clk   {clk   out}

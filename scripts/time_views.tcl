@@ -48,7 +48,6 @@ set port_groups {
     apb_out         out  {prdata[*] pready pslverr irq}
     rst_n           in   {rst_n}
     presetn         in   {presetn}
-    test_pins       in   {test_mode scan_en}
     scan_in_clk     in   {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
     scan_in_pclk    in   {scan_in[8]}
     scan_out_clk    out  {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
@@ -56,9 +55,31 @@ set port_groups {
 }
 set clocks {clk pclk}
 
+# scan_en has a budget on each clock in shift. Each group holds the paths
+# that one clock launches at the port and captures in the block. The paths
+# into the other clock's registers lie under the crossing bound, which
+# ignores clock latency, so a model's arcs cannot carry them.
+set enable_groups {
+    scan_en_clk     clk
+    scan_en_pclk    pclk
+}
+set capture_prefix ""
+
 set figures {}
 proc record {key value} {
     lappend ::figures [list $key $value]
+}
+
+# Worst slack in a report of endpoints, or none.
+proc worst_slack {text what} {
+    set worst none
+    foreach {line slack} [regexp -all -inline -line {^\S.*\s(-?\d+\.\d+) \((?:MET|VIOLATED)\)$} $text] {
+        if {$worst eq "none" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq "none" && ![regexp {No paths found} $text]} {
+        error "report_checks $what gave neither a slack nor 'No paths found'"
+    }
+    return $worst
 }
 
 # Worst slack of the paths from or to a group, or none.
@@ -67,20 +88,27 @@ proc group_slack {direction ports delay} {
     with_output_to_variable text {
         report_checks $side [get_ports $ports] -path_delay $delay -format end -digits 4
     }
-    set worst none
-    foreach {line slack} [regexp -all -inline -line {^\S.*\s(-?\d+\.\d+) \((?:MET|VIOLATED)\)$} $text] {
-        if {$worst eq "none" || $slack < $worst} { set worst $slack }
+    return [worst_slack $text "$side $ports ($delay)"]
+}
+
+# Worst slack of the paths from scan_en that the clock launches and
+# captures, or none. The model's registers hang on the block clocks.
+proc enable_slack {clock delay} {
+    with_output_to_variable text {
+        report_checks -from [get_clocks $clock] -through [get_ports scan_en] \
+            -to [get_clocks $::capture_prefix$clock] -path_delay $delay -format end -digits 4
     }
-    if {$worst eq "none" && ![regexp {No paths found} $text]} {
-        error "report_checks $side $ports ($delay) gave neither a slack nor 'No paths found'"
-    }
-    return $worst
+    return [worst_slack $text "from $clock through scan_en ($delay)"]
 }
 
 proc record_groups {prefix} {
     foreach {group direction ports} $::port_groups {
         record "$prefix setup $group" [group_slack $direction $ports max]
         record "$prefix hold $group" [group_slack $direction $ports min]
+    }
+    foreach {group clock} $::enable_groups {
+        record "$prefix setup $group" [enable_slack $clock max]
+        record "$prefix hold $group" [enable_slack $clock min]
     }
 }
 
@@ -272,6 +300,7 @@ if {$role eq "flat"} {
         set_clock_latency -source -early [dict get $reference $clock early] [get_clocks $clock]
         set_clock_latency -source -late [dict get $reference $clock late] [get_clocks $clock]
     }
+    set capture_prefix block_
     foreach clock $clocks {
         lassign [clock_latency block_$clock -include_internal_latency] early late
         record "latency $clock min" $early
