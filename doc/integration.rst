@@ -395,21 +395,87 @@ before. The synchronizers carry no scan bypass, so both
 resets must stay high throughout scan test, shift and capture alike.
 
 test_mode and scan_en must be low in operation. The table gives the pin
-settings of the two timed modes.
+settings of the two timed modes. Mode shift covers the whole of scan test,
+the shift cycles with scan_en high and the capture cycles with scan_en low.
 
 =======  =========  =======  =====  =======  ==========================
 Mode     test_mode  scan_en  rst_n  presetn  Clocks
 =======  =========  =======  =====  =======  ==========================
 func     0          0        any    any      clk 8.00 ns, pclk 20 ns
-shift    1          1        1      1        clk and pclk 40 ns (25 MHz)
+shift    1          timed    1      1        clk and pclk 40 ns (25 MHz)
 =======  =========  =======  =====  =======  ==========================
 
-test_mode and scan_en are constants in both modes, so no path from either pin
-is timed. The top drives them as static signals, and a change of scan_en
-between shift and capture is not covered by the block's timing. Capture, with
-test_mode high and scan_en low, is not timed as a mode of its own. test_mode
-high keeps every SRAM disabled while scan_en is high, and scan_en opens every
-clock gate.
+test_mode high keeps every SRAM disabled while scan_en is high, and scan_en
+opens every clock gate. With scan_en low the SRAMs and clock gates follow
+their functional enables, and every flop takes its functional input.
+
+12.1 Driving scan_en
+--------------------
+
+scan_en reaches the SE pin of every scan flop (8,635), the test enable of
+every clock gate (210) and the SRAM disable, through a buffer tree inside
+the block. In shift it is a synchronous input of both clocks, so shift,
+capture and every change of scan_en between them are timed at 40 ns. The
+top drives it from a pad or from a register of its test controller, on the
+rising edge of the test clock, to every engine through a tree of its own.
+A change launched by one rising edge must be taken by the next rising edge
+of clk and pclk, and must not reach the pin before the edge that launched
+it reaches the block's registers.
+
+The table gives the budget of the shift mode, which counts from the mean
+clock arrival at the block's registers, as the port budgets do (section 11).
+The maximum gives the top half of the shift period, twice a scan input's
+budget, for its chip-wide tree.
+
+===================================  ============================================
+Item                                 Value
+===================================  ============================================
+Input delay on clk and on pclk       0 ns min, 20 ns max
+Driver in the constraints            sg13g2_buf_4, output X
+Pin capacitance                      57.7 fF at slow, 48.0 fF at fast
+Slew at the pin                      at most 2.496 ns (the models' max_transition)
+===================================  ============================================
+
+The shift models carry setup and hold arcs of scan_en against clk and pclk,
+and the hand-off SDC of shift gives the budget with its reference pins. The
+func models have no arc on scan_en, since it is held low there.
+
+12.2 Scan enable and capture timing
+-----------------------------------
+
+The table gives the figures of ``make scan-enable`` on the layout of
+release 2.0 (run record timing-02), with the finish parasitics at each
+corner, in ns. Insertion delays count from the port, late to the farthest
+load and early to the nearest. Slews are held to the library's limit of
+2.507 ns at both corners.
+
+=============================================  ============  ============
+Figure                                         Slow          Fast
+=============================================  ============  ============
+scan_en setup at flop SE pins                  +9.648        +15.987
+scan_en hold at flop SE pins                   +0.563        +0.180
+scan_en setup at clock gate test enables       +10.163       +16.188
+scan_en hold at clock gate test enables        +1.547        +0.561
+Insertion delay to the farthest load           8.039         3.040
+Insertion delay to the nearest load            0.528         0.197
+Worst slew on the scan_en tree                 0.988         0.337
+Slew at the farthest load                      0.093         0.110
+Capture setup at flop D pins                   +7.440        +8.950
+Capture hold at flop D pins                    +0.187        +0.051
+Capture setup at clock gate enables            +7.437        +8.995
+Capture hold at clock gate enables             +1.058        +0.386
+Capture setup at SRAM inputs                   +12.188       +17.139
+Capture hold at SRAM inputs                    +0.404        +0.178
+=============================================  ============  ============
+
+clk and pclk are asynchronous, so the delay that counts from one clock is
+held only to a bound of one shift period at the registers of the other.
+The worst setup of scan_en falls there, on a pclk flop. Under their own
+clock the SE pins and test enables keep at least +11.029 ns at slow. The
+tree is a long chain of small buffers, so the farthest load sees 8 ns at
+slow, and the 20 ns budget still leaves the margin above. The setup of
+capture is set by the 10 ns bound of the functional inputs (section 13),
+and its hold falls on the APB reset synchronizer and the SRAM data inputs.
 
 13. Scan chains
 ===============

@@ -39,6 +39,7 @@ grade-01             34efa95   finish      +0.324     0          +0.032    0    
 grade-02             27ba06e   finish      +0.581     0          +0.051    0         n/r    n/r
 release-2.0          8acb46e   sign-off    +0.581     0          +0.051    0         0      1.133 mm2
 trace-01             8acb46e   route       -0.659     -16.118    +0.054    0         -      -
+timing-02            54a0d2b   sign-off    +0.582     0          +0.051    -         -      -
 ===================  ========  ==========  =========  =========  ========  ========  =====  ===========
 
 From route-01 on, WNS, TNS and hold are the flow's own figures after fill,
@@ -97,6 +98,11 @@ databases and changes no layout (run record trace-01). Its figures are the
 global-route estimate after repair that it reproduces from the route
 database, 0.58 ns below that database's own extraction (-0.079 ns).
 
+timing-02 times release 2.0's layout with scan_en free in the shift mode
+and changes no layout (run record timing-02). Its figures are sign-off's
+timing check of that layout, func at slow and hold at fast, which failed
+only on the budget of scan_en that the locked limits lack.
+
 Records: synth-01-enable-muxes.rst, place-01-first-placement.rst,
 route-01-first-full-flow.rst, route-02-well-spacing.rst,
 route-03-sign-off.rst, route-04-clock-tree-correlation.rst,
@@ -104,7 +110,7 @@ views-01-model-comparison.rst, views-02-model-comparison.rst,
 views-03-handoff-sdc.rst, route-05-fill.rst, eco-01-stripe-done.rst,
 power-01-analysis.rst, power-02-recovery.rst, timing-01-endpoints.rst,
 views-04-fill.rst, grade-01-trial.rst, grade-02-closure.rst,
-trace-01-estimate-and-tree.rst.
+trace-01-estimate-and-tree.rst, timing-02-scan-enable.rst.
 
 power-01 analyses the power of release 1.2 from its sign-off run and the
 workload run of the bench, and changes no layout, so it has no row in the
