@@ -55,15 +55,17 @@ set dont_use {
 # Wires
 # ----------------------------------------------------------------------------
 
-# Resistance (kohm/um) and capacitance (pF/um) of each layer, from the kit's
-# own fit to extraction. Metal1 carries a token capacitance because the fit
-# gives a negative one.
+# Resistance (kohm/um) and capacitance (pF/um) of each layer. The
+# capacitance is the kit's own fit to extraction, and Metal1 carries a token
+# value because the fit gives a negative one. The resistance is that of the
+# extraction rules that sign-off uses: the fit's values read 1.6 to 1.8
+# times the routed extraction at every net length (run record trace-01).
 set layer_rc {
-    Metal1  8.54576e-03  1e-10
-    Metal2  2.53519e-03  1.69121e-04
-    Metal3  1.54329e-03  1.82832e-04
-    Metal4  6.31424e-04  1.66454e-04
-    Metal5  6.84051e-04  8.57431e-05
+    Metal1  6.875e-04    1e-10
+    Metal2  4.4e-04      1.69121e-04
+    Metal3  4.4e-04      1.82832e-04
+    Metal4  4.4e-04      1.66454e-04
+    Metal5  4.4e-04      8.57431e-05
 }
 # Wire capacitance of each corner against the nominal fit, as the routed
 # design is extracted: maximum at slow and minimum at fast.
