@@ -8,7 +8,8 @@ SPARE_REACH   := 200
 SPARE_LEAST   := 500
 SPARE_DIR     := $(CHECKS_DIR)/spares
 SPARE_CHECK    = python3 scripts/check_spares.py $(addprefix --lef ,$(SPARE_LEFS)) \
-                     --reach $(SPARE_REACH) --least $(SPARE_LEAST)
+                     --reach $(SPARE_REACH) --least $(SPARE_LEAST) \
+                     --dense u_regs. --dense u_seq. --dense u_core_reset. --dense u_apb_reset.
 
 .PHONY: spare-check spare-check-place spare-check-fault
 

@@ -112,6 +112,8 @@ def main():
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--least", type=int, required=True)
     parser.add_argument("--partner-reach", type=float, default=10.0)
+    parser.add_argument("--dense", action="append", default=[],
+                        help="name prefix of a unit whose farthest cell is reported on its own")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -220,7 +222,12 @@ def main():
         for site in sites:
             nearest = numpy.minimum(nearest, numpy.hypot(points[:, 0] - site[0], points[:, 1] - site[1]))
         worst = int(numpy.argmax(nearest))
-        lines.append(f"farthest from {function:7s} {nearest[worst]:7.1f} um  ({logic[worst]})")
+        dense = ""
+        if args.dense:
+            chosen = numpy.array([any(name.startswith(prefix) for prefix in args.dense) for name in logic])
+            if chosen.any():
+                dense = f", {numpy.max(nearest[chosen]):.1f} um in {', '.join(args.dense)}"
+        lines.append(f"farthest from {function:7s} {nearest[worst]:7.1f} um  ({logic[worst]}){dense}")
         if nearest[worst] > args.reach:
             far = int(numpy.sum(nearest > args.reach))
             failures.append(f"{far} logic cells lie beyond {args.reach:.0f} um of a spare {function}, "
