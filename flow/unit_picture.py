@@ -18,7 +18,8 @@ units = [
 top_level = "top level"
 clock_tree = "clock tree"
 repair = "repair buffers"
-groups = units + [top_level, clock_tree, repair]
+spare = "spare cells"
+groups = units + [top_level, clock_tree, repair, spare]
 
 # One colour a group, far enough apart to tell neighbours from each other
 colours = {
@@ -42,6 +43,7 @@ colours = {
     top_level:   0x000000,
     clock_tree:  0x00ced1,
     repair:      0x7f7f7f,
+    spare:       0xff00ff,
 }
 
 physical_masters = re.compile(r"sg13g2_(fill|decap|antennanp)")
@@ -126,6 +128,8 @@ core = (min(row[0] for row in rows), min(row[1] for row in rows),
 # ----------------------------------------------------------------------------
 
 def group_of(name):
+    if name.startswith("spare_"):
+        return spare
     unit = re.split(r"[./]", name, maxsplit=1)[0]
     if unit in units:
         return unit
@@ -297,6 +301,15 @@ painter.drawRect(rectangle(core))
 painter.setPen(pya.QPen(pya.Qt.NoPen))
 for group, box in cells:
     painter.fillRect(rectangle(box), pya.QColor(colours[group]))
+
+# Spare cells are drawn over the logic, 8 um larger each way, so that every
+# group shows at the picture's scale.
+painter.setPen(pen(0x000000, 0.8, pya.Qt.SolidLine))
+painter.setBrush(pya.QBrush(pya.QColor(colours[spare])))
+for group, box in cells:
+    if group == spare:
+        painter.drawRect(rectangle((box[0] - 8.0, box[1] - 8.0, box[2] + 8.0, box[3] + 8.0)))
+painter.setPen(pya.QPen(pya.Qt.NoPen))
 
 painter.setFont(pya.QFont("DejaVu Sans", 13))
 painter.setPen(pen(0x606060, 1.0, pya.Qt.SolidLine))
