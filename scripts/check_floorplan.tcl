@@ -262,6 +262,7 @@ rule channels {
     }
     set channels [list west [list [$core xMin] $west_left] spine [list $west_right $east_left]]
     set intruders 0
+    set spares 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* $master]
@@ -270,6 +271,12 @@ rule channels {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         foreach {channel span} $channels {
             if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+                # Spare groups stand in the channels too, for the tree and
+                # repair cells there.
+                if {[string match spare_* [$inst getName]]} {
+                    incr spares
+                    continue
+                }
                 if {$intruders < 10} {
                     fail channels "[$inst getName] ($master) stands in the $channel"
                 }
@@ -280,8 +287,8 @@ rule channels {
     if {$intruders} {
         fail channels "$intruders cells other than buffers and inverters in the channels"
     }
-    pass channels [format "west channel %.1f um and spine %.1f um hold no logic" \
-        [microns [expr {$west_left - [$core xMin]}]] [microns [expr {$east_left - $west_right}]]]
+    pass channels [format "west channel %.1f um and spine %.1f um hold no logic, %d spare cells aside" \
+        [microns [expr {$west_left - [$core xMin]}]] [microns [expr {$east_left - $west_right}]] $spares]
 }
 
 # ----------------------------------------------------------------------------
@@ -504,8 +511,18 @@ rule chains {
     set scan_flops {}
     set plain_flops {}
     set exempt 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
         if {![is_flop $inst]} continue
+
+        # Spare flops are tied off and stay off the chains.
+        if {[string match spare_* [$inst getName]]} {
+            if {[$inst findITerm SCD] ne "NULL"} {
+                fail chains "[$inst getName] is a scan flop, though spares stay off the chains"
+            }
+            incr spare_flops
+            continue
+        }
         set is_exempt 0
         foreach pattern $scan_exempt {
             if {[string match $pattern [$inst getName]]} { set is_exempt 1 }
@@ -610,7 +627,7 @@ rule chains {
     if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 2} {
         fail chains "clk chains are uneven: $core_lengths"
     }
-    pass chains "lengths $lengths, [llength $first_stages] synchronizer first stages, $exempt flops off the chains"
+    pass chains "lengths $lengths, [llength $first_stages] synchronizer first stages, $exempt flops off the chains, $spare_flops spare flops aside"
 }
 
 # ----------------------------------------------------------------------------
