@@ -58,6 +58,15 @@ from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into its two-stage reset synchronizer"
 
+# With scan_en free in shift, capture cycles take the functional inputs,
+# which that mode bounds by a maximum delay alone.
+[[crossing]]
+scheme = "static"
+from   = ["pan_valid", "pan_data", "pan_eol", "pan_eos", "ms_valid", "ms_data", "out_ready",
+          "paddr", "psel", "penable", "pwrite", "pwdata", "pstrb"]
+modes  = ["shift"]
+reason = "in scan test the tester sets the functional inputs with each pattern and holds them through the capture cycle; their paths are bounded to 10 ns in shift"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.snapshot_cross_request", "u_regs.event_cross_request", "u_regs.reset_cross_request"]
