@@ -8,6 +8,7 @@ SIGNOFF_DIR    := build/signoff
 include flow.mk
 include backend.mk
 include checks.mk
+include eco_metal.mk
 include spares.mk
 
 .PHONY: all ci function model-check signoff
