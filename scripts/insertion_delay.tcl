@@ -149,16 +149,23 @@ foreach clock {clk pclk} {
     }
 }
 
-# Every register of the block must hang on one of the two clock trees.
+# Every register of the block must hang on one of the two clock trees. Spare
+# flops have their clock tied low and are counted on their own.
 set registers 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[is_flop $inst]} { incr registers }
+    if {![is_flop $inst]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        incr registers
+    }
 }
 if {$registers != $reached} {
     incr failures
     puts "FAIL  insertion coverage: $reached of $registers registers reached from clk and pclk"
 } else {
-    puts "pass  insertion coverage: all $registers registers reached from clk and pclk"
+    puts "pass  insertion coverage: all $registers registers reached from clk and pclk, $spare_flops spare flops aside"
 }
 
 if {$failures} {
