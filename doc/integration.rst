@@ -413,7 +413,7 @@ their functional enables, and every flop takes its functional input.
 --------------------
 
 scan_en reaches the SE pin of every scan flop (8,635), the test enable of
-every clock gate (210) and the SRAM disable, through a buffer tree inside
+every clock gate (213 in release 2.1) and the SRAM disable, through a buffer tree inside
 the block. In shift it is a synchronous input of both clocks, so shift,
 capture and every change of scan_en between them are timed at 40 ns. The
 top drives it from a pad or from a register of its test controller, on the
@@ -444,38 +444,41 @@ func models have no arc on scan_en, since it is held low there.
 -----------------------------------
 
 The table gives the figures of ``make scan-enable`` on the layout of
-release 2.0 (run record timing-02), with the finish parasitics at each
-corner, in ns. Insertion delays count from the port, late to the farthest
+release 2.1 (run release-2.1), with the finish parasitics at each corner,
+in ns, and those of release 2.0's layout beside them (run record
+timing-02). Insertion delays count from the port, late to the farthest
 load and early to the nearest. Slews are held to the library's limit of
 2.507 ns at both corners.
 
-=============================================  ============  ============
-Figure                                         Slow          Fast
-=============================================  ============  ============
-scan_en setup at flop SE pins                  +9.648        +15.987
-scan_en hold at flop SE pins                   +0.563        +0.180
-scan_en setup at clock gate test enables       +10.163       +16.188
-scan_en hold at clock gate test enables        +1.547        +0.561
-Insertion delay to the farthest load           8.039         3.040
-Insertion delay to the nearest load            0.528         0.197
-Worst slew on the scan_en tree                 0.988         0.337
-Slew at the farthest load                      0.093         0.110
-Capture setup at flop D pins                   +7.440        +8.950
-Capture hold at flop D pins                    +0.187        +0.051
-Capture setup at clock gate enables            +7.437        +8.995
-Capture hold at clock gate enables             +1.058        +0.386
-Capture setup at SRAM inputs                   +12.188       +17.139
-Capture hold at SRAM inputs                    +0.404        +0.178
-=============================================  ============  ============
+=============================================  ==========  ==========  ==========  ==========
+Figure                                         2.1 slow    2.1 fast    2.0 slow    2.0 fast
+=============================================  ==========  ==========  ==========  ==========
+scan_en setup at flop SE pins                  +6.044      +14.687     +9.648      +15.987
+scan_en hold at flop SE pins                   +1.243      +0.416      +0.563      +0.180
+scan_en setup at clock gate test enables       +6.276      +14.780     +10.163     +16.188
+scan_en hold at clock gate test enables        +2.148      +0.778      +1.547      +0.561
+Insertion delay to the farthest load           11.856      4.392       8.039       3.040
+Insertion delay to the nearest load            1.164       0.436       0.528       0.197
+Worst slew on the scan_en tree                 1.173       0.542       0.988       0.337
+Slew at the farthest load                      0.092       0.042       0.093       0.110
+Capture setup at flop D pins                   +6.938      +8.777      +7.440      +8.950
+Capture hold at flop D pins                    +0.222      +0.065      +0.187      +0.051
+Capture setup at clock gate enables            +7.729      +9.029      +7.437      +8.995
+Capture hold at clock gate enables             +1.025      +0.378      +1.058      +0.386
+Capture setup at SRAM inputs                   +10.553     +16.419     +12.188     +17.139
+Capture hold at SRAM inputs                    +0.380      +0.145      +0.404      +0.178
+=============================================  ==========  ==========  ==========  ==========
 
 clk and pclk are asynchronous, so the delay that counts from one clock is
 held only to a bound of one shift period at the registers of the other.
-The worst setup of scan_en falls there, on a pclk flop. Under their own
-clock the SE pins and test enables keep at least +11.029 ns at slow. The
-tree is a long chain of small buffers, so the farthest load sees 8 ns at
-slow, and the 20 ns budget still leaves the margin above. The setup of
-capture is set by the 10 ns bound of the functional inputs (section 13),
-and its hold falls on the APB reset synchronizer and the SRAM data inputs.
+The worst setup of scan_en falls there, on a pclk flop of u_regs. The tree
+that design repair builds for scan_en is a chain of 1,667 small buffers
+and inverters, so the farthest load sees 11.9 ns at slow in release 2.1,
+and the 20 ns budget still leaves the margin above. The setup of capture
+is set by the 10 ns bound of the functional inputs (section 13), and its
+hold falls on the APB reset synchronizer and the SRAM data inputs. In
+capture the functional inputs are taken as set by the tester with each
+pattern and held through the capture cycle.
 
 13. Scan chains
 ===============
@@ -621,3 +624,70 @@ and its parasitics of the file's corner. It holds the worst setup and hold
 slack of every port group and of the paths between registers to that run's
 within 1 ps, and stops on a file written for the other corner. On route-04
 every group of all four files agreed within 0.005 ps (run record views-03).
+
+15. Spare cells and metal revisions
+===================================
+
+The layout leaves spare cells for fixes after tape-out that change metal
+and vias alone. They stand in 83 groups spread through the logic, with 830
+spare cells and 249 tie cells in all, 1.3% of the block's standard cells
+(fill and decaps aside). Each group holds the cells that the table lists.
+The functions are those that synthesis used most, so that a late fix of
+this design finds its gates nearby: the two-input gates and the inverter,
+the AND-OR and OR-AND forms that make up most of the logic, an exclusive
+NOR for the arithmetic, a buffer of medium drive for a long net, and two
+flops of the reset type that synthesis maps. The library's multiplexer is
+left out, because synthesis never chose it.
+
+==============  ================  =====  ==========================
+Function        Cell              Count  Instance name
+==============  ================  =====  ==========================
+nand2           sg13g2_nand2_1    1      spare_gNN_nand2_0
+nor2            sg13g2_nor2_1     1      spare_gNN_nor2_0
+inv             sg13g2_inv_1      1      spare_gNN_inv_0
+a22oi           sg13g2_a22oi_1    1      spare_gNN_a22oi_0
+a21oi           sg13g2_a21oi_1    1      spare_gNN_a21oi_0
+o21ai           sg13g2_o21ai_1    1      spare_gNN_o21ai_0
+xnor2           sg13g2_xnor2_1    1      spare_gNN_xnor2_0
+buf             sg13g2_buf_4      1      spare_gNN_buf_0
+dfrbpq          sg13g2_dfrbpq_1   2      spare_gNN_dfrbpq_0 and _1
+tie             sg13g2_tielo      3      spare_gNN_tielo_0 to _2
+==============  ================  =====  ==========================
+
+NN is the group's number, 00 to 82. Every input of a group is tied low
+through one of the group's tie cells, at most eight inputs on one, and
+never straight to a rail, so a metal change can take any input. Every
+output is open. The flops' clock and reset pins are tied low too, so they
+stay cleared and never toggle, and they are on no scan chain: the 166
+spare flops are the only flops of the block outside the chains besides the
+four of the reset synchronizers. The groups are placed and fixed after
+global placement and before legalization, so the logic is legalized around
+them, and they are held against every later repair, clock gate merge and
+hold fix. The tree and repairs add no cell to a group, and no spare moves
+after placement.
+
+Groups stand on a hexagonal grid that puts every point of the rows within
+170 um of a group, the channels between the SRAMs and the east column
+included, with more groups where the register unit, the sequencer and the
+reset synchronizers lie (within 120 um there). ``make spare-check`` holds
+the finished layout to the rule that no logic cell lies farther than 200 um
+from a spare of each function. It also checks the ties, the open outputs,
+the fixed placement and the revision cells below. On release 2.1 the
+farthest logic cell lies 184.4 um from its nearest spare, and no cell of
+the dense units lies farther than 139.3 um.
+
+The netlist, DEF and GDS of the views carry the spares. The abstract does
+not change, and the Liberty models see no spare, because none is on a
+timed path.
+
+15.1 Revision field
+-------------------
+
+ID.REVISION (interface specification, section 4.2) comes from one tie cell
+for each bit, u_regs.u_revision.g_bit[N].u_tie, whose net feeds the ID read
+multiplexer. Synthesis keeps each cell and its net, and the layout holds
+them against repair. Beside each stands a tie cell of the other value with
+its output open, spare_revision_bNN_tiehi or spare_revision_bNN_tielo. A
+metal change of bit N moves the bit's net from the output of its own tie
+cell to that of its partner, and nothing else. Release 2.1 reads 0x0001:
+bit 0 comes from a tiehi cell and bits 1 to 15 from tielo cells.

@@ -188,7 +188,8 @@ The table lists the registers.
 ======  ==================  ======  ============  ==================================================
 Offset  Name                Access  Reset         Function
 ======  ==================  ======  ============  ==================================================
-0x000   ID                  RO      0x5053_0001   block identifier
+0x000   ID                  RO      0x5053_0001   bits 31 to 16 BLOCK_CODE (0x5053), bits 15 to 0
+                                                  REVISION (0x0001)
 0x004   CTRL                WO      0x0000_0000   bit 0 COMMIT: copy the shadow set to the
                                                   committed set; reads return 0
 0x008   STATUS              RO      0x0000_0000   bit 0 CORE_IN_RESET, bit 1 BUSY (a stripe is
@@ -203,6 +204,13 @@ Offset  Name                Access  Reset         Function
 0x024   STRIPE_COUNT        RO      0x0000_0000   bits 15 to 0, stripes completed, wraps
 0x028   ERROR_COUNT         RO      0x0000_0000   bits 15 to 0, marker errors, saturates at 65,535
 ======  ==================  ======  ============  ==================================================
+
+ID.BLOCK_CODE names the block and never changes. ID.REVISION counts metal
+revisions of the layout. Each of its bits comes from a tie cell of its own
+with a tie cell of the other value beside it, so that a metal-only change
+can give any revision without a base-layer respin (integration notes,
+section 15). Software identifies the block by BLOCK_CODE and treats
+REVISION as a number that only grows.
 
 irq is high while any bit of IRQ_STATUS is set together with its bit of
 IRQ_ENABLE, in the same pclk cycle. Reads of the shadow registers return the

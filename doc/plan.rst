@@ -967,3 +967,18 @@ extraction now sets by corner with the fill at slow (run record grade-02).
 The freeze therefore stands for the grade too, and the locked testbench,
 the equivalence proofs and every unit and bench check run on the RTL of
 release 1.4.
+
+Release 2.1 lifts the freeze for one purpose: the ID register's revision
+field becomes metal-programmable, so that a fix after tape-out can be
+shipped as a metal-only change and still be told apart in software. ID
+keeps its reset value 0x5053_0001. Its upper half is the constant
+BLOCK_CODE, and its lower half REVISION now comes from u_regs.u_revision,
+which holds one kit tie cell for each bit (the value is the compile-time
+define PANSHARP_REVISION, 16'h0001 by default). Synthesis keeps each tie
+cell and its net, so that the constant never passes into the read
+multiplexer, and the layout places a tie cell of the other value beside
+each (integration notes, section 15). No register, state or path of any
+other unit changes. The sign-off function checks ran again on the changed
+RTL: the locked testbench passes unchanged, line and branch coverage are
+99.84% and 99.84%, and 96.7% of the mutants (90.0% of the control mutants)
+are caught, with the three known survivors of earlier releases.
