@@ -224,7 +224,149 @@ about 0.1 ns. Spare cells that are registers add clock sinks
 to the tree. ``make insertion-delay`` holds the limit with the fill on every
 build, so a tree past it fails the build rather than the release.
 
-5. Not checked
+5. Release 2.1
+==============
+
+The trace was repeated on the route database of release 2.1, which adds 83
+spare cell groups and carries the extraction rules' layer resistance (commit
+cce92aa). The inputs were copies of the release build's 6_route and 5_cts
+databases and the parasitics of 6_route, and the flow scripts and
+constraints were those of commit 9a27e20, unchanged for the route stage
+since cce92aa. Every session ran on 4 threads.
+``scripts/estimate_trace.tcl`` gives the stage's estimate after repair again
+exactly (-0.523 ns, TNS -14.379 ns, 58 failing endpoints) and the extraction
+with the fill factor at slow (+0.512 ns), so the estimate reads 1.035 ns
+below the extraction at the worst endpoint. The route log's -0.600 ns before
+repair is the first global route of the netlist before repair, which has no
+extraction of its own. Its worst path (u_pyr2.horizontal_inner[28], 40
+stages) passes no net over 300 fF, and it was not traced further.
+
+The table sets the two releases side by side, with setup at slow and the
+wire figures as the estimate against the extraction. Matched nets are those
+of 100 um and more whose global route is within 10% of the routed length.
+
+=======================================================  ==================  ==================
+Figure                                                   Release 2.0         Release 2.1
+=======================================================  ==================  ==================
+worst slack, global-route estimate                       -0.659 ns           -0.523 ns
+worst slack, routed extraction                           -0.079 ns           +0.512 ns
+signal nets whose global route is a detour               32                  26
+worst slack of the estimate, detoured nets extracted     -0.309 ns           +0.476 ns
+wire resistance, all nets                                20.7 / 12.0 Mohm    15.8 / 12.2 Mohm
+resistance ratio of matched nets (quartiles)             1.42, 1.57, 1.86    0.95, 1.07, 1.18
+wire capacitance, all nets                               885 / 706 pF        897 / 725 pF
+wire capacitance, clock nets                             47.3 / 31.7 pF      46.9 / 31.8 pF
+=======================================================  ==================  ==================
+
+Detours. Two nets carry almost the whole gap. All 30 worst clk paths of the
+estimate run from u_seq.last_line[0] to u_regr's exp_data and exp_address
+registers and a clock gate, and pass net _2356_, which _3024_
+(sg13g2_nor2_2) drives from x 770, y 1022 um, just north of u_ring1, to
+remap16713 at y 610 um, just south of u_hist. The estimate reads these paths
+a mean 1.888 ns below the extraction, 1.065 ns of it on that one stage. Its
+global route runs 2,009 um, out through the west channel (to x 36 um) and
+back, where the router drew 662 um through the spine. The estimate gives it
+366 fF and 1.31 kohm against the extraction's 153 fF and 1.02 kohm. The
+lines below are from the estimate and the extraction of the worst path.
+
+.. code-block:: text
+
+   estimate     3   374.362    2.398    2.066    5.691 ^ _3024_/Y (sg13g2_nor2_2)
+                               2.419    0.194    5.885 ^ remap16713/A2 (sg13g2_a21oi_1)
+   extraction   3   161.681    1.087    1.117    4.520 ^ _3024_/Y (sg13g2_nor2_2)
+                               1.095    0.078    4.598 ^ remap16713/A2 (sg13g2_a21oi_1)
+
+With _2356_ extracted, the estimate's worst endpoint is u_in.ms_count[2]
+(+0.012 ns, +1.138 ns extracted), behind net _1839_. Its driver, _2491_
+(sg13g2_inv_1) at x 799, y 1026 um, has loads north of it and one in the
+spine beside u_ring1 (rebuffer14727, x 859, y 883 um). Its global route runs
+1,958 um round the west channel against the router's 360 um, and the stage
+takes 1.628 ns at 258 fF instead of 0.940 ns at 96 fF.
+
+Of the 26 detoured signal nets, 12 lie at the east end of the west column
+and in the spine (x 648 to 893 um, y 569 to 1109 um) and cross or enter the
+SRAM rows of u_ring1 and u_hist, with global routes of 259 to 2,009 um
+against 130 to 987 um routed. The other 14 are local detours of 166 to 432
+um against 63 to 233 um, spread over the block, and extracting them moves
+neither the worst nor the total negative slack. One clock net
+(clknet_0_u_inj__00062_, 288 against 186 um) also passes the criterion. The
+global router's tightest area is again the spine mouth, 820.8 to 849.6 um by
+864.0 to 892.8 um at 121% of what detailed routing can fill, one gcell south
+of release 2.0's.
+
+Both nets took their shape in repair. The first global route of 5_cts,
+repeated on its own, gives -0.600 ns and TNS -16.819 ns as the log does.
+There _2356_ is a 43 um net, and a buffer on it (rebuffer11697, 121 fF)
+drives the branch across the SRAM rows to y 610 um, while _1839_ runs 785 um
+to two loads of u_regr at y 603 um. Repair removed the buffer and rebuilt
+the logic at the far end, and it put rebuffer14727 in the spine to drive
+_1839_'s two far loads. The incremental route at the end of the repair
+session then led both new branches round the west channel. Repair's last row
+reads +0.505 ns before that route, and nothing in the flow times the
+estimate after it but the log line.
+
+The extraction of each class of nets was put in place of its estimate, as in
+section 2. The table gives the estimate's worst slack, total negative slack
+and failing endpoints (setup at slow) with each swap.
+
+======================================================  ========  ========  =======
+Estimate of release 2.1, with the extraction of         WNS (ns)  TNS (ns)  Failing
+======================================================  ========  ========  =======
+no net (the flow's estimate)                            -0.523    -14.379   58
+net _2356_ alone                                        +0.012    0.000     0
+nets _2356_ and _1839_                                  +0.476    0.000     0
+26 signal nets whose global route is a detour           +0.476    0.000     0
+50,538 signal nets routed under 50 um                   -0.312    -6.104    44
+2,557 clock nets                                        -0.411    -8.449    50
+16,655 other signal nets                                -0.276    -1.782    19
+detoured and short nets                                 +0.542    0.000     0
+all but the detoured nets                               +0.047    0.000     0
+every net (the extraction)                              +0.512    0.000     0
+======================================================  ========  ========  =======
+
+Wire resistance. The fix shows. Over all nets the estimate's resistance is
+1.30 times the extraction's instead of 1.73, and on matched nets its median
+ratio is 1.07 instead of 1.57. By routed length the ratio now runs from 1.39
+on nets under 10 um to 0.82 on nets of 1.6 mm and more, and follows the
+global route's extra length (2.0 times the routed length under 10 um, 1.05
+over 1.6 mm). The detoured nets are now slow for their capacitance alone
+(_2356_ carries 3.0 times the routed length but 1.29 times the resistance),
+and with them extracted the estimate comes within 36 ps of the extraction,
+where release 2.0 stayed 0.23 ns below.
+
+What is left. The 36 ps at the worst endpoint hides a spread pessimism that
+lies on other paths. With the detours extracted, the estimate's worst
+endpoint is u_pyr2.horizontal_inner[29] (+0.476 ns, +1.136 ns extracted),
+and its 30 worst clk paths read a mean 0.645 ns below the extraction, in
+cells (0.625 ns) spread over many stages of 0.17 ns or less. Nets under 50
+um still carry 1.5 to 2.6 times the extracted capacitance, as in section 2,
+and the clock nets 46.9 against 31.8 pF. Extracting the short nets with the
+detours takes the estimate 30 ps above the extraction (+0.542 ns). On the
+extraction's own 30 worst paths, which end at the data_out registers of
+u_ring1, u_win, u_exp0 and u_exp1 and at two ring addresses of u_seq, and
+pass no detour, the estimate reads a mean 18 ps above the extraction (-0.105
+to +0.100 ns), and the worst endpoint, u_ring1.data_out[55] at +0.512 ns,
+reads +0.575 ns.
+
+Further fix. Two routes were tried on the estimate only with
+``TRACE_VARIANT``, each after every wire was removed. A full global route of
+the repaired netlist with the flow's settings gave -0.112 ns (TNS -0.251 ns,
+4 failing). There _2356_ runs 756 um and _1839_ 324 um, but the route has 69
+detoured nets of its own, among them the net of rebuffer11636/X (2,117
+against 669 um, on 17 of its 30 worst paths). On release 2.0 the same route moved the other
+way (-0.809 ns). A route without capacity limits (``global_route
+-infinite_cap``) gave +0.138 ns with no detour, but it takes nets of 800 um
+and more to 0.70 to 0.83 of their routed length and reads 1.24 times the
+extracted capacitance at the median on nets whose length it matches, so it
+forecasts no better. No further flow fix is justified by these figures. The
+resistance fix has taken effect, and the remaining gap comes from two
+branches that repair made and that the last incremental route detoured after
+the last repair. No step times them again, the router did not follow them,
+and the routed worst slack lies on paths where the estimate and the
+extraction agree. The route log's figure after repair reads about 1 ns low
+on this layout and does not forecast the extraction.
+
+6. Not checked
 ==============
 
 The resistance fix was measured on the estimate at global route only. Its
@@ -235,3 +377,12 @@ halos and pin keep-outs). The trees were compared on the finish
 parasitics without fill, and the spare cells' effect on the tree was not
 built or timed. Grade-01's databases were deleted, so its tree could not be
 set beside these two.
+
+On release 2.1, the gap of the estimate before repair (-0.600 ns) was not
+measured, because that netlist was never routed and extracted. Why the
+incremental route at the end of repair detours the two branches where a full
+route of the same netlist does not was not traced, nor whether repair saw
+their global routes while it ran. The routes of section 5 were tried on the
+estimate only, and the repair margin at global route (0.4 ns), which the
+estimate's agreement on the extraction's worst paths bears on, was not
+changed or rebuilt.
