@@ -630,7 +630,7 @@ every group of all four files agreed within 0.005 ps (run record views-03).
 
 The layout leaves spare cells for fixes after tape-out that change metal
 and vias alone. They stand in 83 groups spread through the logic, with 830
-spare cells and 249 tie cells in all, 1.3% of the block's standard cells
+spare cells and 249 tie cells in all. The spares are 1.18% of the block's 70,158 standard cells
 (fill and decaps aside). Each group holds the cells that the table lists.
 The functions are those that synthesis used most, so that a late fix of
 this design finds its gates nearby: the two-input gates and the inverter,

@@ -41,8 +41,8 @@ Target                      Result
                             frozen,drc,lvs,rtl,equiv,timing
 ==========================  ==========================================================
 
-The trial ran on the first release 2.1 layout with revision and spare cells
-(final DEF sha256 f42c332da2e2), copied to a folder of its own, with `make eco-trial
+The trial ran on a copy of the release 2.1 layout, whose final DEF equals
+the release build's (SHA-256 f42c332da2e2...), in a folder of its own, with `make eco-trial
 FLOW_THREADS=4` and `make eco-trial-signoff`. Before that layout existed,
 the same targets ran on a copy of release 2.0 with a stand-in change
 (section 6).
@@ -281,7 +281,7 @@ open:
 The groups of the main run were not run again with the row in place, so
 no single run gives the trial's verdict with it.
 
-The trial ran on the first release 2.1 candidate layout and is not
+The trial ran on a copy of the release 2.1 layout and is not
 released. Its configuration names the multiplexer gates _2633_ and _2666_
 by the names of that layout's netlist, so a later release layout may need
 other names there.

@@ -40,6 +40,8 @@ grade-02             27ba06e   finish      +0.581     0          +0.051    0    
 release-2.0          8acb46e   sign-off    +0.581     0          +0.051    0         0      1.133 mm2
 trace-01             8acb46e   route       -0.659     -16.118    +0.054    0         -      -
 timing-02            54a0d2b   sign-off    +0.582     0          +0.051    -         -      -
+spare-01             cce92aa   finish      +0.540     0          +0.035    0         n/r    n/r
+release-2.1          e9b9b6d   sign-off    +0.540     0          +0.035    0         0      1.149 mm2
 eco-02               db90335   sign-off    +0.540     0          +0.035    -         0      n/r
 ===================  ========  ==========  =========  =========  ========  ========  =====  ===========
 
@@ -104,10 +106,15 @@ and changes no layout (run record timing-02). Its figures are sign-off's
 timing check of that layout, func at slow and hold at fast, which failed
 only on the budget of scan_en that the locked limits lack.
 
+spare-01 adds the spare cells and the revision partners and takes the
+estimates' wire resistance from the extraction rules (run record
+spare-01). release-2.1 is the clean rebuild of it at commit e9b9b6d, whose
+final DEF equals spare-01's byte for byte (SHA-256 f42c332d...).
+
 eco-02 is the trial of a metal-only change of the ID revision from 0x0001
-to 0x0002 on the first release 2.1 candidate layout, and is not released
+to 0x0002 on a copy of the release 2.1 layout, and is not released
 (run record eco-02). Its figures are the flow's after the change, equal to
-the candidate's, and its DRC figure is sign-off's. It reroutes the two
+the release's, and its DRC figure is sign-off's. It reroutes the two
 revision nets incrementally, with one neighbour that the router moved, so
 it has no overflow figure.
 
@@ -119,7 +126,7 @@ views-03-handoff-sdc.rst, route-05-fill.rst, eco-01-stripe-done.rst,
 power-01-analysis.rst, power-02-recovery.rst, timing-01-endpoints.rst,
 views-04-fill.rst, grade-01-trial.rst, grade-02-closure.rst,
 trace-01-estimate-and-tree.rst, timing-02-scan-enable.rst,
-eco-02-metal-revision.rst.
+spare-01-spares-and-revision.rst, eco-02-metal-revision.rst.
 
 power-01 analyses the power of release 1.2 from its sign-off run and the
 workload run of the bench, and changes no layout, so it has no row in the
