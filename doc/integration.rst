@@ -691,3 +691,29 @@ its output open, spare_revision_bNN_tiehi or spare_revision_bNN_tielo. A
 metal change of bit N moves the bit's net from the output of its own tie
 cell to that of its partner, and nothing else. Release 2.1 reads 0x0001:
 bit 0 comes from a tiehi cell and bits 1 to 15 from tielo cells.
+
+15.2 Metal-only changes
+-----------------------
+
+A metal-only change is a scripted stage on the finished release layout
+(``make eco-trial``, eco_metal.mk). It reads a change list of net moves
+(``net NET INSTANCE/PIN``) or the revision to reach (``revision 16'h0002``,
+from which it works out the bits to move), reconnects those pins in the
+release database, reroutes only the touched nets on the release's cells
+and fill, streams and fills the GDS again, and writes the netlist, DEF, GDS
+and abstract in a folder of its own (ECO_DIR). The release folder is only
+read. ``make eco-compare-base`` then holds every layer but Metal1 to
+TopMetal2 and their vias, fill included, equal by XOR, and ``make
+eco-compare-abstract`` holds the abstract equal byte for byte. The change is
+judged by sign-off in a configuration of its own with a [frozen] table that
+keeps the base layers, placement, pins and outline of the release
+(signoff/pansharp_eco02.toml, with the RTL of the new revision in its own
+design description). A fix that uses spare gates names them in the change
+list and in the configuration's exceptions in the same way.
+
+The trial of revision 0x0002 on the release 2.1 layout moved the nets of
+bits 0 and 1, rerouted 3 nets, added, moved or resized no cell, kept every
+base layer equal and left the timing unchanged (run record eco-02). Each
+revision net runs about 880 um, from the revision cells in the east column
+to the ID read multiplexer in band A west, so any revision change reroutes
+nets across half the block.
