@@ -712,8 +712,10 @@ design description). A fix that uses spare gates names them in the change
 list and in the configuration's exceptions in the same way.
 
 The trial of revision 0x0002 on the release 2.1 layout moved the nets of
-bits 0 and 1, rerouted 3 nets, added, moved or resized no cell, kept every
-base layer equal and left the timing unchanged (run record eco-02). Each
+bits 0 and 1 and rerouted 3 nets. Every instance kept its name, master and
+place, though sign-off's frozen check counts the two moves as two cells
+added and two removed. Every base layer stayed equal and the timing did
+not change (run record eco-02). Each
 revision net runs about 880 um, from the revision cells in the east column
 to the ID read multiplexer in band A west, so any revision change reroutes
 nets across half the block.
