@@ -16,9 +16,11 @@ full, so five engines at 115 MHz keep pace with the 400 Mpixel/s pan focal
 plane with margin for the overlap and the stripe gaps. Release 2.0 is the
 125 MHz grade of the same block, in the same slot: it meets 8.00 ns, so an
 engine returns 8.7% more pixels at that clock, and it meets 115 MHz as
-well.
+well. Release 2.1 is release 2.0 with spare cells and a metal-programmable
+revision (section 15), the tape-out candidate of the grade, with the same
+outline, pins, function and latency.
 
-A top that runs the engines at 115 MHz may take either release. Release
+A top that runs the engines at 115 MHz may take any of these releases. Release
 1.4 is the one built and signed off at 8.70 ns, and it draws less power
 there: 51.81 mW on the workload run at typical, against about 53.8 mW for
 release 2.0 at the same clock (an estimate with sign-off's timer, section
@@ -171,31 +173,33 @@ wide at a 30.24 um pitch, which also feed the SRAMs through their Metal4
 supply pins. VDDARRAY of every SRAM is tied to VDD, and there is no other
 supply or power domain.
 
-The table gives the supply figures of release 2.0 from its sign-off report
-(run release-2.0, at 8.00 ns), with release 1.4's (run release-1.4, at
-8.70 ns) beside them. Both are the workload run at typical (1.20 V, 25 C),
+The table gives the supply figures of releases 2.1 and 2.0 from their
+sign-off reports (runs release-2.1 and release-2.0, at 8.00 ns), with
+release 1.4's (run release-1.4, at 8.70 ns) beside them. All are the
+workload run at typical (1.20 V, 25 C),
 and energy per output pixel is the power over the pixel rate, one pixel a
 cycle.
 
-===========================================  ==========================  ==========================
-Figure                                       Release 2.0, 125 MHz        Release 1.4, 115 MHz
-===========================================  ==========================  ==========================
-Power, workload run                          58.52 mW, 9.46 mW of it in  51.81 mW, 7.46 mW of it in
-                                             the clock network           the clock network
-Energy per output pixel                      0.468 nJ                    0.4505 nJ
-Static IR drop at that power                 VDD 0.061%, VSS 0.044%      VDD 0.040%, VSS 0.037%
-===========================================  ==========================  ==========================
+===============================  ======================  ======================  ======================
+Figure                           Release 2.1, 125 MHz    Release 2.0, 125 MHz    Release 1.4, 115 MHz
+===============================  ======================  ======================  ======================
+Power, workload run              58.64 mW                58.52 mW                51.81 mW
+Of it in the clock network       9.50 mW                 9.46 mW                 7.46 mW
+Energy per output pixel          0.469 nJ                0.468 nJ                0.4505 nJ
+Static IR drop, VDD              0.064%                  0.061%                  0.040%
+Static IR drop, VSS              0.071%                  0.044%                  0.037%
+===============================  ======================  ======================  ======================
 
 A top that runs release 2.0 at 115 MHz draws about 53.8 mW on the same
 workload: ``make power-estimate STAGE=8_finish POWER_TIMER=openroad
 POWER_PERIOD=8.7`` prices the final layout with sign-off's timer at that
 clock and gives 53.77 mW, and the same estimate at 8.00 ns reads 0.52 mW
 below sign-off's figure (run record grade-02). No sign-off run judges that
-figure.
+figure, and no such estimate was made for release 2.1.
 
 The power tool prices the SRAMs' accesses below their Liberty energies by
 about 14 mW at 115 MHz (releases 1.2 to 1.4, run record power-01, section
-4). The shortfall was not measured again for release 2.0. It follows the
+4). The shortfall was not measured again for releases 2.0 and 2.1. It follows the
 access rate, so about 15 mW at 125 MHz, and a top's power budget should
 add it to these figures.
 
@@ -515,12 +519,14 @@ build/flow/views, running the flow first where its results are missing, and
 ``make gds`` the GDS alone. The views of an earlier release are built by
 ``make signoff`` in a clean clone checked out at that release's commit,
 which the table gives. A clone carries no tags, so the commits are named
-here, and the tags v1.0 to v1.4 name the same commits where a repository
+here, and the tags v1.0 to v2.1 name the same commits where a repository
 has them.
 
 =======  ==========================================  ============================
 Release  Commit to check out                         Views folder
 =======  ==========================================  ============================
+2.1      e9b9b6d                                     build/flow/views
+2.0      8acb46e                                     build/flow/views
 1.4      d9c998d                                     build/flow/views
 1.3      48d9b0a (figures recorded at 7fe12e7)       build/flow/views
 1.2      a135fae                                     build/eco/views
@@ -529,8 +535,9 @@ Release  Commit to check out                         Views folder
 =======  ==========================================  ============================
 
 The views of releases 1.0 to 1.3 carry no fill in their SPEF and models.
-Release 1.4's carry the fill and are timed at 8.70 ns. The table below
-lists the views of release 2.0, built alike, one file to a row, with the extraction and the
+Release 1.4's carry the fill and are timed at 8.70 ns, and those of
+releases 2.0 and 2.1 at 8.00 ns. The table below lists the views of release
+2.1, built alike, one file to a row, with the extraction and the
 cell library revision that each rests on. Sign-off reads revision 0.1.3 of
 the kit's cell library, the copy in the flow platform. The kit's own
 revision is 0.1.4.
@@ -578,17 +585,18 @@ extraction, which skips the fill.
 A top that times the block with revision 0.1.3 reads the models without a
 revision in their names, and one that reads 0.1.4 reads the _cells0p1p4
 set, each with the SPEF of the same corner for flat timing. The two sets
-must not be mixed. With the fill the block keeps, at slow and fast:
+must not be mixed. With the fill release 2.1 keeps, at slow and fast (run release-2.1):
 
 ==================  ============  ============  ============  ============
 Cell library        Setup, slow   Setup, fast   Hold, slow    Hold, fast
 ==================  ============  ============  ============  ============
-0.1.3 (sign-off)    +0.299        +1.445        +0.190        +0.052
-0.1.4 (kit)         +0.083        +1.436        +0.186        +0.050
+0.1.3 (sign-off)    +0.498        +1.274        +0.223        +0.022
+0.1.4 (kit)         +0.473        +1.256        +0.221        -0.005
 ==================  ============  ============  ============  ============
 
 Slack is in ns, in mode func at 8.00 ns, from ``make fill-timing`` on run
-grade-02, whose final DEF is release 2.0's. Release 1.4 kept +0.442 and
+release-2.1. Release 2.0 kept +0.299 and +0.052 ns with 0.1.3, and +0.083
+and +0.050 ns with 0.1.4 (run grade-02). Release 1.4 kept +0.442 and
 +0.217 ns of setup at slow at 8.70 ns (run record views-04).
 ``make check-abstract`` holds the abstract to the die size, pin edges and
 layers, supply pins and blockages, and ``make compare-views`` times each of
