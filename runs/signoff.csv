@@ -1,18 +1,18 @@
 name,figure,value
 pansharp,bench_output_pixels_per_cycle,1
-pansharp,cell_area_um2,1.13288e+06
+pansharp,cell_area_um2,1.14871e+06
 pansharp,core_area_um2,4.14602e+06
 pansharp,die_area_um2,4.23734e+06
-pansharp,excepted_endpoints,845
-pansharp,exceptions,15
-pansharp,hold_slack_ns,0.050964
+pansharp,excepted_endpoints,18588
+pansharp,exceptions,14
+pansharp,hold_slack_ns,0.035239
 pansharp,max_delays_ns,60
 pansharp,period_ns,8
-pansharp,power_mw,58.5237
-pansharp,setup_slack_ns,0.582125
-pansharp,synth_cells,57064
-pansharp,timed_endpoints,36572
-pansharp,wire_length_um,3.81999e+06
+pansharp,power_mw,58.6414
+pansharp,setup_slack_ns,0.541254
+pansharp,synth_cells,57065
+pansharp,timed_endpoints,46550
+pansharp,wire_length_um,3.89259e+06
 pansharp-eco,bench_output_pixels_per_cycle,1
 pansharp-eco,cell_area_um2,1.14207e+06
 pansharp-eco,core_area_um2,4.14602e+06
