@@ -278,22 +278,47 @@ open:
    OPEN  sdc          20 of 21 items passed, 318 s
    SIGNOFF PARTIAL pansharp-eco02 (not signed off): 0 passed; open: sdc; ...
 
-The groups of the main run were not run again with the row in place, so
-no single run gives the trial's verdict with it.
+The groups of the main run ran again with the row in place and with the
+goals (frozen, drc, lvs, rtl, equiv, timing, goals; -j 4, 55 minutes
+beside the release run). Every group passed as before, sdc read open, and
+the goals check stopped on the locked limits' two goals, whose figures that
+selection does not measure. A third run took frozen, goals, bench,
+placement and sdc:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 35 s
+   FAIL  bench        0 of 12 items passed, 38 s
+           fail run/test=workload,case=workload: BENCH FAIL: ID reads 0x50530002,
+           expected 0x50530001 (at 354153.1 ns), ...
+   PASS  frozen       9 of 9 items passed, 125 s
+   OPEN  sdc          20 of 21 items passed, 248 s
+   ERROR goals        6 of 7 items passed, 0 s
+           error bench_output_pixels_per_cycle: this run measured no figure ...
+   SIGNOFF FAIL pansharp-eco02 (not signed off): 2 passed; failed: bench, goals; open: sdc
+
+The locked testbench reads ID and expects the release's 0x5053_0001, so on
+the trial's RTL every run of it fails at its ID read, as it must for a
+design of another revision. This also shows that the design description's
+define reaches the RTL that sign-off simulates and compares. With the bench
+failing, the throughput goal has no figure. The die area and the five
+goals of the frozen figures passed. No single run therefore ends the
+trial in SIGNOFF OPEN: its failures are the locked bench's ID and the
+scan_en budget.
 
 The trial ran on a copy of the release 2.1 layout and is not
 released. Its configuration names the multiplexer gates _2633_ and _2666_
 by the names of that layout's netlist, so a later release layout may need
 other names there.
 
-The runs cover only frozen, drc, lvs, rtl, equiv and the timing group. The
-bench, gate simulation, structure, crossings, layout, power, IR drop,
-density deck, goals and record checks were not run on the trial, and the
-goals were compared with the figures by hand. The testbench was not run
-with PANSHARP_REVISION=16'h0002, and no own check (scan shift, reset
-check, insertion delay, fill timing) was run on the trial's layout. rtl
-passed, which a layout still at 0x0001 should fail against this design
-description, but no run showed that failure. The Liberty models, SPEF and
+The runs cover frozen, drc, lvs, rtl, equiv, the timing group, placement,
+the goals and the locked bench. Gate simulation, structure, crossings,
+power, IR drop, the density deck and the record check were not run on the
+trial, and no own check (scan shift, reset check, insertion delay, fill
+timing) was run on the trial's layout. rtl passed, which a layout still at
+0x0001 should fail against this design description; no run showed that
+failure, though the bench's ID failure above shows the define in the
+simulated RTL. The Liberty models, SPEF and
 SDC of the hand-off views were not rewritten: the two nets carry constants
 and no timed path.
 
