@@ -4,7 +4,7 @@ pansharp is the pan-sharpening engine of the Hudson-PSH payload image
 processor: a flat hard macro on IHP SG13G2 that sharpens one 256-column stripe
 of 12-bit pan pixels with the matching four-band MS image, at one four-band
 output pixel per cycle of its clock: 115 MHz in the specification, and
-125 MHz in the speed grade of release 2.0. It low-passes and decimates pan
+125 MHz in the speed grade of releases 2.0 and 2.1. It low-passes and decimates pan
 twice with an MTF-matched 7-tap filter, regresses each MS band on the
 decimated pan over a 5 x 5 window, expands MS, low-pass pan and the statistics
 back to the pan grid, and injects gain times pan detail into each band. Eight
@@ -13,72 +13,76 @@ regression rows and the expansion rows.
 
 ![Layout of pansharp](doc/figures/layout_small.png)
 
-The finished block of release 2.0 (run release-2.0), drawn by `make
-layout-picture` from the final DEF of run grade-02, which equals the
-release build's byte for byte and holds no fill: eight SRAMs in four rows of
-two with their pins facing the two logic bands, the west channel and the
-spine between the columns, the east column with the gain, injection and
-register units, and the Metal5 and TopMetal1 power grid over the whole core.
-Larger pictures of the layout and of the cells by unit are in the
-specification, section 7.1.
+The finished block of release 2.1 (run release-2.1), drawn by `make
+layout-picture` from the release build's final DEF, which holds no fill:
+eight SRAMs in four rows of two with their pins facing the two logic bands,
+the west channel and the spine between the columns, the east column with
+the gain, injection and register units, and the Metal5 and TopMetal1 power
+grid over the whole core. Larger pictures of the layout and of the cells by
+unit, with the spare groups, are in the specification, section 7.1.
 
-Release 2.0 is the current design: the 125 MHz speed grade of release 1.4,
-with its RTL, outline, pins, function, latency and throughput. Its layout
-closes the core clock at 8.00 ns, 0.70 ns inside the specification's
-8.70 ns, so it also meets 115 MHz. The one change is in the layout
-settings: every estimate and every repair extraction sets the wire
-capacitance by corner, the slow corner with the metal fill's measured 9%
-(run records grade-01 and grade-02). The hand-off views carry the fill, as
-in release 1.4, and are rebuilt for the grade. The block's sign-off at
-8.00 ns ends in SIGNOFF PASS, and the density configuration is open on
-TM2.c alone, the TopMetal2 minimum that belongs to the top. Release 1.4
-(commit d9c998d) stays the release built at 8.70 ns, and a top at 115 MHz
-may take either (integration notes, section 1).
+Release 2.1 is the current design and the tape-out candidate of the
+125 MHz grade: release 2.0's block at 8.00 ns with spare cells for
+metal-only fixes and a metal-programmable revision in the ID register. 83
+groups of spare cells (830 cells, eight gate functions and two reset flops in
+each) stand fixed among the logic, and every logic cell lies within 200 um
+of a spare of each function. Each bit of ID.REVISION comes from a tie cell
+with a tie cell of the other value beside it, so a metal change can move
+the revision (integration notes, section 15), and a trial of such a change
+was judged by sign-off with the base layers frozen (run record eco-02).
+scan_en is now free in the shift mode, so the scan enable, shift and
+capture are timed at both corners, and the shift models carry its arcs.
+The layout's estimates take the wire resistance of sign-off's extraction
+rules (run record trace-01). The block's sign-off at 8.00 ns ends in
+SIGNOFF OPEN on one item, the input budget of scan_en, which the locked
+limits do not give (section "Status"); every other check passes. Release
+2.0 (commit 8acb46e) and release 1.4 (commit d9c998d) stay buildable.
 Section "Releases" gives the commits and runs, and section "Status" lists
 what was not checked.
 
 ## Targets and results
 
 The table gives each target of the specification, the grade's own clock
-and the power goal of release 2.0, against the result of run release-2.0,
-the clean build of commit 8acb46e, read from its sign-off reports and from
-the project's own checks. The last column names the run of each figure.
-The run records in runs/ give the history.
+and the release's goals against the result of run release-2.1, the clean
+build of commit e9b9b6d, read from its sign-off reports and from the
+project's own checks. The last column names the run of each figure. The
+run records in runs/ give the history.
 
 | Target | Specification | Result | Measured by | Run |
 |---|---|---|---|---|
 | Core clock, setup at slow (1.08 V, 125 C) with 5% OCV and 0.26 ns uncertainty | 8.70 ns (115 MHz) at most | met by the grade's 8.00 ns; release 1.4 at 8.70 ns: worst slack +0.706 ns | sign-off slack | release-1.4 |
-| Core clock of the grade | 8.00 ns (125 MHz), release 2.0's own target | worst slack +0.582 ns, total negative slack 0; +1.504 ns at fast; the worst path is an SRAM read | sign-off slack and corners | release-2.0 |
-| Setup and hold with the GDS fill, grounded | at least 0 at 8.00 ns | setup +0.299 ns at slow, hold +0.052 ns at fast; with cell library 0.1.4, +0.083 ns and +0.050 ns (reported) | `make fill-timing` | release-2.0 |
-| Hold at fast and slow, 50 ps uncertainty | no violation | worst slack +0.051 ns at fast, +0.187 ns at slow | sign-off slack and corners | release-2.0 |
-| APB clock pclk | 20 ns (50 MHz), asynchronous to clk | met; 8 of 8 crossing items pass | sign-off slack and crossings | release-2.0 |
-| Scan shift mode | 25 MHz on clk and pclk | met; 9 chains shift their patterns through on the final netlist | sign-off slack, `make final-scan-shift` | release-2.0 |
-| Full scan | every flop on a chain | 8,635 of 8,639 flops on 9 chains; the 4 reset synchronizer flops are off the chains (specification section 6) | floorplan check, scan shift | release-2.0 |
-| Clock gating | register banks and SRAMs behind gates | synthesis: 1,444 sg13g2_slgcp_1 gates, 8 of them in the SRAM wrappers; layout: gates that share an enable merged into 210 gates; release 1.4's synthesis had the same gates and 8,349 of 8,639 register bits behind one (not recounted for the grade) | synthesis and final netlists | release-2.0 |
-| Insertion delay at slow, clock pin to every flop and SRAM clock pin | at most 2.7 ns | clk 2.084 ns (0.925 ns at fast), pclk 1.155 ns; with the fill clk 2.282 ns and pclk 1.208 ns; clk tree 8 to 9 levels | `make insertion-delay` | release-2.0 |
-| Input delay on pan and MS | 3.5 ns | met | sign-off slack | release-2.0 |
-| Output delay on the sharpened output | 4.3 ns | met | sign-off slack | release-2.0 |
-| APB input and output delay | 9 ns | met | sign-off slack | release-2.0 |
-| Outline | about 1.6 : 1 at 54% starting utilization | die 2,594.88 x 1,632.96 um (4.237 mm2 against the goal of 4.238), core aspect 1.60, 54.00% at the start of placement, 54.34% after it | floorplan and utilization checks | release-2.0 |
-| Pin sides | pan and MS west, output east, APB, interrupt and clocks north | 231 ports on their edges | floorplan check | release-2.0 |
-| Abstract | outline and pins of release 1.2 | identical: outline, and the 233 pins' names, directions, layers, rectangles and order equal release 1.2's table | `make compare-lef` | release-2.0 |
-| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off routing and grid, floorplan check | release-2.0 |
-| Static IR drop | at most 3% per rail | VDD 0.061%, VSS 0.044% | sign-off ir | release-2.0 |
-| Gain-path latency | fixed, at most 13 cycles, equal in RTL and every netlist | 13 advances; the bench checks the pan-to-output latency exactly on the RTL and in gate simulation of the synthesized and final netlists | bench, sign-off gatesim | release-2.0 |
-| Throughput | one four-band pixel per cycle across a stripe | 1.0000 output pixels per cycle | bench workload run, sign-off goals | release-2.0 |
-| Size | about 33,000 cells (estimate), at most 66,000 | 57,064 cells after synthesis (56,747 in release 1.4) | sign-off size | release-2.0 |
-| DRC and LVS | clean, no waiver | no DRC marker with the kit's main and extra rules; LVS clean with the fill (325,344 instances, 69,808 nets, 233 ports) | sign-off drc and lvs | release-2.0 |
-| Density (kit's rules) | every rule met | all met but TM2.c: TopMetal2 is the top's and holds 0% against a global minimum of 25% (pending in the density configuration) | sign-off drc of signoff/pansharp_density.toml, `make density` | release-2.0 |
-| Power, workload run, typical (1.20 V, 25 C) | release 2.0: at most 59.1 mW at 125 MHz, release 1.4's energy per pixel (0.4505 nJ) plus 5% | 58.52 mW, 9.46 mW of it in the clock network; 0.468 nJ per pixel; about 53.8 mW at 115 MHz (estimate with sign-off's timer, not judged by sign-off) | sign-off power and goals, `make power-estimate POWER_PERIOD=8.7` | release-2.0, grade-02 |
+| Core clock of the grade | 8.00 ns (125 MHz), the grade's own target | worst slack +0.541 ns, total negative slack 0; +1.349 ns at fast; the worst path is an SRAM read (release 2.0: +0.582 ns) | sign-off slack and corners | release-2.1 |
+| Setup and hold with the GDS fill, grounded | at least 0 at 8.00 ns | setup +0.498 ns at slow, hold +0.022 ns at fast; with cell library 0.1.4, +0.473 ns and -0.005 ns (reported) | `make fill-timing` | release-2.1 |
+| Hold at fast and slow, 50 ps uncertainty | no violation | worst slack +0.035 ns at fast, +0.222 ns at slow | sign-off slack and corners | release-2.1 |
+| APB clock pclk | 20 ns (50 MHz), asynchronous to clk | met; 11 of 11 crossing items pass | sign-off slack and crossings | release-2.1 |
+| Scan shift mode | 25 MHz on clk and pclk | met; 9 chains shift their patterns through on the final netlist | sign-off slack, `make final-scan-shift` | release-2.1 |
+| Scan enable and capture | timed in shift at both corners (release 2.1) | scan_en setup +6.044 ns and hold +0.416 ns at its loads, slew 1.173 ns on its tree against 2.507 ns; capture setup +6.938 ns, hold +0.065 ns; sign-off's sdc check is open on scan_en's budget, which the locked limits lack | `make scan-enable`, sign-off slack | release-2.1 |
+| Full scan | every flop on a chain | 8,635 of 8,639 flops on 9 chains; the 4 reset synchronizer flops are off the chains (specification section 6); the 166 spare flops are tied off and off the chains | floorplan check, scan shift | release-2.1 |
+| Spare cells | about 1% of the cells, at least 500, every logic cell within 200 um of each function (release 2.1) | 830 spare cells (1.18% of 70,158) and 249 tie cells in 83 groups; farthest logic cell 184.4 um, 139.3 um in the register unit, sequencer and reset synchronizers; none moved after placement | `make spare-check` | release-2.1 |
+| Clock gating | register banks and SRAMs behind gates | synthesis: 1,444 sg13g2_slgcp_1 gates, 8 of them in the SRAM wrappers; layout: gates that share an enable merged into 213 gates | synthesis and final netlists | release-2.1 |
+| Insertion delay at slow, clock pin to every flop and SRAM clock pin | at most 2.7 ns | clk 1.901 ns (0.872 ns at fast), pclk 1.191 ns; with the fill clk 2.011 ns and pclk 1.247 ns; clk tree 7 to 8 levels | `make insertion-delay` | release-2.1 |
+| Input delay on pan and MS | 3.5 ns | met | sign-off slack | release-2.1 |
+| Output delay on the sharpened output | 4.3 ns | met | sign-off slack | release-2.1 |
+| APB input and output delay | 9 ns | met | sign-off slack | release-2.1 |
+| Outline | about 1.6 : 1 at 54% starting utilization | die 2,594.88 x 1,632.96 um (4.237 mm2 against the goal of 4.238), core aspect 1.60, 54.00% at the start of placement (54.39% with the spares), 54.88% after it (54.48% without them) | floorplan and utilization checks | release-2.1 |
+| Pin sides | pan and MS west, output east, APB, interrupt and clocks north | 231 ports on their edges | floorplan check | release-2.1 |
+| Abstract | outline and pins of release 1.2 | identical: outline, and the 233 pins' names, directions, layers, rectangles and order equal release 1.2's table | `make compare-lef` | release-2.1 |
+| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off routing and grid, floorplan check | release-2.1 |
+| Static IR drop | at most 3% per rail | VDD 0.064%, VSS 0.071% | sign-off ir | release-2.1 |
+| Gain-path latency | fixed, at most 13 cycles, equal in RTL and every netlist | 13 advances; the bench checks the pan-to-output latency exactly on the RTL and in gate simulation of the synthesized and final netlists | bench, sign-off gatesim | release-2.1 |
+| Throughput | one four-band pixel per cycle across a stripe | 1.0000 output pixels per cycle | bench workload run, sign-off goals | release-2.1 |
+| Size | about 33,000 cells (estimate), at most 66,000 | 57,065 cells after synthesis (57,064 in release 2.0), the 16 revision tie cells among them; the layout adds the 830 spare cells, 249 spare tie cells and 16 revision partners | sign-off size, `make spare-check` | release-2.1 |
+| DRC and LVS | clean, no waiver | no DRC marker with the kit's main and extra rules; LVS clean with the fill (324,086 instances, 70,806 nets, 233 ports) | sign-off drc and lvs | release-2.1 |
+| Density (kit's rules) | every rule met | all met but TM2.c: TopMetal2 is the top's and holds 0% against a global minimum of 25% (pending in the density configuration) | sign-off drc of signoff/pansharp_density.toml, `make density` | release-2.1 |
+| Power, workload run, typical (1.20 V, 25 C) | at most 59.1 mW at 125 MHz, release 1.4's energy per pixel (0.4505 nJ) plus 5% | 58.64 mW, 9.50 mW of it in the clock network; 0.469 nJ per pixel | sign-off power and goals | release-2.1 |
 
-The flow's own timing gives setup +0.581 ns at slow and hold +0.051 ns at
+The flow's own timing gives setup +0.540 ns at slow and hold +0.035 ns at
 fast at 8.00 ns. Neither the flow's nor sign-off's extraction sees the GDS
 fill, so the views rest on an extraction of their own with the metal fill
-taken as grounded, and the fill timing row above comes from it. Release 1.4
-kept +0.442 ns and +0.043 ns with the fill at 8.70 ns (run record
-views-04). Energy per output pixel is the workload power over the pixel
-rate: 0.4505 nJ for release 1.4 (51.81 mW at 115 Mpixel/s) and 0.468 nJ
-for release 2.0 (58.52 mW at 125 Mpixel/s).
+taken as grounded, and the fill timing row above comes from it. Energy per
+output pixel is the workload power over the pixel rate: 0.4505 nJ for
+release 1.4 (51.81 mW at 115 Mpixel/s), 0.468 nJ for release 2.0 and
+0.469 nJ for release 2.1 (58.52 and 58.64 mW at 125 Mpixel/s).
 
 ## Build and test
 
@@ -89,14 +93,17 @@ The test command, which CI runs through `.ci/run`:
 It runs the model self-test and the case check, the sign-off command's
 function checks (lock, design, bench, coverage, mutants), the bench again
 with the unit checks bound in, the two-lane bench runs, the bank hold check
-with its eleven enable faults, the survivor check, the six stripe done
-cases, synthesis, the floorplan, scan replacement, power grid
-and placement, the floorplan check, the early sign-off on the placed DEF,
+with its eleven enable faults, the survivor check, the seven stripe done
+cases (one of them a listed miss, section "Status"), synthesis, the
+floorplan, scan replacement, power grid and placement, the floorplan check,
+the early sign-off on the placed DEF, the spare check on the placed DEF and
+its failure on a thinned copy,
 the equivalence proofs of the synthesized netlist against the RTL and of
 the placed netlist against the synthesized one, the scan shift simulation
 through all nine chains, the four-state reset check of the RTL and the
-utilization check. From an empty build folder it took 6 minutes on 8
-threads (clean clone of commit 1f3b10a, empty HOME, alone on the machine).
+utilization check. From an empty build folder it took 6.5 minutes on 8
+threads (clean clone of commit e9b9b6d, empty HOME, beside the release
+build).
 
 `make signoff` builds the current release from a clean checkout: it runs
 the flow from an empty folder to the GDS and the hand-off views, then the
@@ -109,14 +116,17 @@ abstract check, the comparison of the abstract with release 1.2's pin
 table, the comparison of each timing model with the flat block, the
 line-limit and two-lane bench runs, the timing with fill, the density
 report, the hand-off SDC against the sign-off run's slack, the bank hold
-check, the survivor check and the stripe done cases. It then prints the
+check, the survivor check, the stripe done cases, the spare check on the
+final layout and the scan enable and capture timing (`make scan-enable`).
+It then prints the
 worst endpoints by class (`make margins`), and `make class-paths` then
-gives the worst path of each class. It runs outside CI. For release 2.0 it
-took 76 minutes on the machine alone, with the two sign-off runs still side
-by side: together they peaked at 42.2 of the machine's 47.2 GiB, so they
-now run one after the other, which adds the density run's 21 minutes.
-`make signoff-release` then runs the release bars on the same build
-(`signoff run --release`), after make signoff and never beside it. `make bench-count-wrap` (65,538
+gives the worst path of each class. It runs outside CI. For release 2.1 it
+took 106 minutes, with the two sign-off runs one after the other: the block
+run peaked at 30.6 GiB in its own processes and the density run at
+13.5 GiB (release 2.0 ran them side by side, at 42.2 of the machine's
+47.2 GiB together). `make signoff-release` then runs the release bars on
+the same build (`signoff run --release`, 23.9 GiB), after make signoff and
+never beside it. `make bench-count-wrap` (65,538
 stripes, about 90 minutes) runs outside both.
 
 The power analysis runs on a sign-off folder (POWER_RUN) and its final
@@ -164,17 +174,33 @@ together with OpenROAD, KLayout, Magic, Netgen and Verilator.
 ## Releases
 
 A clone of the repository carries no tags, so each release is named by its
-commit. The tags v1.0 to v2.0 name the same commits where a repository has
+commit. The tags v1.0 to v2.1 name the same commits where a repository has
 them.
 
-| Release | Design files at | Figures recorded at | Run records | release-2.0 |
-|---|---|---|---|---|
+| Release | Design files at | Figures recorded at | Run records |
+|---|---|---|---|
+| 2.1 | e9b9b6d | a94dc04 | spare-01, eco-02, trace-01, timing-02 |
 | 2.0 | 8acb46e | a7ffac9 | grade-01, grade-02 |
-| 1.4 | d9c998d | 7fe12e7 (the run recorded equal figures) | views-04, timing-01 | release-2.0 |
-| 1.3 | 48d9b0a | 7fe12e7 | power-01, power-02 | release-2.0 |
-| 1.2 | a135fae | a135fae | eco-01 | release-2.0 |
-| 1.1 | 0377321 | 0377321 | route-05 | release-2.0 |
-| 1.0 | 5221607 | 5221607 | route-04 | release-2.0 |
+| 1.4 | d9c998d | 7fe12e7 (the run recorded equal figures) | views-04, timing-01 |
+| 1.3 | 48d9b0a | 7fe12e7 | power-01, power-02 |
+| 1.2 | a135fae | a135fae | eco-01 |
+| 1.1 | 0377321 | 0377321 | route-05 |
+| 1.0 | 5221607 | 5221607 | route-04 |
+
+Release 2.1 is the build of commit e9b9b6d: release 2.0's block at
+8.00 ns with 83 spare cell groups, a metal-programmable ID revision,
+scan_en timed in shift and the layout's estimates on the extraction's wire
+resistance (run record spare-01). `make signoff SIGNOFF_ARGS=--record` in a
+clean clone of that commit, on 2026-12-24, rebuilt the block to the GDS and
+the views and ran every own check, all of which passed, in 106 minutes, with
+the two sign-off runs one after the other: the block run peaked at 30.6 GiB
+in its own processes and the density run at 13.5 GiB. Its final DEF equals
+run spare-01's. The block's configuration ended in SIGNOFF OPEN with 27
+checks passed and the sdc check open on scan_en's budget alone (section
+"Status"), and the density configuration in SIGNOFF PARTIAL with its drc
+open on TM2.c alone. The run recorded its figures in runs/signoff.csv at
+commit a94dc04. `make signoff-release` then ran on the same build and ended in SIGNOFF FAIL with 29 checks passed, the lock and the record among them, and the sdc check failed on that same item, since the release bars allow nothing open (run record spare-01, section 7). The trial of a metal-only revision change
+on a copy of this layout is in run record eco-02 and is not released.
 
 Release 2.0 is the build of commit 8acb46e, the 125 MHz grade of release
 1.4: the same RTL, outline and pins, with the functional clock at 8.00 ns
@@ -264,6 +290,19 @@ section 3); the others were not repeated.
 
 ## Status
 
+Closed in release 2.1: 830 spare cells in 83 groups within 200 um of every
+logic cell for each function, tied off, fixed and held off the chains and
+out of repair; the ID register's revision as one tie cell for each bit with
+a partner of the other value, and a trial of a metal-only change of it
+judged by sign-off with the base layers frozen (run record eco-02); scan_en
+free in shift, with scan enable, shift and capture timed at both corners
+and scan_en's arcs in the shift models and the hand-off SDC; the global-route
+estimate's gap traced to detoured global routes and to the layer
+resistances, which now come from the extraction rules (run record
+trace-01); the grade's earlier clock arrival traced to a shallower trunk
+ahead of the clock gates; the peak memory of each sign-off run alone; the
+stripe done case of presetn while the last output of either pass waits with
+two lanes, which fails on the RTL and stands as a listed miss.
 Closed in release 2.0: the core clock at 8.00 ns (125 MHz) with the
 outline, pins, function and latency of release 1.4, setup and hold at least
 0 with the fill at 8.00 ns, the insertion delay limit with and without the
@@ -308,22 +347,41 @@ The points below were not checked, or hold with a limitation:
   it again. The density configuration runs the main rules with the density
   deck and leaves out the extra rules, which the block's configuration
   runs on the same GDS.
+- The block's sign-off ends in SIGNOFF OPEN on one item: the sdc check's
+  input budget of scan_en in shift (pansharp:sdc:input_delay/shift, and
+  the early run's row of the same item). The locked limits give scan_en no
+  input budget, while release 2.1 asks for it timed in shift with an input
+  delay, so the limit misstates the release's requirement. The row also
+  covers the shift budgets of the scan ports, which passed before scan_en
+  was freed. `make scan-enable` checks scan_en's setup, hold and slew at
+  every load in its place. For the same reason `make signoff-release`,
+  whose bars allow nothing open, cannot pass until the limits give scan_en
+  a budget.
+- The scan_en tree is the chain of 1,667 small buffers and inverters that
+  design repair builds, 11.9 ns from the port to the farthest load at slow,
+  inside the 20 ns budget. A balanced tree was not tried.
+- In capture the functional inputs are listed as static crossings in
+  shift: the tester sets them with each pattern and holds them through the
+  capture cycle, which the sign-off crossings check takes on that reason
+  and does not verify.
+- With the fill and the kit's cell library 0.1.4, hold at fast reads
+  -0.005 ns (8 ps of TNS) on the scan paths into SCD pins, against +0.050 ns
+  in release 2.0; the flow's hold margin of 0.03 ns leaves them at
+  +0.035 ns at sign-off. The figure is reported; no target of the release
+  bounds it.
+- The global-route estimate of release 2.1 reads about 1.0 ns below the
+  routed extraction, and all but 36 ps of it lie on two branches that
+  repair made and the incremental global route led round the west channel,
+  where the router took the spine. No further estimate setting forecast the
+  extraction better (run record trace-01, section 5), so the route log's
+  figure after repair is no forecast of the extraction.
+- The spare cells are not exercised by any simulation, and no fix has been
+  drawn with them beyond the revision trial. Their leakage was not priced
+  on its own. Some groups stand beside SRAM pin edges, where the read
+  registers stand; moving them off those edges was not tried.
 - Release 2.0's power at 115 MHz (about 53.8 mW) is an estimate of the
-  project's with sign-off's timer, which read 0.52 mW below sign-off at
-  8.00 ns; no sign-off run judges it. The power goal of 59.1 mW was
-  committed after run grade-02 had been laid out and before the release
-  build.
-- The closure of run grade-02 models the fill as one capacitance factor
-  for every net (1.09, from the trial's layout). The worst path's nets
-  carry more, and the routed repair read +0.463 ns where the timing with
-  fill gives +0.299 ns. Its global-route estimate read 0.58 ns below the
-  routed extraction, and the paths behind that were not traced (run record
-  grade-02, section 7). The earlier clock arrival of the grade's tree
-  (0.32 ns before release 1.4's at the mean flop) was not traced either.
-- The release build of release 2.0 ran its two sign-off runs side by side
-  (42.2 of 47.2 GiB at the peak) before make signoff was changed to run
-  them one after the other, so the peak of each run alone has not been
-  measured yet.
+  project's with sign-off's timer, and no figure at 115 MHz was made for
+  release 2.1.
 - The power tool prices the SRAMs at 10.97 mW, while their reads and writes
   on the workload run, priced at the kit's typical Liberty energies, come to
   24.95 mW: the tool multiplies the clock rises by the static probabilities
@@ -366,17 +424,20 @@ The points below were not checked, or hold with a limitation:
   metal fill taken as grounded, since no extractor here models floating
   fill. That errs toward slower wires: pessimistic for setup, and no bound
   for hold, because the clock nets slow down as well. With the fill the clk
-  tree reaches 2.282 ns at slow, 0.42 ns inside the limit, in release 2.0
-  (2.625 ns in release 1.4, run record views-04). The hand-off SDC check compares with the sign-off run, which
+  tree reaches 2.011 ns at slow, 0.69 ns inside the limit, in release 2.1
+  (2.282 ns in release 2.0, 2.625 ns in release 1.4). The tree moved by
+  0.26 ns across placement seeds and by 0.35 ns between releases 1.4 and
+  2.0 (run record trace-01), so the margin with the fill is likely to hold
+  but is not bound by the flow. The hand-off SDC check compares with the sign-off run, which
   has no fill.
 - The SRAMs are black boxes to DRC and LVS, and the power figure and the
   SRAM read timing rest on the kit's SRAM models as given.
 - Sign-off and the flow time the cells with the cell library revision that
   the sign-off command reads (0.1.3, in the flow platform). The kit's newer
   revision 0.1.4 gives larger pin capacitances; with it and with the fill,
-  the worst setup slack of release 2.0 at 8.00 ns is +0.083 ns at slow and
-  the worst hold slack +0.050 ns at fast, and the views carry a set of models for it, which no
-  sign-off run reads.
+  the worst setup slack of release 2.1 at 8.00 ns is +0.473 ns at slow and
+  the worst hold slack -0.005 ns at fast (above), and the views carry a set
+  of models for it, which no sign-off run reads.
 - The hand-off SDC comes as one file for each mode and corner, because no
   single pclk register stands within 1 ps of the mean arrival at both
   corners (run record views-03). There is no file for the typical corner,
@@ -391,9 +452,9 @@ The points below were not checked, or hold with a limitation:
   crossing decides its outcome is judged by the outcome that the bench
   reads back (SNAPSHOT_COUNT, STRIPE_COUNT, IRQ_STATUS, the output), and
   everything after it is held to that one.
-- Six stripe done cases run in a bench of their own (`make
+- Seven stripe done cases run in a bench of their own (`make
   stripe-done-cases`, tb/README.rst, section 10), outside the sign-off
-  bench, and all pass on the RTL of releases 1.4 and 2.0: a core reset just
+  bench. Six pass on the RTL of releases 1.4 to 2.1: a core reset just
   after a held last output is accepted, presetn while the last output
   waits, presetn while it waits with the next stripe's pixels already
   taken, a core reset while the first or the second pass's last output
@@ -404,8 +465,17 @@ The points below were not checked, or hold with a limitation:
   stated in the interface specification (section 4.2), and the case with
   the next stripe's pixels taken on the reading written in tb/README.rst,
   which does not fix the clk edge at which the snapshot outcome changes.
-  Still unsimulated: presetn while the last output of either pass waits
-  with two lanes.
+  The seventh, pass_apb_reset, fails on the RTL and stands as a listed miss
+  in signoff/pending: with two lanes, presetn while the first pass's last
+  output waits gives the second pass, when it is offered after the release,
+  the default set instead of the stripe's own snapshot, so bands 2 and 3 of
+  that stripe run on another set (interface specification, section 3.2).
+  The RTL takes a snapshot for each pass, so a plain commit during the
+  first pass would likely change bands 2 and 3 of the same stripe too;
+  that is not simulated. The RTL was not changed, since release 2.1 lifts
+  the freeze for the revision field alone. The make target matches the
+  miss by its first failure line, time included, so any RTL change that
+  moves that time needs the row updated.
   The count-wrap run (`make bench-count-wrap`, 65,538 stripes) passed on
   the release 1.3 RTL (BENCH PASS after 4,874,732 us simulated, 188
   minutes on one simulator thread beside other jobs), so the wrap of
@@ -414,15 +484,17 @@ The points below were not checked, or hold with a limitation:
   up to three outputs may still wait for out_ready. Tops that take release
   1.1 must wait for the output stream's out_eos instead (integration notes,
   section 4).
-- The synthesized block of release 2.0 has 57,064 cells against the estimate of 33,000 in
+- The synthesized block of release 2.1 has 57,065 cells against the estimate of 33,000 in
   the specification, within the limit of 66,000. The specification's sizes
   section explains the difference unit by unit. LANES = 4 is built, because
   LANES = 2 halves the throughput.
-- The timing models carry no arc of scan_en or test_mode, which both modes
-  hold constant, so a change of scan_en before capture is timed in no view,
-  and capture is not timed as a mode of its own. The abstract has not been
+- The timing models carry no arc of test_mode, which both modes hold
+  constant. The func models carry no arc of scan_en, which func holds low,
+  and capture is timed inside the shift mode, not as a mode of its own.
+  The abstract has not been
   used in a chip top. The clock pins load the top's driver with 49 fF (clk) and 71 fF (pclk) at slow with the fill in release 2.0 (32 and 60 fF in release 1.4), because the roots of the trees stand inside the block.
 - Scan covers 8,635 of 8,639 flops. The four reset synchronizer flops carry
   no scan bypass and are left off the chains (specification section 6).
+  The 166 spare flops are tied off and are on no chain either.
 - The south-east corner of the core holds no logic (specification section
   7.2), because filling it made the clock tree later.
