@@ -279,8 +279,9 @@ open:
    SIGNOFF PARTIAL pansharp-eco02 (not signed off): 0 passed; open: sdc; ...
 
 The groups of the main run ran again with the row in place and with the
-goals (frozen, drc, lvs, rtl, equiv, timing, goals; -j 4, 55 minutes
-beside the release run). Every group passed as before, sdc read open, and
+goals (frozen, drc, lvs, rtl, equiv, timing, goals; -j 4, 61 minutes
+beside the release build's density and release runs). Every group passed as
+before, sdc read open, and
 the goals check stopped on the locked limits' two goals, whose figures that
 selection does not measure. A third run took frozen, goals, bench,
 placement and sdc:
