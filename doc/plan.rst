@@ -593,8 +593,9 @@ the chip top.
 7.1 Placement of the units
 --------------------------
 
-The figures of this section come from the finished layout of release 2.0
-(run grade-02), and its tables from that of run route-04. ``make
+The figures of this section come from the finished layout of release 2.1
+(run release-2.1), with its spare groups drawn in their own colour, and its
+tables from that of run route-04. ``make
 layout-picture`` draws the figures from the final DEF and writes the
 tables' figures to the report final_units.txt of the flow. Coordinates are
 in um from the lower left corner of the core. A cell belongs to the unit that
@@ -842,23 +843,23 @@ layout. The hold figure already counts the 50 ps hold uncertainty.
 
 At the grade's 8.00 ns the period is 0.70 ns shorter and every budget but
 the read path's keeps its figure. The table gives the final figures of the
-grade's layout, run grade-02, whose final DEF is that of release 2.0, from
-its sign-off timing and from ``make insertion-delay`` and ``make margins``
-(run record grade-02).
+grade's layouts, run grade-02 (release 2.0) and run release-2.1, from
+their sign-off timing and from ``make insertion-delay`` and ``make margins``
+(run records grade-02 and spare-01).
 
-=========================================  ====================  ======================
-Budget                                     Budget at 8.00 ns     grade-02
-=========================================  ====================  ======================
-SRAM read path, setup slack at slow        about 0.8 ns          +0.582 ns
-SRAM clock lead on the mean flop, slow     0.4 ns aimed          0.34 to 0.57 ns
-SRAM address and data, hold at fast        at least 0            +0.178 ns
-clk insertion delay at slow                at most 2.7 ns        2.084 ns (levels 8 to 9)
-clk insertion delay at slow, with fill     at most 2.7 ns        2.282 ns
-clk insertion delay at fast                reported only         0.925 ns
-Setup slack at slow, whole block           at least 0            +0.582 ns
-Setup slack at slow, with fill             at least 0            +0.299 ns
-Hold slack at fast, whole block            at least 0            +0.051 ns
-=========================================  ====================  ======================
+=========================================  ==================  ======================  ======================
+Budget                                     Budget at 8.00 ns   grade-02                release-2.1
+=========================================  ==================  ======================  ======================
+SRAM read path, setup slack at slow        about 0.8 ns        +0.582 ns               +0.541 ns
+SRAM clock lead on the mean flop, slow     0.4 ns aimed        0.34 to 0.57 ns         0.32 to 0.55 ns
+SRAM address and data, hold at fast        at least 0          +0.178 ns               +0.145 ns
+clk insertion delay at slow                at most 2.7 ns      2.084 ns (levels 8-9)   1.901 ns (levels 7-8)
+clk insertion delay at slow, with fill     at most 2.7 ns      2.282 ns                2.011 ns
+clk insertion delay at fast                reported only       0.925 ns                0.872 ns
+Setup slack at slow, whole block           at least 0          +0.582 ns               +0.541 ns
+Setup slack at slow, with fill             at least 0          +0.299 ns               +0.498 ns
+Hold slack at fast, whole block            at least 0          +0.051 ns               +0.035 ns
+=========================================  ==================  ======================  ======================
 
 The read path binds the grade. The kit's SRAM clock to A_DOUT is 6.79 ns at
 slow with the layout's loads, and no change of the design shortens it.
