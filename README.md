@@ -103,7 +103,7 @@ the placed netlist against the synthesized one, the scan shift simulation
 through all nine chains, the four-state reset check of the RTL and the
 utilization check. From an empty build folder it took 6.5 minutes on 8
 threads (clean clone of commit e9b9b6d, empty HOME, beside the release
-build).
+build), and 7.3 minutes on commit 1297e05.
 
 `make signoff` builds the current release from a clean checkout: it runs
 the flow from an empty folder to the GDS and the hand-off views, then the
