@@ -88,7 +88,8 @@ line 65,531 ends without pan_eos                         error, the stripe ends 
 The engine takes a snapshot of the committed configuration (section 4.3) as
 soon as the first pixel of a stripe is in the pan buffer and the previous
 stripe has finished, and the pixel enters the pipeline once the snapshot is
-complete. The first pixel of a
+complete. With LANES = 2 the snapshot is taken before the first pass, and
+the first pixel of the second pass enters the pipeline without one. The first pixel of a
 new stripe enters the pipeline only after the last output pixel of the
 previous stripe has been written to the output buffer. Until then up to three
 pixels of the new stripe wait in the pan buffer, so pan_ready can stay high
@@ -160,7 +161,9 @@ rst_n asserted    The pipeline empties and every stripe, buffer and counter of t
 presetn asserted  Every APB register returns to its default, the committed set too.
                   pready is low until the third rising pclk edge after presetn
                   rises, on which it rises. A stripe in
-                  flight runs on, on its own snapshot. A snapshot that was being taken
+                  flight runs on, on its own snapshot. With LANES = 2 both passes
+                  of a stripe run on the stripe's one snapshot, also when the second
+                  pass starts after the release. A snapshot that was being taken
                   is taken again after the release, from the default set, and counted
                   then. An event that the core had raised and the pclk side had not
                   yet acknowledged is acknowledged after the release without being
@@ -175,10 +178,40 @@ presetn asserted  Every APB register returns to its default, the committed set t
 
 Registers are 32 bits wide at byte offsets that are multiples of 4. Every
 access completes in the access phase with pready high, without wait states.
-An access to an offset that the map does not list, or to any offset with
-paddr[1:0] non-zero, completes with pslverr high; a read of it returns 0 and a
-write changes nothing. Writes to read-only registers are ignored without
-error. pstrb selects the bytes that a write changes. pprot is ignored.
+pstrb selects the bytes that a write changes. pprot is ignored. pslverr is
+high in the access phase of the accesses that the table lists as errors and
+low in every other one. An access with pslverr high changes no register.
+
+The table gives the outcome of each kind of access.
+
+=====================================================  =======  ===========================================
+Access                                                 pslverr  Outcome
+=====================================================  =======  ===========================================
+read of a listed offset                                0        the register's value (section 4.2)
+write to a read-write, write-only or W1C register      0        the bytes that pstrb selects change as
+                                                                section 4.2 gives
+write to a read-only register (ID, STATUS,             1        nothing changes, whatever pstrb holds
+SNAPSHOT_COUNT, STRIPE_COUNT, ERROR_COUNT)                      (0000 to 1111), and a later read returns
+                                                                what it would have returned without the
+                                                                write
+read of an offset that the map does not list, or of    1        returns 0
+an offset with paddr[1:0] non-zero
+write to an offset that the map does not list, or to   1        nothing changes
+an offset with paddr[1:0] non-zero
+=====================================================  =======  ===========================================
+
+The error of a write to a read-only register depends on paddr and pwrite
+alone. It is the same for every pstrb value, none included, and for every
+pwdata. A write with pstrb 0000 to any other register completes with
+pslverr low and changes nothing.
+
+presetn holds pready and pslverr low. An access that is in its setup or
+access phase while presetn is asserted, or in the two pclk cycles after its
+release, waits with pready low and completes in the cycle in which pready
+rises (section 3.2), with pslverr as the table gives. A write to a
+read-only register in these cycles therefore completes with pslverr high
+and changes nothing, and so does one whose setup phase is in the first
+cycle with pready high.
 
 4.2 Map
 -------
@@ -188,8 +221,8 @@ The table lists the registers.
 ======  ==================  ======  ============  ==================================================
 Offset  Name                Access  Reset         Function
 ======  ==================  ======  ============  ==================================================
-0x000   ID                  RO      0x5053_0001   bits 31 to 16 BLOCK_CODE (0x5053), bits 15 to 0
-                                                  REVISION (0x0001)
+0x000   ID                  RO      0x5053_0002   bits 31 to 16 BLOCK_CODE (0x5053), bits 15 to 0
+                                                  REVISION (0x0002)
 0x004   CTRL                WO      0x0000_0000   bit 0 COMMIT: copy the shadow set to the
                                                   committed set; reads return 0
 0x008   STATUS              RO      0x0000_0000   bit 0 CORE_IN_RESET, bit 1 BUSY (a stripe is
@@ -235,7 +268,9 @@ registers, and then writes CTRL.COMMIT. The commit copies all three at once
 into the committed set. Before accepting the first pan pixel of each stripe
 the core takes a snapshot of the committed set through a request and
 acknowledge handshake, and the stripe runs on that snapshot. Each snapshot
-increments SNAPSHOT_COUNT.
+increments SNAPSHOT_COUNT. With LANES = 2 a stripe takes one snapshot,
+before its first pass, and both passes run on it, so a commit during the
+first pass takes effect from the next stripe.
 
 The table gives the outcome where requests meet on one resource.
 
@@ -339,4 +374,14 @@ Release  Change                                               Reason
          with the metal fill in the SPEF and the timing       the fill; the pclk cycle in which STATUS.BUSY
          models; section 4.2 now gives the cycle in which     falls was measured by the stripe done cases and
          STATUS.BUSY falls                                    is stated, with no change of the RTL
+2.0      none at the interface: the block of release 1.4      the speed grade of the block
+         at a clk period of 8.00 ns (125 MHz)
+2.1      ID holds BLOCK_CODE and REVISION (section 4.2),      a metal-only change can move the revision
+         with the same value
+2.2      writes to read-only registers complete with          software is told of a write that had no effect.
+         pslverr high (section 4.1), ID.REVISION is           The second pass took a snapshot of its own, so
+         0x0002, and with LANES = 2 both passes of a          presetn or a commit during the first pass gave
+         stripe run on its one snapshot (sections 3.2 and     bands 2 and 3 another set than bands 0 and 1
+         4.3); made as a metal-only ECO on the layout of
+         release 2.1
 =======  ===================================================  =================================================
