@@ -282,6 +282,7 @@ module pansharp_regs (
   logic        select_stripe_count;
   logic        select_error_count;
   logic        address_listed;
+  logic        read_only_selected;
   logic        write_access;
   logic [31:0] write_mask;
 
@@ -317,6 +318,12 @@ module pansharp_regs (
                        || select_snapshot_count
                        || select_stripe_count
                        || select_error_count;
+
+  assign read_only_selected = select_id
+                           || select_status
+                           || select_snapshot_count
+                           || select_stripe_count
+                           || select_error_count;
 
   assign write_access = psel && penable && pready && pwrite;
   assign write_mask = {{8{pstrb[3]}}, {8{pstrb[2]}}, {8{pstrb[1]}}, {8{pstrb[0]}}};
@@ -518,7 +525,7 @@ module pansharp_regs (
       pslverr     <= 1'b0;
     end else if (psel && !(penable && pready)) begin
       read_select <= read_select_next;
-      pslverr     <= !address_listed;
+      pslverr     <= !address_listed || (pwrite && read_only_selected);
     end
   end
 

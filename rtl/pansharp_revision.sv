@@ -5,7 +5,7 @@
 // The revision comes in at compile time so that a metal-only change of the
 // layout has an RTL to be proved against. Release builds keep the default.
 `ifndef PANSHARP_REVISION
-`define PANSHARP_REVISION 16'h0001
+`define PANSHARP_REVISION 16'h0002
 `endif
 
 module pansharp_revision (

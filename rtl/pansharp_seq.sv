@@ -81,6 +81,7 @@ module pansharp_seq #(
   localparam logic [15:0] MAX_LAST_LINE = 16'd65531;
 
   state_t      state;
+  logic        snapshot_ready;
   logic        first_pending;
   logic        last_advance;
   logic [16:0] end_line;
@@ -103,7 +104,7 @@ module pansharp_seq #(
           end
         end
         SNAPSHOT: begin
-          if (snapshot_done) begin
+          if (snapshot_ready) begin
             state <= RUN;
           end
         end
@@ -119,18 +120,23 @@ module pansharp_seq #(
     end
   end
 
-  assign snapshot_request = (state == SNAPSHOT);
-
   // A stripe is done when its last output leaves the block: the output that
   // carries out_eos is accepted, on the second pass with two lanes. Until
   // then the stripe is busy, so that STATUS.BUSY falls with STRIPE_DONE.
   logic last_pass;
   logic last_output_taken;
 
+  // The second pass with two lanes runs on the first pass's snapshot, so it
+  // neither requests a snapshot nor waits for one. A snapshot of its own
+  // would take a set that presetn or a commit had changed since the first.
   if (LANES == 2) begin : g_two_pass_done
     assign last_pass = !band_pass;
+    assign snapshot_request = (state == SNAPSHOT) && !band_pass;
+    assign snapshot_ready = snapshot_done || band_pass;
   end else begin : g_one_pass_done
     assign last_pass = 1'b1;
+    assign snapshot_request = (state == SNAPSHOT);
+    assign snapshot_ready = snapshot_done;
   end
 
   assign last_output_taken = out_valid && out_ready && out_eos && last_pass;
@@ -253,7 +259,7 @@ module pansharp_seq #(
                 && (line_next >= ms_deadline_line)
                 && !(height_known_next && (line_next > ({1'b0, last_line} + 17'd6)));
 
-  assign run_next = ((state == RUN) && !last_advance) || ((state == SNAPSHOT) && snapshot_done);
+  assign run_next = ((state == RUN) && !last_advance) || ((state == SNAPSHOT) && snapshot_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
