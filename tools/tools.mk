@@ -111,6 +111,49 @@ $(FLOW_DIR)/$(EQUIV_NAME)/pass: $(EQUIV_NETLIST) $(FLOW_DIR)/synth/pansharp.v $(
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Sequencer against release 2.1
+# ----------------------------------------------------------------------------
+
+# Release 2.2 changes the sequencer only inside its LANES = 2 branches, so the
+# LANES = 4 build must stay as release 2.1 built it. gatesyn synthesizes the
+# sequencer of each release alone, with every register kept under its RTL
+# name and polarity, and eqcheck proves the two netlists equal register by
+# register (mode strict). The base comes from commit SEQ_PROOF_COMMIT, or
+# from the folder SEQ_PROOF_BASE where one is named. SEQ_PROOF_LANES = 2
+# compares the changed branches, and that proof must fail.
+SEQ_PROOF_COMMIT ?= e9b9b6d
+SEQ_PROOF_BASE   ?=
+SEQ_PROOF_LANES  ?= 4
+SEQ_PROOF_DIR    ?= $(CHECKS_DIR)/seq_equivalence
+SEQ_PROOF_FILES  := pansharp_seq.sv pansharp_ring_ctrl.sv
+SEQ_PROOF_SYNTH   = $(SYNTHESIS) --top pansharp_seq -G LANES=$(SEQ_PROOF_LANES) --lib $(word 1,$(SLOW_LIBS)) \
+                    --registers keep --same-polarity --reset rst_n --period 8000 --threads $(FLOW_THREADS)
+
+.PHONY: seq-equivalence
+
+seq-equivalence: $(addprefix rtl/,$(SEQ_PROOF_FILES))
+	rm -rf $(SEQ_PROOF_DIR)
+	mkdir -p $(SEQ_PROOF_DIR)/in/base $(SEQ_PROOF_DIR)/in/new
+	for name in $(SEQ_PROOF_FILES); do \
+	    if [ -n "$(SEQ_PROOF_BASE)" ] && [ -f $(SEQ_PROOF_BASE)/$$name ]; then \
+	        cp $(SEQ_PROOF_BASE)/$$name $(SEQ_PROOF_DIR)/in/base/$$name; \
+	    else \
+	        git show $(SEQ_PROOF_COMMIT):rtl/$$name > $(SEQ_PROOF_DIR)/in/base/$$name \
+	            || { echo "no rtl/$$name at commit $(SEQ_PROOF_COMMIT)"; exit 1; }; \
+	    fi; \
+	done
+	cp $(addprefix rtl/,$(SEQ_PROOF_FILES)) $(SEQ_PROOF_DIR)/in/new/
+	for side in base new; do \
+	    $(SEQ_PROOF_SYNTH) -o $(SEQ_PROOF_DIR)/in/$$side.v $(addprefix $(SEQ_PROOF_DIR)/in/$$side/,$(SEQ_PROOF_FILES)) \
+	        > $(SEQ_PROOF_DIR)/synth_$$side.log 2>&1 || { tail -20 $(SEQ_PROOF_DIR)/synth_$$side.log; exit 1; }; \
+	    grep -h "FLOW-040" $(SEQ_PROOF_DIR)/synth_$$side.log; \
+	done
+	cd $$(realpath $(SEQ_PROOF_DIR)) && $(EQUIVALENCE) in/base.v in/new.v --top pansharp_seq \
+	    --lib $(word 1,$(SLOW_LIBS)) --paired --clock clk --threads $(FLOW_THREADS) --wall $(EQUIV_WALL_S) \
+	    --report proof.json --log proof.log > proof.out 2>&1 || { tail -20 proof.out; exit 1; }
+	grep -h -A 2 "EQUIVALENT" $(SEQ_PROOF_DIR)/proof.out
+
+# ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 
