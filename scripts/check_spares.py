@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_spares.py    spare cell count, spread, ties and revision partners
+# check_spares.py    spare cell count, use, spread, ties and revision partners
 # ============================================================================
 
 import argparse
@@ -114,6 +114,9 @@ def main():
     parser.add_argument("--partner-reach", type=float, default=10.0)
     parser.add_argument("--dense", action="append", default=[],
                         help="name prefix of a unit whose farthest cell is reported on its own")
+    parser.add_argument("--near", action="append", default=[],
+                        help="name prefix of a unit whose nearby free spares are listed")
+    parser.add_argument("--near-reach", type=float, default=120.0)
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -192,7 +195,39 @@ def main():
     if len(spares) < args.least:
         failures.append(f"{len(spares)} spare cells, fewer than {args.least}")
 
-    # Ties and open outputs
+    # Used and free spares
+    def tie_net(net):
+        sources = drivers.get(net, [])
+        return len(sources) == 1 and components[sources[0]][0].startswith("sg13g2_tie")
+
+    used = {}
+    for name in spares:
+        connections = []
+        for pin, direction in directions[components[name][0]].items():
+            net = pin_net.get((name, pin))
+            if net is None:
+                continue
+            if direction == "INPUT" and not tie_net(net):
+                connections.append(f"{pin} on {net}")
+            elif direction == "OUTPUT" and len(nets[net]) > 1:
+                connections.append(f"{pin} drives {net}")
+        if connections:
+            used[name] = connections
+    function_of = {name: GROUP_NAME.match(name).group(2) for name in spares}
+    counts = collections.Counter(function_of[name] for name in used)
+    summary = ", ".join(f"{function} {counts[function]}" for function in functions if counts[function])
+    lines.append(f"used spare cells   {len(used):6d}" + (f"  ({summary})" if used else ""))
+    for name in sorted(used):
+        lines.append(f"  used  {name:24s} {function_of[name]:7s} {', '.join(used[name])}")
+    unloaded = []
+    for name in ties:
+        output = "L_HI" if components[name][0] == "sg13g2_tiehi" else "L_LO"
+        net = pin_net.get((name, output))
+        if net is None or len(nets[net]) < 2:
+            unloaded.append(name)
+    lines.append(f"tie cells unloaded {len(unloaded):6d}" + (f"  ({', '.join(sorted(unloaded))})" if unloaded else ""))
+
+    # Ties and open outputs of the free spares
     for name in spares + ties:
         master = components[name][0]
         for pin, direction in directions[master].items():
@@ -201,26 +236,32 @@ def main():
                 if net is None:
                     failures.append(f"{name}/{pin} is not connected")
                     continue
+                if name in used:
+                    continue
                 sources = drivers.get(net, [])
                 if len(sources) != 1 or not GROUP_NAME.match(sources[0]) \
                         or not components[sources[0]][0].startswith("sg13g2_tie"):
                     failures.append(f"{name}/{pin} is on {net}, which no spare tie cell drives alone")
-            elif direction == "OUTPUT" and name in spares:
-                if net is not None and len(nets[net]) > 1:
-                    failures.append(f"{name}/{pin} drives {net}")
         if master.startswith("sg13g2_sdf"):
             failures.append(f"{name} is a scan flop")
 
-    # Spread: the farthest logic cell from the nearest spare of each function
+    # Spread: the farthest logic cell from the nearest free spare of each function
     logic = [name for name in standard
              if not name.startswith("spare_") and components[name][1] is not None]
     points = numpy.array([centre(components, sizes, name) for name in logic])
-    for function in functions:
-        cells = [name for cells in groups.values() for name in cells.get(function, [])]
-        sites = numpy.array([centre(components, sizes, name) for name in cells])
-        nearest = numpy.full(len(points), numpy.inf)
+
+    def distances(sites, targets):
+        nearest = numpy.full(len(targets), numpy.inf)
         for site in sites:
-            nearest = numpy.minimum(nearest, numpy.hypot(points[:, 0] - site[0], points[:, 1] - site[1]))
+            nearest = numpy.minimum(nearest, numpy.hypot(targets[:, 0] - site[0], targets[:, 1] - site[1]))
+        return nearest
+
+    for function in functions:
+        cells = [name for cells in groups.values() for name in cells.get(function, []) if name not in used]
+        if not cells:
+            failures.append(f"no free spare {function} is left")
+            continue
+        nearest = distances([centre(components, sizes, name) for name in cells], points)
         worst = int(numpy.argmax(nearest))
         dense = ""
         if args.dense:
@@ -230,8 +271,40 @@ def main():
         lines.append(f"farthest from {function:7s} {nearest[worst]:7.1f} um  ({logic[worst]}){dense}")
         if nearest[worst] > args.reach:
             far = int(numpy.sum(nearest > args.reach))
-            failures.append(f"{far} logic cells lie beyond {args.reach:.0f} um of a spare {function}, "
+            failures.append(f"{far} logic cells lie beyond {args.reach:.0f} um of a free spare {function}, "
                             f"the farthest {nearest[worst]:.1f} um ({logic[worst]})")
+
+    # Groups with no logic in reach
+    lonely = []
+    for group, cells in sorted(groups.items()):
+        places = numpy.array([centre(components, sizes, name) for names in cells.values() for name in names])
+        place = places.mean(axis=0)
+        separation = distances([place], points)
+        closest = int(numpy.argmin(separation))
+        if separation[closest] > args.reach:
+            lonely.append((group, place, separation[closest], logic[closest]))
+    lines.append(f"groups beyond {args.reach:.0f} um of logic {len(lonely):3d}")
+    for group, place, logic_distance, closest in lonely:
+        lines.append(f"  group {group:02d}  at ({place[0]:7.1f}, {place[1]:7.1f}) um, "
+                     f"nearest logic cell {logic_distance:6.1f} um ({closest})")
+
+    # Free spares near named units
+    for prefix in args.near:
+        unit = numpy.array([centre(components, sizes, name) for name in logic if name.startswith(prefix)])
+        if not len(unit):
+            failures.append(f"no logic cell is named {prefix}*")
+            continue
+        near = collections.defaultdict(list)
+        for name in spares:
+            if name in used:
+                continue
+            if float(numpy.min(distances([centre(components, sizes, name)], unit))) <= args.near_reach:
+                near[function_of[name]].append(name)
+        total = sum(len(names) for names in near.values())
+        lines.append(f"free spares within {args.near_reach:.0f} um of {prefix} {total:4d}")
+        for function in functions:
+            names = sorted(near.get(function, []))
+            lines.append(f"  {function:7s} {len(names):3d}  {' '.join(names)}")
 
     # Revision partners
     revision = {}
@@ -241,10 +314,16 @@ def main():
             revision[int(match.group(1))] = (name, match.group(2))
     if len(revision) != 16:
         failures.append(f"{len(revision)} revision tie cells, not 16")
+    # A metal change of a bit moves its net to the partner, so the bit's value
+    # is read from whichever of the two cells drives loads.
+    def loaded(cell):
+        output = "L_HI" if components[cell][0] == "sg13g2_tiehi" else "L_LO"
+        net = pin_net.get((cell, output))
+        return net is not None and len(nets[net]) > 1
+
     value = 0
-    for bit, (name, level) in sorted(revision.items()):
-        if level == "high":
-            value |= 1 << bit
+    moved_bits = []
+    for bit, (name, _) in sorted(revision.items()):
         partner = partners.get(bit)
         if partner is None:
             failures.append(f"revision bit {bit} has no partner tie cell")
@@ -252,14 +331,18 @@ def main():
         partner_master = components[partner][0]
         if partner_master == components[name][0]:
             failures.append(f"{partner} has the same value as {name}")
-        output = "L_HI" if partner_master == "sg13g2_tiehi" else "L_LO"
-        net = pin_net.get((partner, output))
-        if net is not None and len(nets[net]) > 1:
-            failures.append(f"{partner} drives {net}")
+        driving = [cell for cell in (name, partner) if loaded(cell)]
+        if len(driving) != 1:
+            failures.append(f"revision bit {bit} is driven by {len(driving)} of its two tie cells")
+        elif driving[0] == partner:
+            moved_bits.append(bit)
+        if driving and components[driving[0]][0] == "sg13g2_tiehi":
+            value |= 1 << bit
         distance = math.dist(centre(components, sizes, name), centre(components, sizes, partner))
         if distance > args.partner_reach:
             failures.append(f"{partner} is {distance:.1f} um from {name}")
-    lines.append(f"revision ties      {len(revision):6d}  (value 0x{value:04x}), partners {len(partners)}")
+    moved_text = f", bits on the partner: {', '.join(str(bit) for bit in moved_bits)}" if moved_bits else ""
+    lines.append(f"revision ties      {len(revision):6d}  (value 0x{value:04x}), partners {len(partners)}{moved_text}")
 
     # Unmoved since placement
     if args.placed:
@@ -280,8 +363,8 @@ def main():
     if failures:
         print(f"FAIL  spares: {len(failures)} findings")
         return 1
-    print(f"pass  spares: {len(spares)} spare cells in {len(groups)} groups, every logic cell within "
-          f"{args.reach:.0f} um of each function")
+    print(f"pass  spares: {len(spares) - len(used)} free spare cells of {len(spares)} in {len(groups)} groups, "
+          f"every logic cell within {args.reach:.0f} um of each function")
     return 0
 
 
