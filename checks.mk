@@ -20,7 +20,7 @@ ifeq ($(origin NETLIST),command line)
 CHECK_NETLIST  := $(NETLIST)
 NETLIST_DEPS   :=
 else
-CHECK_NETLIST  := $(FLOW_DIR)/4_place.v
+CHECK_NETLIST  := $(PLACE_DIR)/4_place.v
 NETLIST_DEPS   := $(CHECK_NETLIST)
 endif
 
@@ -87,8 +87,8 @@ reset-xcheck: $(TB_DIR)/reset_xcheck.sv
 # failure of its other rules, which check-floorplan judges, is ignored.
 # The figures agree only before filler and decap cells are inserted,
 # because the sign-off figure leaves them out.
-PLACED_DEF            ?= $(FLOW_DIR)/4_place.def
-START_DEF             ?= $(FLOW_DIR)/3_pdn.def
+PLACED_DEF            ?= $(PLACE_DIR)/4_place.def
+START_DEF             ?= $(PLACE_DIR)/3_pdn.def
 UTILIZATION_TOLERANCE ?= 0.1
 UTILIZATION_DIR       := $(CHECKS_DIR)/utilization
 
@@ -445,12 +445,13 @@ ci: bench-lanes2 bank-holds power-mutants survivor-check stripe-done-cases
 # Stripe done cases
 # ----------------------------------------------------------------------------
 
-# Seven cases at the end of a stripe that the sign-off bench does not place,
+# Eight cases at the end of a stripe that the sign-off bench does not place,
 # each a run of tb/stripe_done_cases.sv that must end with its pass line:
 # rst_n just after a held last output is taken, presetn while it waits,
 # alone and with the next stripe's first pixels taken, rst_n or presetn
 # while the last output of the first or the second pass waits with two
-# lanes, and the pclk cycle in which STATUS.BUSY falls. STRIPE_DONE_RTL_FILES
+# lanes, a commit during the first pass with two lanes, and the pclk cycle
+# in which STATUS.BUSY falls. STRIPE_DONE_RTL_FILES
 # and STRIPE_DONE_DIR can point at other RTL and another folder, and
 # STRIPE_DONE_RUNS can name some of the cases.
 #
@@ -461,10 +462,10 @@ ci: bench-lanes2 bank-holds power-mutants survivor-check stripe-done-cases
 STRIPE_DONE_DIR       ?= $(CHECKS_DIR)/stripe_done
 STRIPE_DONE_RTL_FILES ?= $(RTL_FILES)
 STRIPE_DONE_RUNS      ?= taken_reset held_apb_reset first_pass_reset busy_fall \
-                         queued_apb_reset second_pass_reset pass_apb_reset
+                         queued_apb_reset second_pass_reset pass_apb_reset pass_commit
 STRIPE_DONE_BENCH     := $(TB_DIR)/stripe_done_cases.sv
 STRIPE_DONE_LANES2    := $(TB_DIR)/stripe_done_lanes2.sv --top stripe_done_lanes2
-STRIPE_DONE_TWO_LANES := first_pass_reset second_pass_reset pass_apb_reset
+STRIPE_DONE_TWO_LANES := first_pass_reset second_pass_reset pass_apb_reset pass_commit
 STRIPE_DONE_PENDING   := signoff/pending
 
 .PHONY: stripe-done-cases stripe-done-mutants
@@ -506,11 +507,11 @@ STRIPE_DONE_FAULT_DIR := $(STRIPE_DONE_DIR)/faults
 STRIPE_DONE_FAULTS    := release_1_1 request_kept core_on_presetn request_sync_on_presetn \
                          band_pass_kept busy_unregistered busy_until_request busy_without_output \
                          final_at_capture capture_kept done_without_ready last_pass_inverted \
-                         pass_on_presetn captured_on_presetn
+                         pass_on_presetn captured_on_presetn second_pass_request
 RELEASE_1_1_COMMIT    := 0377321
 
 FAULT_CASES_release_1_1             := taken_reset held_apb_reset first_pass_reset busy_fall \
-                                       queued_apb_reset second_pass_reset pass_apb_reset
+                                       queued_apb_reset second_pass_reset pass_apb_reset pass_commit
 FAULT_FILE_request_kept             := pansharp_regs.sv
 FAULT_EDIT_request_kept             := s/event_cross_request <= 2.b00;/event_cross_request <= event_cross_request;/
 FAULT_CASES_request_kept            := taken_reset
@@ -552,6 +553,9 @@ FAULT_CASES_pass_on_presetn         := pass_apb_reset
 FAULT_FILE_captured_on_presetn      := pansharp_regs.sv
 FAULT_EDIT_captured_on_presetn      := /\/\/ captured set/,/end else if/ s/if (!rst_n) begin/if (!rst_n || !presetn_sync) begin/
 FAULT_CASES_captured_on_presetn     := pass_apb_reset
+FAULT_FILE_second_pass_request      := pansharp_seq.sv
+FAULT_EDIT_second_pass_request      := s/(state == SNAPSHOT) \&\& !band_pass;/(state == SNAPSHOT);/
+FAULT_CASES_second_pass_request     := pass_apb_reset pass_commit
 
 # Each case arm is written as (pattern), so that its parentheses balance
 # inside the foreach.

@@ -1465,6 +1465,90 @@ module pansharp_stripe_done_tb #(
   endtask
 
   // ==========================================================================
+  // Case 8: a commit during the first pass
+  // ==========================================================================
+
+  // Units 0 and 1 are the two passes of a stripe on set A, offered to the
+  // idle block. The default set (set B of the case) is written and committed
+  // while the first pass fills, after 1,024 pan pixels, or once its first
+  // output is taken. Both passes must give the bands of set A, and units 2
+  // and 3, the stripe after it, run on set B.
+  localparam int COMMIT_PAN_PIXELS = 1024;
+
+  task automatic pass_commit_trial(input bit sending);
+    int          count_before;
+    int          recorded;
+    int          snapshots;
+    int          next_snapshots;
+    int          snapshots_before;
+    logic [31:0] data;
+    string       where = sending ? "after the first output of the first pass"
+                                 : $sformatf("after %0d pan pixels of the first pass", COMMIT_PAN_PIXELS);
+
+    read_count(count_before);
+    commit_set(0);
+    write_register(IRQ_STATUS, 32'h7);
+    read_register(SNAPSHOT_COUNT, data);
+    snapshots_before = int'(data[15:0]);
+    unit_alternative[0] = 1'b0;
+    unit_alternative[1] = 1'b0;
+    hold_unit = -1;
+    start_aligned(0, 1);
+
+    // the default set committed with the stripe in flight
+    if (sending)
+      wait (out_unit > 0 || out_index > 0);
+    else
+      wait (pan_next >= COMMIT_PAN_PIXELS);
+    if (out_unit > 0)
+      fail($sformatf("the first pass ended before the commit %s", where));
+    write_register(GAIN_LIMIT, RESET_GAIN_LIMIT);
+    write_register(VAR_FLOOR, RESET_VAR_FLOOR);
+    write_register(DEFAULT_GAIN, RESET_DEFAULT_GAIN);
+    write_register(CTRL, 32'h1);
+    expect_register(STATUS, 32'h1 << COMMIT_PENDING, 32'h0, $sformatf("after the commit %s", where));
+    if (out_unit > 0)
+      fail($sformatf("the first pass ended before the commit %s was complete", where));
+
+    // both passes on set A, one snapshot for the stripe
+    wait_units(1);
+    settle_events(count_before, recorded);
+    if (recorded != 1)
+      fail($sformatf("the stripe with a commit %s raised STRIPE_COUNT by %0d", where, recorded));
+    read_register(SNAPSHOT_COUNT, data);
+    snapshots = (int'(data[15:0]) - snapshots_before + 65536) % 65536;
+    if (snapshots != 1)
+      fail($sformatf("the stripe with a commit %s raised SNAPSHOT_COUNT by %0d, not 1", where, snapshots));
+    expect_register(STATUS, 32'h7, 32'h0, $sformatf("once the stripe with a commit %s is done", where));
+    write_register(IRQ_STATUS, 32'h7);
+    $display("commit %s: both passes bit-exact with set A, %0d snapshot, STRIPE_COUNT up by %0d", where,
+             snapshots, recorded);
+
+    // the next stripe takes the committed set
+    read_count(count_before);
+    run_pass_pair(2, 1'b1, count_before, next_snapshots);
+    if (next_snapshots != 1)
+      fail($sformatf("the stripe after the commit %s raised SNAPSHOT_COUNT by %0d, not 1", where,
+                     next_snapshots));
+    $display("the stripe after it: both passes bit-exact with set B, %0d snapshot", next_snapshots);
+  endtask
+
+  task automatic test_pass_commit();
+    if (LANES != 2) begin
+      fail("the pass commit case needs two lanes (tb/stripe_done_lanes2.sv)");
+      return;
+    end
+    load_case("race", 1'b1);
+    if (stripe_total < 2 || stripe_words[0][63:0] == {RESET_GAIN_LIMIT[15:0], RESET_VAR_FLOOR, RESET_DEFAULT_GAIN[15:0]}) begin
+      fail("the pass commit case needs two stripes whose set A is not the default set");
+      return;
+    end
+    write_register(IRQ_ENABLE, 32'h1 << STRIPE_DONE);
+    pass_commit_trial(1'b0);
+    pass_commit_trial(1'b1);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1496,6 +1580,7 @@ module pansharp_stripe_done_tb #(
       "queued_apb_reset":  test_queued_apb_reset();
       "second_pass_reset": test_second_pass_reset();
       "pass_apb_reset":    test_pass_apb_reset();
+      "pass_commit":       test_pass_commit();
       default:             fail($sformatf("unknown case %s", test_name));
     endcase
 
