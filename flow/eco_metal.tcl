@@ -121,9 +121,11 @@ proc revision_moves {text} {
 # Change list
 # ----------------------------------------------------------------------------
 
-# One change a line: "net NET INSTANCE/PIN" moves NET to the pin, and
-# "revision VALUE" gives the moves that reach that ID revision.
+# One change a line: "net NET INSTANCE/PIN" moves NET to the pin,
+# "create NET" makes a new net for the moves below it, and "revision VALUE"
+# gives the moves that reach that ID revision.
 set moves {}
+set created {}
 set source [open $changes]
 foreach line [split [read $source] \n] {
     set line [string trim [regsub {#.*$} $line {}]]
@@ -134,11 +136,17 @@ foreach line [split [read $source] \n] {
             if {[llength $words] != 3} { error "change list line '$line' is not: net NET INSTANCE/PIN" }
             lappend moves [list [find_net [lindex $words 1]] [find_pin [lindex $words 2]]]
         }
+        create {
+            if {[llength $words] != 2} { error "change list line '$line' is not: create NET" }
+            set name [lindex $words 1]
+            if {[$block findNet $name] ne "NULL"} { error "net $name of '$line' is already in the database" }
+            lappend created [odb::dbNet_create $block $name]
+        }
         revision {
             if {[llength $words] != 2} { error "change list line '$line' is not: revision VALUE" }
             lappend moves {*}[revision_moves [lindex $words 1]]
         }
-        default { error "change list line '$line' is neither net nor revision" }
+        default { error "change list line '$line' is neither net, create nor revision" }
     }
 }
 close $source
@@ -228,6 +236,12 @@ foreach move $moves {
 }
 close $log
 
+foreach net $created {
+    if {[llength [signal_pins $net]] < 2} {
+        error "created net [$net getName] has [llength [signal_pins $net]] pins, not a driver and a load"
+    }
+}
+
 # A net left with no pin at all goes, so that no empty net reaches the DEF.
 dict for {name net} $touched {
     if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
@@ -283,7 +297,7 @@ dict for {name net} $touched {
 # Timing after the change
 # ----------------------------------------------------------------------------
 
-extract_routed [file join $flow_dir parasitics eco]
+extract_routed [file join $flow_dir parasitics 8_finish]
 set eco_timing [timing_figures]
 
 set summary [open [file join $report_dir eco_metal_summary.txt] w]
@@ -302,6 +316,16 @@ report_checks -path_delay min -group_path_count 20 -format end -digits 3 \
     > [file join $report_dir eco_metal_hold_ends.txt]
 foreach net [dict values $touched] {
     report_net -digits 3 [$net getName]
+}
+
+# The worst paths through each new net
+set paths [file join $report_dir eco_metal_new_paths.txt]
+close [open $paths w]
+foreach net $created {
+    foreach delay {max min} {
+        report_checks -through [get_nets [$net getName]] -path_delay $delay \
+            -format full_clock_expanded -digits 3 >> $paths
+    }
 }
 
 # ----------------------------------------------------------------------------
