@@ -31,7 +31,8 @@ function:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-check function unit-checks flow-ci spare-check-place spare-check-fault scan-shift reset-xcheck utilization
+ci: model-check function base-rtl-check base-check-fault unit-checks flow-ci spare-check-place spare-check-fault \
+    scan-shift reset-xcheck utilization
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -40,14 +41,17 @@ ci: model-check function unit-checks flow-ci spare-check-place spare-check-fault
 SIGNOFF_JOBS  ?= 14
 FINAL_NETLIST := $(FLOW_DIR)/views/pansharp.v
 
-# The block is rebuilt from an empty folder to its hand-off views, and the
-# sign-off command and every own check then run. The target fails if any of
+# Release 2.1's layout is rebuilt from an empty folder to its final DEF,
+# which must equal the released one; the metal-only change of release 2.2
+# is made on it and taken to its hand-off views, and the sign-off command and
+# every own check then run on the changed layout. The target fails if any of
 # them fails.
 signoff:
-	rm -rf $(FLOW_DIR) $(CHECKS_DIR) $(SIGNOFF_DIR)/full $(SIGNOFF_DIR)/density
-	$(MAKE) gds views
-	$(MAKE) -k signoff-checks
-	$(MAKE) margins
+	rm -rf $(BASE_DIR) $(ECO_DIR) $(CHECKS_DIR) $(SIGNOFF_DIR)/full $(SIGNOFF_DIR)/density
+	$(MAKE) base-layout
+	$(MAKE) $(ECO_MODE) synth gds views
+	$(MAKE) -k $(ECO_MODE) signoff-checks
+	$(MAKE) $(ECO_MODE) margins
 
 .PHONY: signoff-checks final-scan-shift final-reset-xcheck signoff-runs signoff-full signoff-density \
         fill-timing-parallel
@@ -55,7 +59,7 @@ signoff:
 signoff-checks: insertion-delay check-floorplan utilization reset-xcheck unit-checks \
                 final-scan-shift final-reset-xcheck check-abstract compare-lef compare-views bench-line-limit bench-lanes2 \
                 fill-timing-parallel density signoff-runs check-handoff-sdc bank-holds survivor-check \
-                stripe-done-cases spare-check scan-enable
+                stripe-done-cases spare-check scan-enable $(if $(ECO_BASE),base-check eco-checks)
 
 # The hand-off SDC is held to the figures of the sign-off run made here.
 ifneq ($(filter signoff-checks,$(MAKECMDGOALS)),)

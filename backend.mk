@@ -19,6 +19,8 @@ FINISH_SPEF      := $(FLOW_DIR)/parasitics/8_finish
 # Layout stages
 # ----------------------------------------------------------------------------
 
+ifeq ($(ECO_BASE),)
+
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 	$(call layout,flow/cts.tcl,$(FLOW_DIR)/logs/5_cts.log)
 
@@ -32,6 +34,15 @@ $(FLOW_DIR)/8_finish.odb $(FINAL_DIR)/pansharp.odb $(FINAL_DIR)/pansharp.def &: 
         $(FLOW_DIR)/7_eco.odb flow/finish.tcl $(BACKEND_SCRIPTS)
 	$(call layout,flow/finish.tcl,$(FLOW_DIR)/logs/8_finish.log)
 	cat $(FLOW_DIR)/reports/finish_summary.txt
+
+else
+
+# A metal-only change of the finished layout in ECO_BASE (eco_metal.mk)
+$(FINAL_DIR)/pansharp.odb $(FINAL_DIR)/pansharp.def $(FINISH_SPEF)/slow.spef $(FINISH_SPEF)/fast.spef &: \
+        $(ECO_BASE)/final/pansharp.odb $(ECO_CHANGES) flow/eco_metal.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
+	$(call eco_layout)
+
+endif
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -158,7 +169,7 @@ doc/figures/layout_small.png: $(FINAL_DIR)/pansharp.def flow/picture.tcl
 doc/figures/layout.png: $(FINAL_DIR)/pansharp.def flow/picture.tcl
 	$(call picture,$<,$@,signals,$(PICTURE_WIDTH))
 
-doc/figures/units.png: $(FINAL_DIR)/pansharp.def $(FLOW_DIR)/3_pdn.def flow/unit_picture.py
+doc/figures/units.png: $(FINAL_DIR)/pansharp.def $(PLACE_DIR)/3_pdn.def flow/unit_picture.py
 	$(call unit_picture,$<,$@,$(FLOW_DIR)/reports/final_units.txt)
 
 # ----------------------------------------------------------------------------

@@ -36,7 +36,7 @@ endef
 
 # Chain lengths come from the stitch report of the placement stage, which
 # also covers the netlists of the later stages.
-SCAN_REPORT ?= $(FLOW_DIR)/logs/4_place.log
+SCAN_REPORT ?= $(PLACE_DIR)/logs/4_place.log
 SCAN_DIR    := $(CHECKS_DIR)/scan_shift
 
 scan-shift: $(NETLIST_DEPS) $(TB_DIR)/scan_shift_tb.sv scripts/scan_shift.tcl

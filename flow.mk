@@ -8,6 +8,17 @@ LANES         ?= 4
 DESIGN_JSON   ?= design.json
 RTL_FILES     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
+# The base layers are release 2.1's, so the layout stages build from its
+# RTL. With ECO_BASE set to such a finished layout folder, FLOW_DIR instead
+# holds a metal-only change of it: no layout stage runs there, its synthesis
+# is of the project's RTL, and the placement checks read ECO_BASE.
+ECO_BASE      ?=
+ECO_CHANGES   ?= eco/release_2_2.txt
+BASE_DESIGN   := designs/release_2_1.json
+BASE_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('$(BASE_DESIGN)'))['files']))")
+LAYOUT_RTL    := $(if $(ECO_BASE),$(RTL_FILES),$(BASE_RTL))
+PLACE_DIR     := $(or $(ECO_BASE),$(FLOW_DIR))
+
 SDC_FUNC      := constraints/pansharp.func.sdc
 SDC_SHIFT     := constraints/pansharp.shift.sdc
 SDC_FILES     := $(SDC_FUNC) $(SDC_SHIFT) constraints/pansharp.common.sdc
@@ -25,8 +36,12 @@ export NETLIST = $(FLOW_DIR)/synth/pansharp.v
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(FLOW_DIR)/synth/pansharp.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+$(FLOW_DIR)/synth/pansharp.v: RTL_FILES := $(LAYOUT_RTL)
+$(FLOW_DIR)/synth/pansharp.v: $(LAYOUT_RTL) $(SDC_FILES) tools/synth.tcl
 	$(call synthesize,$(FLOW_DIR)/synth,$(LANES))
+
+# The proof of the placed netlist follows the synthesis that it starts from.
+$(FLOW_DIR)/$(EQUIV_NAME)/pass: RTL_FILES := $(LAYOUT_RTL)
 
 # The two-lane build is counted only, for the size plan.
 $(FLOW_DIR)/synth_lanes2/pansharp.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
@@ -35,6 +50,8 @@ $(FLOW_DIR)/synth_lanes2/pansharp.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
+
+ifeq ($(ECO_BASE),)
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/synth/pansharp.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(SDC_FILES) \
                               tests/abstract/release_1.2_pins.txt
@@ -65,9 +82,23 @@ $(FLOW_DIR)/check_floorplan.txt: $(FLOW_DIR)/4_place.odb scripts/check_floorplan
 	grep -E "^(pass|FAIL)|^floorplan check" $@.log | tee $@
 
 $(FLOW_DIR)/early.txt: $(FLOW_DIR)/4_place.def $(SDC_FILES)
-	signoff run signoff/pansharp.toml --early $(FLOW_DIR)/4_place.def > $@.log 2>&1 \
+	signoff run signoff/pansharp.toml --early $(FLOW_DIR)/4_place.def -D synth=$(FLOW_DIR)/synth/pansharp.v > $@.log 2>&1 \
 	    || { tail -40 $@.log; exit 1; }
 	tail -3 $@.log | tee $@
+
+else
+
+# The placement is the base's, which the frozen check holds, so its checks
+# are the base's.
+$(FLOW_DIR)/check_floorplan.txt: $(ECO_BASE)/check_floorplan.txt
+	mkdir -p $(@D)
+	cp $< $@
+	cat $@
+
+$(ECO_BASE)/check_floorplan.txt:
+	$(MAKE) FLOW_DIR=$(ECO_BASE) ECO_BASE= check-floorplan
+
+endif
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -94,7 +125,7 @@ endef
 define unit_picture
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/unit_picture.py \
-	    -rd design=$(1) -rd floorplan=$(FLOW_DIR)/3_pdn.def -rd lefs="$(PICTURE_LEFS)" \
+	    -rd design=$(1) -rd floorplan=$(PLACE_DIR)/3_pdn.def -rd lefs="$(PICTURE_LEFS)" \
 	    -rd picture=$(2) -rd report=$(3) -rd width=$(PICTURE_WIDTH) \
 	    > $(FLOW_DIR)/logs/$(notdir $(2)).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(notdir $(2)).log; exit 1; }
 	tail -1 $(FLOW_DIR)/logs/$(notdir $(2)).log

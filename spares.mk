@@ -14,19 +14,19 @@ SPARE_CHECK    = python3 scripts/check_spares.py $(addprefix --lef ,$(SPARE_LEFS
 .PHONY: spare-check spare-check-place spare-check-fault spare-check-used-fault
 
 # The final layout, with every spare where placement fixed it
-spare-check: $(FINAL_DIR)/pansharp.def $(FLOW_DIR)/4_place.def scripts/check_spares.py
+spare-check: $(FINAL_DIR)/pansharp.def $(PLACE_DIR)/4_place.def scripts/check_spares.py
 	mkdir -p $(SPARE_DIR)
-	$(SPARE_CHECK) --def $(FINAL_DIR)/pansharp.def --placed $(FLOW_DIR)/4_place.def \
+	$(SPARE_CHECK) --def $(FINAL_DIR)/pansharp.def --placed $(PLACE_DIR)/4_place.def \
 	    --near u_regs. --near-reach 120 --report $(SPARE_DIR)/final.txt
 
-spare-check-place: $(FLOW_DIR)/4_place.def scripts/check_spares.py
+spare-check-place: $(PLACE_DIR)/4_place.def scripts/check_spares.py
 	mkdir -p $(SPARE_DIR)
-	$(SPARE_CHECK) --def $(FLOW_DIR)/4_place.def --report $(SPARE_DIR)/place.txt
+	$(SPARE_CHECK) --def $(PLACE_DIR)/4_place.def --report $(SPARE_DIR)/place.txt
 
 # The check must fail on a placement without every other group.
-spare-check-fault: $(FLOW_DIR)/4_place.def scripts/check_spares.py scripts/thin_spares.py
+spare-check-fault: $(PLACE_DIR)/4_place.def scripts/check_spares.py scripts/thin_spares.py
 	mkdir -p $(SPARE_DIR)
-	python3 scripts/thin_spares.py $(FLOW_DIR)/4_place.def $(SPARE_DIR)/thinned.def
+	python3 scripts/thin_spares.py $(PLACE_DIR)/4_place.def $(SPARE_DIR)/thinned.def
 	if $(SPARE_CHECK) --def $(SPARE_DIR)/thinned.def > $(SPARE_DIR)/thinned.log 2>&1; then \
 	    echo "FAIL  spare check passed a thinned placement, see $(SPARE_DIR)/thinned.log"; exit 1; fi
 	grep -q "lie beyond $(SPARE_REACH) um" $(SPARE_DIR)/thinned.log \
