@@ -983,3 +983,40 @@ other unit changes. The sign-off function checks ran again on the changed
 RTL: the locked testbench passes unchanged, line and branch coverage are
 99.84% and 99.84%, and 96.7% of the mutants (90.0% of the control mutants)
 are caught, with the three known survivors of earlier releases.
+
+Release 2.2 lifts the freeze for three changes, all made as a metal-only
+ECO on the layout of release 2.1 (interface specification, section 6).
+
+* Error on a read-only write. A write to ID, STATUS, SNAPSHOT_COUNT,
+  STRIPE_COUNT or ERROR_COUNT now completes with pslverr high and still
+  changes nothing, because software had no way to learn that such a write
+  had no effect (interface specification, section 4.1). The decode of
+  u_regs.pslverr gains one term, pwrite with a read-only offset selected,
+  and the register still loads in the setup phase and in wait states.
+  read_select and its encoding are unchanged, so the patch is drawn from
+  spare gates at that one register's D input.
+* Revision 0x0002. PANSHARP_REVISION defaults to 16'h0002, so ID reads
+  0x5053_0002, the value that the metal change of the revision tie cells
+  gives the layout.
+* One snapshot for two passes. With LANES = 2 the second pass requested a
+  snapshot of its own, so presetn while the first pass's last output
+  waited, or a commit during the first pass, gave bands 2 and 3 another set
+  than bands 0 and 1. This broke the rule that a stripe in flight runs on
+  its own snapshot (interface specification, section 3.2), and the stripe
+  done case pass_apb_reset stood as a listed miss for it up to release 2.1.
+  The second pass now neither requests nor waits for a snapshot. The change
+  lies in the LANES = 2 branches of u_seq, and the LANES = 4 build keeps
+  every register and its logic: synthesized alone at LANES = 4, the
+  sequencer gives the same netlist as release 2.1's, proved equal register
+  by register (``make seq-equivalence``), and the whole block synthesized
+  at LANES = 4, with the revision of release 2.1 for the comparison,
+  differs from release 2.1's at the D input of u_regs.pslverr alone.
+
+The sign-off function checks ran again on the changed RTL with the
+testbench of release 2.2, which expects the error response, ID from
+PANSHARP_REVISION and one snapshot for a stripe of two passes. Every bench
+run passes, line and branch coverage are 99.84% (1,246 of 1,248) and
+99.84% (607 of 608), and 96.7% of the mutants (90.0% of the control
+mutants) are caught, with the three known survivors of earlier releases.
+The testbench of release 2.1 fails on this RTL only at the ID read and at
+the error responses of its five writes to read-only registers.
