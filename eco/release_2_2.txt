@@ -39,14 +39,17 @@ net eco_pslverr_next    spare_g73_nand2_0/Y
 net eco_pslverr_next    u_regs.pslverr$_DFFE_PN0P_/D
 
 # Hold with the fill at the fast corner and cell library 0.1.4
-# The two scan stitch nets that miss take a spare buffer ahead of their SCD
-# pin (groups g72 and g47, the nearest to each register).
+# The two scan stitch paths that miss take a spare buffer ahead of their SCD
+# pin. fe_col[0] takes the nearest, group g72's. Near next[19] of lane 1,
+# each group's buffer is the only free one within 200 um of some logic
+# cell, so that path takes group g61's, 463 um away, the nearest whose use
+# keeps every logic cell within 200 um of a free buffer.
 create eco_scan_fe_col_0
 net _1532_                                  spare_g72_buf_0/A
 net eco_scan_fe_col_0                       spare_g72_buf_0/X
 net eco_scan_fe_col_0                       u_seq.fe_col[0]$_DFF_PN0_/SCD
 
 create eco_scan_cov_next_19
-net u_expn.g_lane[1].u_cov.first[19]        spare_g47_buf_0/A
-net eco_scan_cov_next_19                    spare_g47_buf_0/X
+net u_expn.g_lane[1].u_cov.first[19]        spare_g61_buf_0/A
+net eco_scan_cov_next_19                    spare_g61_buf_0/X
 net eco_scan_cov_next_19                    u_expn.g_lane[1].u_cov.next[19]$_DFFE_PP_/SCD
