@@ -5,18 +5,35 @@
 include = "signoff/pansharp.limits.toml"
 design  = "design.json"
 
-# The layout under judgement; -D layout=... points a working run at an
-# earlier stage.
+# The layout under judgement is release 2.2's, the metal-only change of
+# release 2.1's layout (eco/release_2_2.txt); -D layout=... points a working
+# run at another one, and -D base=... at another start.
 [vars]
-layout = "build/flow/final/pansharp"
+layout = "build/eco/final/pansharp"
+synth  = "build/eco/synth/pansharp.v"
+base   = "build/flow/final/pansharp"
 
 [files]
-synth = "build/flow/synth/pansharp.v"
+synth = "$synth"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Only wires and vias may change from the release 2.1 layout, whose cells,
+# fill cells included, keep their masters and places. The netlist is kept
+# too, but for the cells that the change list reconnects.
+[frozen]
+start  = "$base.def"
+keep   = ["netlist", "base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["spare_g73_xnor2_0", "spare_g73_nor2_0", "spare_g73_o21ai_0", "spare_g73_inv_0", "spare_g73_nand2_0",
+          "spare_g72_buf_0", "spare_g61_buf_0",
+          "u_regs.u_revision.g_bit[0].u_tie.g_high.u_cell", "spare_revision_b00_tielo",
+          "u_regs.u_revision.g_bit[1].u_tie.g_low.u_cell", "spare_revision_b01_tiehi",
+          "_2633_", "_2666_",
+          "u_regs.pslverr$_DFFE_PN0P_", "u_seq.fe_col[0]$_DFF_PN0_", "u_expn.g_lane[1].u_cov.next[19]$_DFFE_PP_"]
+reason = "cells of the change list: the spare gates of group g73 that form the error response to a write to a read-only register, the spare buffers of groups g72 and g61 put ahead of two scan inputs for hold, and the revision tie cells of bits 0 and 1 with their partners; and the existing cells whose inputs change: the pslverr register (D from the new gate), the two scan registers (SCD from the buffers) and the ID read multiplexer gates _2633_ and _2666_ that the revision nets feed"
 
 # Modes
 [[mode]]
@@ -98,3 +115,29 @@ reason = "committed set held stable from the snapshot request until its acknowle
 [[goal]]
 figure = "power_mw"
 max    = 59.1
+
+# Goals of release 2.2, written from the change list before the layout was
+# judged. The frozen check counts a revision move as one cell added and one
+# removed (run record eco-02), and the two moves of revision 0x0002 give two
+# of each; the spare gates and buffers already had tied inputs, so none is
+# counted added. The change list reconnects 22 nets, and the router may move
+# up to eight neighbours aside, as in the revision trial.
+[[goal]]
+figure = "cells_added"
+max    = 2
+
+[[goal]]
+figure = "cells_removed"
+max    = 2
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 30

@@ -9,10 +9,11 @@ design  = "design.json"
 # main rules run again here, and the extra rules are left out because the
 # block's own configuration runs them on the same GDS.
 [vars]
-layout = "build/flow/final/pansharp"
+layout = "build/eco/final/pansharp"
+synth  = "build/eco/synth/pansharp.v"
 
 [files]
-synth = "build/flow/synth/pansharp.v"
+synth = "$synth"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
