@@ -116,4 +116,49 @@ eco-compare-abstract-fault:
 	    echo "FAIL  abstract fault: a moved pin shape was not seen"; exit 1; fi
 	@echo "pass  abstract fault: the comparison failed on one pin shape moved by 0.48 um"
 
-eco-checks: eco-compare-base eco-compare-base-fault eco-compare-abstract eco-compare-abstract-fault
+eco-checks: eco-compare-base eco-compare-base-fault eco-compare-abstract eco-compare-abstract-fault \
+            eco-nets eco-compare-nets-fault
+
+# ----------------------------------------------------------------------------
+# Rerouted nets and picture
+# ----------------------------------------------------------------------------
+
+# Every net whose wiring or pins differ from the base's, with its length
+# before and after, sorted into the change list's nets, the nets that lost
+# a pin to a move and the neighbours that the router moved.
+ECO_NETS := $(ECO_DIR)/reports/nets_compare.txt
+
+$(ECO_NETS): $(BASE_DIR)/final/pansharp.def $(ECO_DIR)/final/pansharp.def $(ECO_CHANGES) scripts/compare_nets.py
+	python3 scripts/compare_nets.py $(BASE_DIR)/final/pansharp.def $(ECO_DIR)/final/pansharp.def \
+	    --changes $(ECO_CHANGES) --moves $(ECO_DIR)/reports/eco_metal_moves.txt --report $@
+	tail -1 $@
+
+# The comparison must fail on a copy of the ECO's DEF without its NETS
+# section.
+NETS_FAULT := $(ECO_CHECKS)/nets_fault
+
+.PHONY: eco-nets eco-compare-nets-fault eco-picture
+
+eco-nets: $(ECO_NETS)
+
+eco-compare-nets-fault: scripts/compare_nets.py
+	mkdir -p $(NETS_FAULT)
+	sed '/^NETS /,/^END NETS/d' $(ECO_DIR)/final/pansharp.def > $(NETS_FAULT)/no_nets.def
+	if python3 scripts/compare_nets.py $(BASE_DIR)/final/pansharp.def $(NETS_FAULT)/no_nets.def \
+	        --report $(NETS_FAULT)/nets_compare.txt 2> $(NETS_FAULT)/nets_compare.log; then \
+	    echo "FAIL  nets fault: a DEF without NETS was accepted"; exit 1; fi
+	grep -q "no NETS section" $(NETS_FAULT)/nets_compare.log
+	@echo "pass  nets fault: the comparison failed on a DEF without its NETS section"
+
+# The ECO layout with the spares that it uses and its rerouted nets marked
+eco-picture: doc/figures/eco_release_2_2.png
+
+doc/figures/eco_release_2_2.png doc/figures/eco_release_2_2_zoom.png &: $(ECO_DIR)/final/pansharp.def $(ECO_NETS) \
+        flow/eco_picture.py scripts/compare_nets.py
+	mkdir -p $(ECO_DIR)/logs
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/eco_picture.py \
+	    -rd design=$(ECO_DIR)/final/pansharp.def -rd lefs="$(PICTURE_LEFS)" -rd nets=$(ECO_NETS) \
+	    -rd picture=doc/figures/eco_release_2_2.png -rd zoom=doc/figures/eco_release_2_2_zoom.png \
+	    -rd width=$(PICTURE_WIDTH) > $(ECO_DIR)/logs/eco_picture.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/logs/eco_picture.log; exit 1; }
+	tail -2 $(ECO_DIR)/logs/eco_picture.log
