@@ -59,7 +59,7 @@ signoff:
 signoff-checks: insertion-delay check-floorplan utilization reset-xcheck unit-checks \
                 final-scan-shift final-reset-xcheck check-abstract compare-lef compare-views bench-line-limit bench-lanes2 \
                 fill-timing-parallel density signoff-runs check-handoff-sdc bank-holds survivor-check \
-                stripe-done-cases spare-check scan-enable $(if $(ECO_BASE),base-check eco-checks)
+                stripe-done-cases spare-check scan-enable $(if $(ECO_BASE),base-check eco-checks spare-check-used-fault)
 
 # The hand-off SDC is held to the figures of the sign-off run made here.
 ifneq ($(filter signoff-checks,$(MAKECMDGOALS)),)

@@ -313,7 +313,8 @@ check-handoff-sdc: $(HANDOFF_RESULTS)
 # The extractor that sign-off runs skips fill, so the metal fill of the GDS
 # is added to a copy of the final database as grounded shapes and extracted
 # apart. The block is timed with and without it at slow and fast, with the
-# cell library that sign-off reads and with the kit's own revision.
+# cell library that sign-off reads and with the kit's own revision, and
+# must meet setup and hold with the fill at both.
 FILL_TIMING_DIR := $(CHECKS_DIR)/fill_timing
 FILL_EXTRACT     = FILL_PART=extract FILL_DEF=$(FINAL_DIR)/pansharp.def \
                    openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/fill_timing.tcl

@@ -78,7 +78,7 @@ def main():
     for (variant, mode, corner), figures in table.items():
         print(f"{variant:18s} {mode:6s} {corner:6s} {figures['setup_slack_ns']:8.3f} {figures['setup_tns_ns']:10.3f} "
               f"{figures['hold_slack_ns']:8.3f} {figures['hold_tns_ns']:9.3f}")
-        if variant == "fill_platform" and (figures["setup_slack_ns"] < 0 or figures["hold_slack_ns"] < 0):
+        if variant.startswith("fill_") and (figures["setup_slack_ns"] < 0 or figures["hold_slack_ns"] < 0):
             failures.append(f"{variant} {mode} {corner} misses timing")
 
     print()
