@@ -17,8 +17,12 @@ plane with margin for the overlap and the stripe gaps. Release 2.0 is the
 125 MHz grade of the same block, in the same slot: it meets 8.00 ns, so an
 engine returns 8.7% more pixels at that clock, and it meets 115 MHz as
 well. Release 2.1 is release 2.0 with spare cells and a metal-programmable
-revision (section 15), the tape-out candidate of the grade, with the same
-outline, pins, function and latency.
+revision (section 15), with the same outline, pins, function and latency.
+Release 2.2 is the first metal revision of release 2.1 and the tape-out
+candidate of the grade: its base layers are release 2.1's, and its metal
+gives a write to a read-only register an error response (section 6), reads
+ID revision 0x0002 and meets hold with the fill at both cell library
+revisions (sections 14 and 15).
 
 A top that runs the engines at 115 MHz may take any of these releases. Release
 1.4 is the one built and signed off at 8.70 ns, and it draws less power
@@ -120,7 +124,20 @@ the pan buffer.
 
 Software writes the shadow registers and then CTRL.COMMIT. The committed set
 applies from the next stripe start. SNAPSHOT_COUNT tells which stripes have
-taken a snapshot, so software can match a stripe to its set.
+taken a snapshot, so software can match a stripe to its set. With two lanes
+a stripe takes one snapshot for both of its passes.
+
+From release 2.2 a write to a read-only register (ID, STATUS,
+SNAPSHOT_COUNT, STRIPE_COUNT or ERROR_COUNT) completes with pslverr high,
+whatever its pstrb, and changes nothing, as the chip's bus policy asks for
+an access that cannot take effect (interface specification, section 4.1).
+A driver that writes such a register by mistake sees a bus error, where
+release 2.1 and earlier ignored the write silently. A driver that only
+reads them, as the register map intends, sees no change. Reads, writes to
+the other registers, unmapped offsets and misaligned addresses answer as
+before, and the response takes no wait state. A driver can tell the
+releases apart by ID.REVISION: 0x0001 for release 2.1, 0x0002 for release
+2.2.
 
 7. Outline and pins
 ===================
@@ -698,32 +715,115 @@ them against repair. Beside each stands a tie cell of the other value with
 its output open, spare_revision_bNN_tiehi or spare_revision_bNN_tielo. A
 metal change of bit N moves the bit's net from the output of its own tie
 cell to that of its partner, and nothing else. Release 2.1 reads 0x0001:
-bit 0 comes from a tiehi cell and bits 1 to 15 from tielo cells.
+bit 0 comes from a tiehi cell and bits 1 to 15 from tielo cells. Release
+2.2 reads 0x0002: the net of bit 0 is on spare_revision_b00_tielo and that
+of bit 1 on spare_revision_b01_tiehi, and the two RTL tie cells of those
+bits drive nothing.
 
 15.2 Metal-only changes
 -----------------------
 
-A metal-only change is a scripted stage on the finished release layout
-(``make eco-trial``, eco_metal.mk). It reads a change list of net moves
-(``net NET INSTANCE/PIN``) or the revision to reach (``revision 16'h0002``,
-from which it works out the bits to move), reconnects those pins in the
-release database, reroutes only the touched nets on the release's cells
-and fill, streams and fills the GDS again, and writes the netlist, DEF, GDS
-and abstract in a folder of its own (ECO_DIR). The release folder is only
-read. ``make eco-compare-base`` then holds every layer but Metal1 to
-TopMetal2 and their vias, fill included, equal by XOR, and ``make
-eco-compare-abstract`` holds the abstract equal byte for byte. The change is
-judged by sign-off in a configuration of its own with a [frozen] table that
-keeps the base layers, placement, pins and outline of the release
-(signoff/pansharp_eco02.toml, with the RTL of the new revision in its own
-design description). A fix that uses spare gates names them in the change
-list and in the configuration's exceptions in the same way.
+A metal-only change is a scripted stage on the finished layout of a
+release (eco_metal.mk, flow/eco_metal.tcl). The release 2.1 layout is first
+built again from its own RTL (designs/release_2_1.json) into build/flow,
+and its final DEF must equal the released one byte for byte (``make
+base-check``, SHA-256 f42c332d...). The stage reads a change list
+(eco/release_2_2.txt) of net moves (``net NET INSTANCE/PIN``), new nets for
+spare gates (``create NET``) and the revision to reach (``revision
+16'h0002``), reconnects those pins in a copy of the database, reroutes only
+the touched nets on the release's cells and fill cells, and extracts the
+result. The changed layout then goes through the GDS, fill and views steps
+in a folder of its own, build/eco, with a synthesis of the project's RTL
+for the proofs (``make FLOW_DIR=build/eco ECO_BASE=build/flow gds views``,
+which ``make signoff`` runs).
 
-The trial of revision 0x0002 on the release 2.1 layout moved the nets of
-bits 0 and 1 and rerouted 3 nets. Every instance kept its name, master and
-place, though sign-off's frozen check counts the two moves as two cells
-added and two removed. Every base layer stayed equal and the timing did
-not change (run record eco-02). Each
-revision net runs about 880 um, from the revision cells in the east column
-to the ID read multiplexer in band A west, so any revision change reroutes
-nets across half the block.
+The change is judged by the block's own sign-off configuration, whose
+[frozen] table starts from the release 2.1 final DEF and keeps the netlist,
+base layers, placement, clock tree, ports, pins, pin order and outline, but
+for the cells that the change list reconnects, each named. Its goals bound
+the cells added, removed, resized and moved and the nets rerouted, from the
+change list. ``make eco-checks`` also holds every layer of the GDS but
+Metal1 to TopMetal2 and their vias, fill included, equal to release 2.1's
+by XOR, and the abstract equal byte for byte, and lists every rerouted net
+with its length before and after. Each comparison is seen to fail once on a
+changed copy.
+
+15.3 Release 2.2
+----------------
+
+Release 2.2 makes three changes in metal, with seven spare cells and the
+two revision partners. The table gives the cells that the change uses, all
+left open or tied in release 2.1.
+
+=========================  ==============  ======================================================
+Cell                       Function        Use
+=========================  ==============  ======================================================
+spare_g73_xnor2_0          xnor2           read select bits 1 and 0 equal
+spare_g73_nor2_0           nor2            read select bit 2 low and bits 1 and 0 unequal
+spare_g73_o21ai_0          o21ai           not (pwrite and a read-only offset)
+spare_g73_inv_0            inv             address_listed, from the pslverr register's old input
+spare_g73_nand2_0          nand2           new input of u_regs.pslverr
+spare_g72_buf_0            buf             delay ahead of u_seq.fe_col[0] SCD
+spare_g61_buf_0            buf             delay ahead of lane 1 u_cov.next[19] SCD
+spare_revision_b00_tielo   tie low         ID.REVISION bit 0
+spare_revision_b01_tiehi   tie high        ID.REVISION bit 1
+=========================  ==============  ======================================================
+
+The error response is the pslverr register's old input, the complement of
+address_listed, ORed with pwrite and a read-only offset. The read-only
+offsets are decoded from the inputs of the read select register, which
+already holds one code for each register (1 for ID, 2 for STATUS and 8 to
+10 for the three counters), as select[3] or (not select[2] and select[1]
+differing from select[0]). Group g73 stands about 70 um from that logic,
+and the new input runs 334 um to the pslverr register. The register takes
+it in the setup phase, as before, so the response needs no wait state.
+
+Two scan stitch paths missed hold by up to 5 ps at fast with the fill and
+cell library 0.1.4 (section 14), and each now passes a spare buffer ahead of
+its SCD pin. Near lane 1's cov unit every group's buffer is the only free
+buffer within 200 um of some logic cell, so that path takes group g61's,
+463 um away, and both of its nets run about 550 um. Every logic cell stays
+within 200 um of a free spare of each function (farthest 173.4 um), and 823
+of the 830 spares remain free (``make spare-check``, which lists the free
+spares near the register unit by function).
+
+The change list reconnects 22 nets, 26 pins of 14 cells, and the router
+moved two neighbours by under 1 um each. No cell was added, removed,
+resized or moved in the DEF, though the frozen check counts the two revision
+moves as two cells added and two removed. The setup slack of the block and
+its hold slack at slow are unchanged, the pslverr path keeps 6.9 ns of
+setup and 0.30 ns of hold margin, and hold with the fill and revision 0.1.4
+is +0.001 ns at fast (run record eco-03).
+
+16. Changes for the next base-layer respin
+==========================================
+
+A respin that changes the base layers can take the changes in the table,
+which the metal revisions could not make. Each cites the run that shows the
+reason.
+
+==================================  ================================================  ===========================
+Change                              Reason                                            Run
+==================================  ================================================  ===========================
+Place the revision tie cells and    the revision nets run 884 and 897 um from the     eco-02, eco-03
+their partners beside the ID read   east column to the read multiplexer in band A,
+multiplexer                         so each revision change reroutes nets across
+                                    half the block
+Keep spare groups off the SRAM      28 groups stand 5 to 22 um from an SRAM's pin     spare-01, eco-03
+pin edges                           edge, where the read registers and their
+                                    repair buffers crowd, so their spares there are
+                                    hard to reach and their ties add to that
+                                    crowding
+Denser spares in the cov and        every group near lane 1's cov unit is the only    eco-03
+expansion units                     one of its function within 200 um of some logic,
+                                    so a fix there had to take a buffer 463 um away
+Move or drop the spare groups of    groups g07, g16 and g77 lie more than 200 um      eco-03
+the empty south-east corner         from any logic cell
+More hold margin on scan stitch     with the fill and cell library 0.1.4 the worst    release-2.1, eco-03
+paths at fast                       scan path keeps +0.001 ns after the ECO, and the
+                                    next ones 3 to 10 ps, against repair margins of
+                                    0.02 and 0.03 ns in the flow
+A balanced scan_en tree             design repair builds scan_en as a chain of        timing-02
+                                    1,667 buffers, 11.9 ns long at slow, which the
+                                    0 to 20 ns budget still covers
+==================================  ================================================  ===========================
