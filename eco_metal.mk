@@ -117,7 +117,21 @@ eco-compare-abstract-fault:
 	@echo "pass  abstract fault: the comparison failed on one pin shape moved by 0.48 um"
 
 eco-checks: eco-compare-base eco-compare-base-fault eco-compare-abstract eco-compare-abstract-fault \
-            eco-nets eco-compare-nets-fault
+            eco-nets eco-compare-nets-fault eco-fill-changes
+
+# Where the metal fill differs from the base's, in 50 um squares, for the
+# run record: the fill is drawn again over the whole GDS, and changes only
+# where the rerouted wires are.
+FILL_CHANGES := $(ECO_CHECKS)/fill_changes.txt
+
+.PHONY: eco-fill-changes
+
+eco-fill-changes: scripts/fill_changes.py
+	mkdir -p $(ECO_CHECKS)
+	klayout -zz -r scripts/fill_changes.py -rd before=$(BASE_BEFORE) -rd after=$(BASE_AFTER) -rd top=pansharp \
+	    -rd report=$(FILL_CHANGES) -rd threads=$(FLOW_THREADS) > $(FILL_CHANGES).log 2>&1 \
+	    || { tail -20 $(FILL_CHANGES).log; exit 1; }
+	head -12 $(FILL_CHANGES)
 
 # ----------------------------------------------------------------------------
 # Rerouted nets and picture
