@@ -80,9 +80,13 @@ for first, last in entries:
             if instance in chosen and instance not in moved:
                 moved[instance] = name
                 lines[index] = lines[index].replace(f"( {instance} {name} )", "", 1)
-missing = sorted(chosen - set(moved))
-if missing:
-    sys.exit(f"{missing[0]} has no input on a spare tie net")
+# A spare that an earlier metal change already uses has no input left on a
+# tie net, and stays used as it is.
+already = sorted(chosen - set(moved))
+if not moved:
+    sys.exit(f"none of the {len(chosen)} spares {args.function} near {args.around}* has an input on a spare tie net")
+for name in already:
+    print(f"{name} is used already")
 
 # The inputs join a net of the unit that no tie cell drives
 for first, last in entries:
