@@ -190,21 +190,21 @@ wide at a 30.24 um pitch, which also feed the SRAMs through their Metal4
 supply pins. VDDARRAY of every SRAM is tied to VDD, and there is no other
 supply or power domain.
 
-The table gives the supply figures of releases 2.1 and 2.0 from their
-sign-off reports (runs release-2.1 and release-2.0, at 8.00 ns), with
+The table gives the supply figures of releases 2.2 and 2.1 from their
+sign-off reports (runs release-2.2 and release-2.1, at 8.00 ns), with
 release 1.4's (run release-1.4, at 8.70 ns) beside them. All are the
 workload run at typical (1.20 V, 25 C),
 and energy per output pixel is the power over the pixel rate, one pixel a
-cycle.
+cycle. Release 2.0 drew 58.52 mW on the same run (run release-2.0).
 
 ===============================  ======================  ======================  ======================
-Figure                           Release 2.1, 125 MHz    Release 2.0, 125 MHz    Release 1.4, 115 MHz
+Figure                           Release 2.2, 125 MHz    Release 2.1, 125 MHz    Release 1.4, 115 MHz
 ===============================  ======================  ======================  ======================
-Power, workload run              58.64 mW                58.52 mW                51.81 mW
-Of it in the clock network       9.50 mW                 9.46 mW                 7.46 mW
-Energy per output pixel          0.469 nJ                0.468 nJ                0.4505 nJ
-Static IR drop, VDD              0.064%                  0.061%                  0.040%
-Static IR drop, VSS              0.071%                  0.044%                  0.037%
+Power, workload run              58.65 mW                58.64 mW                51.81 mW
+Of it in the clock network       9.50 mW                 9.50 mW                 7.46 mW
+Energy per output pixel          0.469 nJ                0.469 nJ                0.4505 nJ
+Static IR drop, VDD              0.064%                  0.064%                  0.040%
+Static IR drop, VSS              0.071%                  0.071%                  0.037%
 ===============================  ======================  ======================  ======================
 
 A top that runs release 2.0 at 115 MHz draws about 53.8 mW on the same
@@ -212,11 +212,11 @@ workload: ``make power-estimate STAGE=8_finish POWER_TIMER=openroad
 POWER_PERIOD=8.7`` prices the final layout with sign-off's timer at that
 clock and gives 53.77 mW, and the same estimate at 8.00 ns reads 0.52 mW
 below sign-off's figure (run record grade-02). No sign-off run judges that
-figure, and no such estimate was made for release 2.1.
+figure, and no such estimate was made for releases 2.1 and 2.2.
 
 The power tool prices the SRAMs' accesses below their Liberty energies by
 about 14 mW at 115 MHz (releases 1.2 to 1.4, run record power-01, section
-4). The shortfall was not measured again for releases 2.0 and 2.1. It follows the
+4). The shortfall was not measured again for releases 2.0 to 2.2. It follows the
 access rate, so about 15 mW at 125 MHz, and a top's power budget should
 add it to these figures.
 
@@ -531,17 +531,19 @@ shift simulation (``make final-scan-shift``).
 14. Views
 =========
 
-``make views`` builds every hand-off view of the current release in
-build/flow/views, running the flow first where its results are missing, and
-``make gds`` the GDS alone. The views of an earlier release are built by
-``make signoff`` in a clean clone checked out at that release's commit,
-which the table gives. A clone carries no tags, so the commits are named
-here, and the tags v1.0 to v2.1 name the same commits where a repository
-has them.
+``make views FLOW_DIR=build/eco ECO_BASE=build/flow`` builds every
+hand-off view of the current release, the metal revision 2.2, in
+build/eco/views, building the release 2.1 layout and the metal change first
+where their results are missing, and ``make gds`` with the same variables
+the GDS alone. The views of an earlier release are built by ``make
+signoff`` in a clean clone checked out at that release's commit, which the
+table gives. A clone carries no tags, so the commits are named here, and
+the tags v1.0 to v2.2 name the same commits where a repository has them.
 
 =======  ==========================================  ============================
 Release  Commit to check out                         Views folder
 =======  ==========================================  ============================
+2.2      fe0b56b                                     build/eco/views
 2.1      e9b9b6d                                     build/flow/views
 2.0      8acb46e                                     build/flow/views
 1.4      d9c998d                                     build/flow/views
@@ -553,8 +555,8 @@ Release  Commit to check out                         Views folder
 
 The views of releases 1.0 to 1.3 carry no fill in their SPEF and models.
 Release 1.4's carry the fill and are timed at 8.70 ns, and those of
-releases 2.0 and 2.1 at 8.00 ns. The table below lists the views of release
-2.1, built alike, one file to a row, with the extraction and the
+releases 2.0 to 2.2 at 8.00 ns. The table below lists the views of release
+2.2, built alike, one file to a row, with the extraction and the
 cell library revision that each rests on. Sign-off reads revision 0.1.3 of
 the kit's cell library, the copy in the flow platform. The kit's own
 revision is 0.1.4.
@@ -602,24 +604,28 @@ extraction, which skips the fill.
 A top that times the block with revision 0.1.3 reads the models without a
 revision in their names, and one that reads 0.1.4 reads the _cells0p1p4
 set, each with the SPEF of the same corner for flat timing. The two sets
-must not be mixed. With the fill release 2.1 keeps, at slow and fast (run release-2.1):
+must not be mixed. With the fill release 2.2 keeps, at slow and fast (run release-2.2):
 
 ==================  ============  ============  ============  ============
 Cell library        Setup, slow   Setup, fast   Hold, slow    Hold, fast
 ==================  ============  ============  ============  ============
-0.1.3 (sign-off)    +0.498        +1.274        +0.223        +0.022
-0.1.4 (kit)         +0.473        +1.256        +0.221        -0.005
+0.1.3 (sign-off)    +0.498        +1.274        +0.223        +0.030
+0.1.4 (kit)         +0.473        +1.256        +0.221        +0.001
 ==================  ============  ============  ============  ============
 
-Slack is in ns, in mode func at 8.00 ns, from ``make fill-timing`` on run
-release-2.1. Release 2.0 kept +0.299 and +0.052 ns with 0.1.3, and +0.083
-and +0.050 ns with 0.1.4 (run grade-02). Release 1.4 kept +0.442 and
-+0.217 ns of setup at slow at 8.70 ns (run record views-04).
+Slack is in ns, in mode func at 8.00 ns (shift reads the same hold), from
+``make fill-timing`` on run release-2.2, which fails if either library
+misses. Release 2.1 read +0.022 and -0.005 ns of hold at fast with the two
+libraries, on two scan paths that the metal revision delays with spare
+buffers (section 15.3). Release 2.0 kept +0.299 and +0.052 ns with 0.1.3,
+and +0.083 and +0.050 ns with 0.1.4 (run grade-02). Release 1.4 kept +0.442
+and +0.217 ns of setup at slow at 8.70 ns (run record views-04).
 ``make check-abstract`` holds the abstract to the die size, pin edges and
 layers, supply pins and blockages, and ``make compare-views`` times each of
 the eight models as an instance against the flat block with the same filled
-SPEF and the same cell library. All 200 figures lie within 10 ps, as
-for release 1.4 (run records views-04 and grade-02).
+SPEF and the same cell library. On release 2.2 all 216 figures lie within
+the tolerance of run record views-02 (run release-2.2), and on release 1.4
+all 200 within 10 ps (run records views-04 and grade-02).
 
 Each timing model is written in a session that loads its own corner and
 cell library alone, from that corner's filled SPEF and from a copy of the

@@ -593,8 +593,9 @@ the chip top.
 7.1 Placement of the units
 --------------------------
 
-The figures of this section come from the finished layout of release 2.1
-(run release-2.1), with its spare groups drawn in their own colour, and its
+The figures of this section come from the finished layout of release 2.2
+(run release-2.2), the metal revision of release 2.1's placement, with its
+spare groups drawn in their own colour, and its
 tables from that of run route-04. ``make
 layout-picture`` draws the figures from the final DEF and writes the
 tables' figures to the report final_units.txt of the flow. Coordinates are
@@ -843,22 +844,24 @@ layout. The hold figure already counts the 50 ps hold uncertainty.
 
 At the grade's 8.00 ns the period is 0.70 ns shorter and every budget but
 the read path's keeps its figure. The table gives the final figures of the
-grade's layouts, run grade-02 (release 2.0) and run release-2.1, from
-their sign-off timing and from ``make insertion-delay`` and ``make margins``
-(run records grade-02 and spare-01).
+grade's layouts, run release-2.1 and run release-2.2, from their sign-off
+timing and from ``make insertion-delay`` and ``make margins`` (run records
+spare-01 and eco-03). Release 2.2 keeps release 2.1's placement and clock
+tree, so only hold moves.
 
 =========================================  ==================  ======================  ======================
-Budget                                     Budget at 8.00 ns   grade-02                release-2.1
+Budget                                     Budget at 8.00 ns   release-2.1             release-2.2
 =========================================  ==================  ======================  ======================
-SRAM read path, setup slack at slow        about 0.8 ns        +0.582 ns               +0.541 ns
-SRAM clock lead on the mean flop, slow     0.4 ns aimed        0.34 to 0.57 ns         0.32 to 0.55 ns
-SRAM address and data, hold at fast        at least 0          +0.178 ns               +0.145 ns
-clk insertion delay at slow                at most 2.7 ns      2.084 ns (levels 8-9)   1.901 ns (levels 7-8)
-clk insertion delay at slow, with fill     at most 2.7 ns      2.282 ns                2.011 ns
-clk insertion delay at fast                reported only       0.925 ns                0.872 ns
-Setup slack at slow, whole block           at least 0          +0.582 ns               +0.541 ns
-Setup slack at slow, with fill             at least 0          +0.299 ns               +0.498 ns
-Hold slack at fast, whole block            at least 0          +0.051 ns               +0.035 ns
+SRAM read path, setup slack at slow        about 0.8 ns        +0.541 ns               +0.541 ns
+SRAM clock lead on the mean flop, slow     0.4 ns aimed        0.32 to 0.55 ns         0.32 to 0.55 ns
+SRAM address and data, hold at fast        at least 0          +0.145 ns               +0.145 ns
+clk insertion delay at slow                at most 2.7 ns      1.901 ns (levels 7-8)   1.901 ns (levels 7-8)
+clk insertion delay at slow, with fill     at most 2.7 ns      2.011 ns                2.011 ns
+clk insertion delay at fast                reported only       0.872 ns                0.872 ns
+Setup slack at slow, whole block           at least 0          +0.541 ns               +0.541 ns
+Setup slack at slow, with fill             at least 0          +0.498 ns               +0.498 ns
+Hold slack at fast, whole block            at least 0          +0.035 ns               +0.038 ns
+Hold slack at fast, with fill, 0.1.4       at least 0          -0.005 ns               +0.001 ns
 =========================================  ==================  ======================  ======================
 
 The read path binds the grade. The kit's SRAM clock to A_DOUT is 6.79 ns at
