@@ -43,6 +43,8 @@ timing-02            54a0d2b   sign-off    +0.582     0          +0.051    -    
 spare-01             cce92aa   finish      +0.540     0          +0.035    0         n/r    n/r
 release-2.1          e9b9b6d   sign-off    +0.540     0          +0.035    0         0      1.149 mm2
 eco-02               db90335   sign-off    +0.540     0          +0.035    -         0      n/r
+eco-03               7f90e8f   ECO         +0.540     0          +0.038    -         n/r    n/r
+release-2.2          e94377d   sign-off    +0.540     0          +0.038    -         0      1.149 mm2
 ===================  ========  ==========  =========  =========  ========  ========  =====  ===========
 
 From route-01 on, WNS, TNS and hold are the flow's own figures after fill,
@@ -118,6 +120,13 @@ the release's, and its DRC figure is sign-off's. It reroutes the two
 revision nets incrementally, with one neighbour that the router moved, so
 it has no overflow figure.
 
+eco-03 is release 2.2's metal-only change (eco/release_2_2.txt) on the
+rebuilt release 2.1 layout of the working build, and release-2.2 its clean
+build at commit e94377d, whose base DEF equals release 2.1's and whose ECO
+DEF equals eco-03's byte for byte (run record eco-03). Their WNS and hold are
+the ECO stage's, and the DRC figure and area are sign-off's. The change
+reroutes only its own nets, so neither has an overflow figure.
+
 Records: synth-01-enable-muxes.rst, place-01-first-placement.rst,
 route-01-first-full-flow.rst, route-02-well-spacing.rst,
 route-03-sign-off.rst, route-04-clock-tree-correlation.rst,
@@ -126,7 +135,8 @@ views-03-handoff-sdc.rst, route-05-fill.rst, eco-01-stripe-done.rst,
 power-01-analysis.rst, power-02-recovery.rst, timing-01-endpoints.rst,
 views-04-fill.rst, grade-01-trial.rst, grade-02-closure.rst,
 trace-01-estimate-and-tree.rst, timing-02-scan-enable.rst,
-spare-01-spares-and-revision.rst, eco-02-metal-revision.rst.
+spare-01-spares-and-revision.rst, eco-02-metal-revision.rst,
+eco-03-metal-release-2-2.rst.
 
 power-01 analyses the power of release 1.2 from its sign-off run and the
 workload run of the bench, and changes no layout, so it has no row in the
