@@ -5,14 +5,14 @@ pansharp,core_area_um2,4.14602e+06
 pansharp,die_area_um2,4.23734e+06
 pansharp,excepted_endpoints,18588
 pansharp,exceptions,14
-pansharp,hold_slack_ns,0.035239
+pansharp,hold_slack_ns,0.037784
 pansharp,max_delays_ns,60
 pansharp,period_ns,8
-pansharp,power_mw,58.6414
-pansharp,setup_slack_ns,0.541254
-pansharp,synth_cells,57065
+pansharp,power_mw,58.6457
+pansharp,setup_slack_ns,0.541256
+pansharp,synth_cells,57110
 pansharp,timed_endpoints,46550
-pansharp,wire_length_um,3.89259e+06
+pansharp,wire_length_um,3.89435e+06
 pansharp-eco,bench_output_pixels_per_cycle,1
 pansharp-eco,cell_area_um2,1.14207e+06
 pansharp-eco,core_area_um2,4.14602e+06
