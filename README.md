@@ -4,7 +4,7 @@ pansharp is the pan-sharpening engine of the Hudson-PSH payload image
 processor: a flat hard macro on IHP SG13G2 that sharpens one 256-column stripe
 of 12-bit pan pixels with the matching four-band MS image, at one four-band
 output pixel per cycle of its clock: 115 MHz in the specification, and
-125 MHz in the speed grade of releases 2.0 and 2.1. It low-passes and decimates pan
+125 MHz in the speed grade of releases 2.0 to 2.2. It low-passes and decimates pan
 twice with an MTF-matched 7-tap filter, regresses each MS band on the
 decimated pan over a 5 x 5 window, expands MS, low-pass pan and the statistics
 back to the pan grid, and injects gain times pan detail into each band. Eight
@@ -13,76 +13,80 @@ regression rows and the expansion rows.
 
 ![Layout of pansharp](doc/figures/layout_small.png)
 
-The finished block of release 2.1 (run release-2.1), drawn by `make
+The finished block of release 2.2 (run release-2.2), drawn by `make
 layout-picture` from the release build's final DEF, which holds no fill:
 eight SRAMs in four rows of two with their pins facing the two logic bands,
 the west channel and the spine between the columns, the east column with
 the gain, injection and register units, and the Metal5 and TopMetal1 power
 grid over the whole core. Larger pictures of the layout and of the cells by
-unit, with the spare groups, are in the specification, section 7.1.
+unit, with the spare groups, are in the specification, section 7.1, and
+doc/figures/eco_release_2_2.png marks the spares and nets of the metal
+revision.
 
-Release 2.1 is the current design and the tape-out candidate of the
-125 MHz grade: release 2.0's block at 8.00 ns with spare cells for
-metal-only fixes and a metal-programmable revision in the ID register. 83
-groups of spare cells (830 cells, eight gate functions and two reset flops in
-each) stand fixed among the logic, and every logic cell lies within 200 um
-of a spare of each function. Each bit of ID.REVISION comes from a tie cell
-with a tie cell of the other value beside it, so a metal change can move
-the revision (integration notes, section 15), and a trial of such a change
-was judged by sign-off with the base layers frozen (run record eco-02).
-scan_en is now free in the shift mode, so the scan enable, shift and
-capture are timed at both corners, and the shift models carry its arcs.
-The layout's estimates take the wire resistance of sign-off's extraction
-rules (run record trace-01). The block's sign-off at 8.00 ns ends in
-SIGNOFF OPEN on one item, the input budget of scan_en, which the locked
-limits do not give (section "Status"); every other check passes. Release
-2.0 (commit 8acb46e) and release 1.4 (commit d9c998d) stay buildable.
-Section "Releases" gives the commits and runs, and section "Status" lists
-what was not checked.
+Release 2.2 is the current design and the tape-out candidate of the
+125 MHz grade: the first metal revision of release 2.1, whose base layers
+it keeps. `make signoff` rebuilds release 2.1's layout from its own RTL to
+its released final DEF and changes metal and vias alone on it (run record
+eco-03). Seven spare cells and two revision partners make three changes: a
+write to a read-only register now completes with pslverr high and changes
+nothing (interface specification, section 4.1), ID reads 0x5053_0002, and
+two scan stitch paths gain a spare buffer, so hold with the fill meets 0 at
+fast with both cell library revisions. Every base layer is equal to
+release 2.1's by XOR, fill included, and the abstract byte for byte. The
+RTL also gains a fix that runs both passes of a two-lane stripe on its one
+snapshot, proved to leave the LANES = 4 build unchanged. The block's
+sign-off at 8.00 ns ends in SIGNOFF PASS, with the [frozen] check among
+its passes, and `make signoff-release` in SIGNOFF PASS. Release 2.1
+(commit e9b9b6d), release 2.0 (commit 8acb46e) and release 1.4 (commit
+d9c998d) stay buildable. Section "Releases" gives the commits and runs, and
+section "Status" lists what was not checked.
 
 ## Targets and results
 
 The table gives each target of the specification, the grade's own clock
-and the release's goals against the result of run release-2.1, the clean
-build of commit e9b9b6d, read from its sign-off reports and from the
+and the release's goals against the result of run release-2.2, the clean
+build of commit e94377d, read from its sign-off reports and from the
 project's own checks. The last column names the run of each figure. The
 run records in runs/ give the history.
 
 | Target | Specification | Result | Measured by | Run |
 |---|---|---|---|---|
 | Core clock, setup at slow (1.08 V, 125 C) with 5% OCV and 0.26 ns uncertainty | 8.70 ns (115 MHz) at most | met by the grade's 8.00 ns; release 1.4 at 8.70 ns: worst slack +0.706 ns | sign-off slack | release-1.4 |
-| Core clock of the grade | 8.00 ns (125 MHz), the grade's own target | worst slack +0.541 ns, total negative slack 0; +1.349 ns at fast; the worst path is an SRAM read (release 2.0: +0.582 ns) | sign-off slack and corners | release-2.1 |
-| Setup and hold with the GDS fill, grounded | at least 0 at 8.00 ns | setup +0.498 ns at slow, hold +0.022 ns at fast; with cell library 0.1.4, +0.473 ns and -0.005 ns (reported) | `make fill-timing` | release-2.1 |
-| Hold at fast and slow, 50 ps uncertainty | no violation | worst slack +0.035 ns at fast, +0.222 ns at slow | sign-off slack and corners | release-2.1 |
-| APB clock pclk | 20 ns (50 MHz), asynchronous to clk | met; 11 of 11 crossing items pass | sign-off slack and crossings | release-2.1 |
-| Scan shift mode | 25 MHz on clk and pclk | met; 9 chains shift their patterns through on the final netlist | sign-off slack, `make final-scan-shift` | release-2.1 |
-| Scan enable and capture | timed in shift at both corners (release 2.1) | scan_en setup +6.044 ns and hold +0.416 ns at its loads, slew 1.173 ns on its tree against 2.507 ns; capture setup +6.938 ns, hold +0.065 ns; sign-off's sdc check is open on scan_en's budget, which the locked limits lack | `make scan-enable`, sign-off slack | release-2.1 |
-| Full scan | every flop on a chain | 8,635 of 8,639 flops on 9 chains; the 4 reset synchronizer flops are off the chains (specification section 6); the 166 spare flops are tied off and off the chains | floorplan check, scan shift | release-2.1 |
-| Spare cells | about 1% of the cells, at least 500, every logic cell within 200 um of each function (release 2.1) | 830 spare cells (1.18% of 70,158) and 249 tie cells in 83 groups; farthest logic cell 184.4 um, 139.3 um in the register unit, sequencer and reset synchronizers; none moved after placement | `make spare-check` | release-2.1 |
-| Clock gating | register banks and SRAMs behind gates | synthesis: 1,444 sg13g2_slgcp_1 gates, 8 of them in the SRAM wrappers; layout: gates that share an enable merged into 213 gates | synthesis and final netlists | release-2.1 |
-| Insertion delay at slow, clock pin to every flop and SRAM clock pin | at most 2.7 ns | clk 1.901 ns (0.872 ns at fast), pclk 1.191 ns; with the fill clk 2.011 ns and pclk 1.247 ns; clk tree 7 to 8 levels | `make insertion-delay` | release-2.1 |
-| Input delay on pan and MS | 3.5 ns | met | sign-off slack | release-2.1 |
-| Output delay on the sharpened output | 4.3 ns | met | sign-off slack | release-2.1 |
-| APB input and output delay | 9 ns | met | sign-off slack | release-2.1 |
-| Outline | about 1.6 : 1 at 54% starting utilization | die 2,594.88 x 1,632.96 um (4.237 mm2 against the goal of 4.238), core aspect 1.60, 54.00% at the start of placement (54.39% with the spares), 54.88% after it (54.48% without them) | floorplan and utilization checks | release-2.1 |
-| Pin sides | pan and MS west, output east, APB, interrupt and clocks north | 231 ports on their edges | floorplan check | release-2.1 |
-| Abstract | outline and pins of release 1.2 | identical: outline, and the 233 pins' names, directions, layers, rectangles and order equal release 1.2's table | `make compare-lef` | release-2.1 |
-| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off routing and grid, floorplan check | release-2.1 |
-| Static IR drop | at most 3% per rail | VDD 0.064%, VSS 0.071% | sign-off ir | release-2.1 |
-| Gain-path latency | fixed, at most 13 cycles, equal in RTL and every netlist | 13 advances; the bench checks the pan-to-output latency exactly on the RTL and in gate simulation of the synthesized and final netlists | bench, sign-off gatesim | release-2.1 |
-| Throughput | one four-band pixel per cycle across a stripe | 1.0000 output pixels per cycle | bench workload run, sign-off goals | release-2.1 |
-| Size | about 33,000 cells (estimate), at most 66,000 | 57,065 cells after synthesis (57,064 in release 2.0), the 16 revision tie cells among them; the layout adds the 830 spare cells, 249 spare tie cells and 16 revision partners | sign-off size, `make spare-check` | release-2.1 |
-| DRC and LVS | clean, no waiver | no DRC marker with the kit's main and extra rules; LVS clean with the fill (324,086 instances, 70,806 nets, 233 ports) | sign-off drc and lvs | release-2.1 |
-| Density (kit's rules) | every rule met | all met but TM2.c: TopMetal2 is the top's and holds 0% against a global minimum of 25% (pending in the density configuration) | sign-off drc of signoff/pansharp_density.toml, `make density` | release-2.1 |
-| Power, workload run, typical (1.20 V, 25 C) | at most 59.1 mW at 125 MHz, release 1.4's energy per pixel (0.4505 nJ) plus 5% | 58.64 mW, 9.50 mW of it in the clock network; 0.469 nJ per pixel | sign-off power and goals | release-2.1 |
+| Core clock of the grade | 8.00 ns (125 MHz), the grade's own target | worst slack +0.541 ns, total negative slack 0; +1.349 ns at fast; the worst path is an SRAM read (release 2.1: +0.541 ns) | sign-off slack and corners | release-2.2 |
+| Setup and hold with the GDS fill, grounded | at least 0 at 8.00 ns with both cell library revisions (release 2.2) | with 0.1.3, setup +0.498 ns at slow, hold +0.030 ns at fast; with 0.1.4, +0.473 ns and +0.001 ns (release 2.1: -0.005 ns) | `make fill-timing` | release-2.2 |
+| Hold at fast and slow, 50 ps uncertainty | no violation | worst slack +0.038 ns at fast, +0.222 ns at slow | sign-off slack and corners | release-2.2 |
+| APB clock pclk | 20 ns (50 MHz), asynchronous to clk | met; 11 of 11 crossing items pass | sign-off slack and crossings | release-2.2 |
+| Read-only register write | pslverr high, nothing changed (release 2.2) | met on the RTL, the synthesized and the final netlist: bench and gate simulation 24 of 24 runs; the pslverr path keeps 6.893 ns of setup and 0.303 ns of hold | sign-off bench and gatesim, ECO stage | release-2.2 |
+| ID | 0x5053_0002 (release 2.2) | bits 0 and 1 on their partner tie cells; the bench reads the define's value | sign-off bench and gatesim, `make spare-check` | release-2.2 |
+| Metal-only change | every layer but metal and via equal to release 2.1's, abstract byte-equal | 11 base layers equal by XOR, fill included; abstract equal; frozen check 9 of 9 (2 cells added and 2 removed for the revision moves, none resized or moved, 24 nets rerouted) | `make eco-checks`, sign-off frozen and goals | release-2.2 |
+| Scan shift mode | 25 MHz on clk and pclk | met; 9 chains shift their patterns through on the final netlist | sign-off slack, `make final-scan-shift` | release-2.2 |
+| Scan enable and capture | timed in shift at both corners, scan_en 0 to 20 ns | sign-off sdc passes with the locked budget; scan_en setup +6.044 ns and hold +0.416 ns at its loads, slew 1.173 ns on its tree against 2.507 ns | sign-off sdc and slack, `make scan-enable` | release-2.2 |
+| Full scan | every flop on a chain | 8,635 of 8,639 flops on 9 chains; the 4 reset synchronizer flops are off the chains (specification section 6); the 166 spare flops are tied off and off the chains | floorplan check, scan shift | release-2.2 |
+| Spare cells | about 1% of the cells, at least 500, every logic cell within 200 um of each function (release 2.1) | 830 spare cells and 249 tie cells in 83 groups; 7 used by the change; the farthest logic cell lies 184.4 um from a free spare of its function (173.4 um for the buffer) | `make spare-check` | release-2.2 |
+| Clock gating | register banks and SRAMs behind gates | synthesis: 1,444 sg13g2_slgcp_1 gates, 8 of them in the SRAM wrappers; layout: gates that share an enable merged into 213 gates (release 2.1's placement) | synthesis and final netlists | release-2.1 |
+| Insertion delay at slow, clock pin to every flop and SRAM clock pin | at most 2.7 ns | clk 1.901 ns, pclk 1.191 ns; with the fill clk 2.011 ns and pclk 1.246 ns | `make insertion-delay` | release-2.2 |
+| Input delay on pan and MS | 3.5 ns | met | sign-off slack | release-2.2 |
+| Output delay on the sharpened output | 4.3 ns | met | sign-off slack | release-2.2 |
+| APB input and output delay | 9 ns | met | sign-off slack | release-2.2 |
+| Outline | about 1.6 : 1 at 54% starting utilization | die 2,594.88 x 1,632.96 um (4.237 mm2 against the goal of 4.238), core aspect 1.60, 54.00% at the start of placement, release 2.1's placement | floorplan and utilization checks, sign-off goals | release-2.2 |
+| Pin sides | pan and MS west, output east, APB, interrupt and clocks north | 231 ports on their edges | floorplan check | release-2.2 |
+| Abstract | outline and pins of release 1.2 | identical to release 1.2's pin table, and byte-equal to release 2.1's abstract | `make compare-lef`, `make eco-compare-abstract` | release-2.2 |
+| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off routing and grid, floorplan check | release-2.2 |
+| Static IR drop | at most 3% per rail | VDD 0.064%, VSS 0.071% | sign-off ir | release-2.2 |
+| Gain-path latency | fixed, at most 13 cycles, equal in RTL and every netlist | 13 advances, checked on the RTL and in gate simulation of the synthesized and final netlists | bench, sign-off gatesim | release-2.2 |
+| Throughput | one four-band pixel per cycle across a stripe | 1.0000 output pixels per cycle | bench workload run, sign-off goals | release-2.2 |
+| Size | about 33,000 cells (estimate), at most 66,000 | 57,110 cells after synthesis (57,065 in release 2.1); the layout adds the 830 spare cells, 249 spare tie cells and 16 revision partners | sign-off size, `make spare-check` | release-2.2 |
+| DRC and LVS | clean, no waiver | no DRC marker with the kit's main and extra rules; LVS clean with the fill (324,086 instances, 70,806 nets, 233 ports) | sign-off drc and lvs | release-2.2 |
+| Density (kit's rules) | every rule met | all met but TM2.c: TopMetal2 is the top's and holds 0% against a global minimum of 25% (pending in the density configuration) | sign-off drc of signoff/pansharp_density.toml | release-2.2 |
+| Power, workload run, typical (1.20 V, 25 C) | at most 59.1 mW at 125 MHz, release 1.4's energy per pixel (0.4505 nJ) plus 5% | 58.65 mW, 9.50 mW of it in the clock network; 0.469 nJ per pixel | sign-off power and goals | release-2.2 |
 
-The flow's own timing gives setup +0.540 ns at slow and hold +0.035 ns at
-fast at 8.00 ns. Neither the flow's nor sign-off's extraction sees the GDS
-fill, so the views rest on an extraction of their own with the metal fill
-taken as grounded, and the fill timing row above comes from it. Energy per
-output pixel is the workload power over the pixel rate: 0.4505 nJ for
-release 1.4 (51.81 mW at 115 Mpixel/s), 0.468 nJ for release 2.0 and
-0.469 nJ for release 2.1 (58.52 and 58.64 mW at 125 Mpixel/s).
+The flow's own timing gives setup +0.540 ns at slow and hold +0.038 ns at
+fast at 8.00 ns after the metal change. Neither the flow's nor sign-off's
+extraction sees the GDS fill, so the views rest on an extraction of their
+own with the metal fill taken as grounded, and the fill timing row above
+comes from it. Energy per output pixel is the workload power over the pixel
+rate: 0.4505 nJ for release 1.4 (51.81 mW at 115 Mpixel/s) and 0.469 nJ
+for releases 2.1 and 2.2 (58.64 and 58.65 mW at 125 Mpixel/s).
 
 ## Build and test
 
@@ -91,43 +95,49 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model self-test and the case check, the sign-off command's
-function checks (lock, design, bench, coverage, mutants), the bench again
-with the unit checks bound in, the two-lane bench runs, the bank hold check
-with its eleven enable faults, the survivor check, the seven stripe done
-cases (one of them a listed miss, section "Status"), synthesis, the
-floorplan, scan replacement, power grid and placement, the floorplan check,
-the early sign-off on the placed DEF, the spare check on the placed DEF and
-its failure on a thinned copy,
-the equivalence proofs of the synthesized netlist against the RTL and of
-the placed netlist against the synthesized one, the scan shift simulation
-through all nine chains, the four-state reset check of the RTL and the
-utilization check. From an empty build folder it took 6.5 minutes on 8
-threads (clean clone of commit e9b9b6d, empty HOME, beside the release
-build), and 7.3 minutes on commit 1297e05.
+function checks (lock, design, bench, coverage, mutants), the check that
+the base RTL is release 2.1's and its failure on a changed copy, the bench
+again with the unit checks bound in, the two-lane bench runs, the bank hold
+check with its eleven enable faults, the survivor check, the eight stripe
+done cases, synthesis of the base RTL, the floorplan, scan replacement,
+power grid and placement, the floorplan check, the early sign-off on the
+placed DEF, the spare check on the placed DEF and its failure on a thinned
+copy, the equivalence proofs of the synthesized netlist against the RTL and
+of the placed netlist against the synthesized one, the scan shift
+simulation through all nine chains, the four-state reset check of the RTL
+and the utilization check. From an empty build folder it took 8.1
+minutes on 8 threads (clean clone of commit 4514204, empty HOME, beside the
+release build).
 
-`make signoff` builds the current release from a clean checkout: it runs
-the flow from an empty folder to the GDS and the hand-off views, then the
-sign-off command on signoff/pansharp.toml and after it the kit's density
-deck on signoff/pansharp_density.toml (`--only drc`), each with its peak
-memory recorded, and the project's own checks:
-insertion delay at slow and fast, floorplan and utilization, unit checks,
-the scan shift and four-state reset checks on the final netlist, the
-abstract check, the comparison of the abstract with release 1.2's pin
-table, the comparison of each timing model with the flat block, the
-line-limit and two-lane bench runs, the timing with fill, the density
-report, the hand-off SDC against the sign-off run's slack, the bank hold
-check, the survivor check, the stripe done cases, the spare check on the
-final layout and the scan enable and capture timing (`make scan-enable`).
-It then prints the
-worst endpoints by class (`make margins`), and `make class-paths` then
-gives the worst path of each class. It runs outside CI. For release 2.1 it
-took 106 minutes, with the two sign-off runs one after the other: the block
-run peaked at 30.6 GiB in its own processes and the density run at
-13.5 GiB (release 2.0 ran them side by side, at 42.2 of the machine's
-47.2 GiB together). `make signoff-release` then runs the release bars on
-the same build (`signoff run --release`, 23.9 GiB), after make signoff and
-never beside it. `make bench-count-wrap` (65,538
-stripes, about 90 minutes) runs outside both.
+`make signoff` builds the current release from a clean checkout in three
+steps. It runs the flow from an empty folder on release 2.1's RTL
+(designs/release_2_1.json) to the GDS and the abstract in build/flow, and
+checks that the final DEF is release 2.1's (`make base-check`). It then
+makes the metal-only change of eco/release_2_2.txt on that database in
+build/eco (eco_metal.mk), streams and fills its GDS, writes the hand-off
+views and synthesizes the project's RTL for the proofs. Last, it runs on
+build/eco the sign-off command on signoff/pansharp.toml and after it the
+kit's density deck on signoff/pansharp_density.toml (`--only drc`), each
+with its peak memory recorded, and the project's own checks: insertion
+delay at slow and fast, floorplan and utilization, unit checks, the scan
+shift and four-state reset checks on the final netlist, the abstract check,
+the comparison of the abstract with release 1.2's pin table, the comparison
+of each timing model with the flat block, the line-limit and two-lane bench
+runs, the timing with fill, the density report, the hand-off SDC against
+the sign-off run's slack, the bank hold check, the survivor check, the
+stripe done cases, the spare check on the final layout and its failure on
+used spares, the scan enable and capture timing (`make scan-enable`), and
+the ECO's comparisons with release 2.1 (`make eco-checks`: base layers by
+XOR, abstract byte for byte, rerouted nets and fill changes, each
+comparison with its fail-once run). It then prints the worst endpoints by
+class (`make margins`), and `make class-paths` then gives the worst path of
+each class. It runs outside CI. For release 2.2 it took 125
+minutes, with the two sign-off runs one after the other: the block run
+peaked at 31.0 GiB in its own processes and the density run at
+13.5 GiB. `make signoff-release` then runs the release bars on the
+same build (`signoff run --release`, 25 minutes), after make
+signoff and never beside it. `make bench-count-wrap` (65,538 stripes,
+about 90 minutes) runs outside both.
 
 The power analysis runs on a sign-off folder (POWER_RUN) and its final
 netlist (POWER_NETLIST): `make power-breakdown` splits the sign-off power
@@ -139,7 +149,9 @@ STAGE=5_cts` gives the flow's power of a layout stage at the workload run's
 activity, with which changes are judged before routing (run record
 power-02).
 
-`make views` builds the hand-off views in build/flow/views: the GDS, the
+`make views FLOW_DIR=build/eco ECO_BASE=build/flow` builds the hand-off
+views of release 2.2 in build/eco/views (and `make views` those of the
+base layout in build/flow/views): the GDS, the
 abstract LEF, the netlist, SPEF at both corners extracted with the metal
 fill, Liberty models of the func and shift modes at the slow and fast
 corners for the cell library revision that sign-off reads (0.1.3) and for
@@ -168,17 +180,20 @@ together with OpenROAD, KLayout, Magic, Netgen and Verilator.
 | scripts/      | the project's own checks and the power analysis |
 | tools/        | tool-specific make include, synthesis script and notes |
 | signoff/      | sign-off configuration, locked limits and pending items |
+| designs/      | release 2.1's RTL of the base layers and its checksums |
+| eco/          | change list of the metal revision |
 | doc/          | specification, interface, integration notes, design review |
 | runs/         | run table and run records |
 
 ## Releases
 
 A clone of the repository carries no tags, so each release is named by its
-commit. The tags v1.0 to v2.1 name the same commits where a repository has
+commit. The tags v1.0 to v2.2 name the same commits where a repository has
 them.
 
 | Release | Design files at | Figures recorded at | Run records |
 |---|---|---|---|
+| 2.2 | e94377d | 1bfde29 | eco-03 |
 | 2.1 | e9b9b6d | a94dc04 | spare-01, eco-02, trace-01, timing-02 |
 | 2.0 | 8acb46e | a7ffac9 | grade-01, grade-02 |
 | 1.4 | d9c998d | 7fe12e7 (the run recorded equal figures) | views-04, timing-01 |
@@ -186,6 +201,25 @@ them.
 | 1.2 | a135fae | a135fae | eco-01 |
 | 1.1 | 0377321 | 0377321 | route-05 |
 | 1.0 | 5221607 | 5221607 | route-04 |
+
+Release 2.2 is the build of commit e94377d: the metal-only change of
+eco/release_2_2.txt on release 2.1's layout, rebuilt from release 2.1's RTL
+to its released final DEF (run record eco-03). `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of that commit, on 2026-12-24,
+rebuilt release 2.1's layout, made the change, built the GDS and the views
+and ran every own check, all of which passed, in 125 minutes. The
+block's configuration ended in SIGNOFF PASS with 29 checks passed, the
+[frozen] check among them, and the lock comparison not applicable, since
+no locked copy stood beside the clone; the density configuration ended in
+SIGNOFF PARTIAL with its drc open on TM2.c alone. The run recorded its
+figures in runs/signoff.csv at commit 1bfde29. `make signoff-release` on the same
+build then ended in SIGNOFF PASS with 31 checks passed, the lock and the
+record among them, in 25 minutes; its first run there had no locked copy
+beside the clone and passed 30 with the lock not applicable (run record
+eco-03, section 10). A first clean build of commit fe0b56b had failed at
+the used-spare fault alone, whose script was then mended; its sign-off runs
+had passed. A second clean build of e94377d was cut off with its machine
+before it ended.
 
 Release 2.1 is the build of commit e9b9b6d: release 2.0's block at
 8.00 ns with 83 spare cell groups, a metal-programmable ID revision,
@@ -290,6 +324,31 @@ section 3); the others were not repeated.
 
 ## Status
 
+Closed in release 2.2: the scan_en budget in the locked limits, so the
+block's sign-off ends in SIGNOFF PASS and `make signoff-release` passes;
+the error response to a write to a read-only register and ID revision
+0x0002, made in metal with spare cells and the revision partners on release
+2.1's base layers, equal by XOR, with the abstract byte-equal and the
+[frozen] check passing; hold with the fill at least 0 at fast with both cell
+library revisions (+0.001 ns with 0.1.4), now a failure of `make
+fill-timing` when missed; the two-lane snapshot, with both passes of a
+stripe on its one snapshot, the cases pass_apb_reset and pass_commit
+passing, and the LANES = 4 sequencer proved unchanged; the spare check on a
+used layout, with the free spares near the register unit listed and the
+three groups with no logic within 200 um reported; the changes for the next
+base-layer respin (integration notes, section 16).
+Open in release 2.2, each written down in run record eco-03, section 10:
+hold with the fill and 0.1.4 keeps only +0.001 ns, on a scan path that the
+change did not touch; the router moved two neighbour nets by under 1 um;
+the fill is drawn again over the whole GDS and differs in 62 of 1,716
+squares of 50 um; the buffer of group g61 stands 463 um from its register,
+and the dense units' farthest cell from a free buffer is now 165.5 um
+against the 120 um aimed at; the frozen check counts the revision moves as
+cells added and removed; the spares in use are simulated only without cell
+delays and their leakage was not priced apart; the bench's ID check follows
+the define, so it did not tell the releases apart on its own; the scan_en
+tree is still the chain of 1,667 buffers that design repair builds; no
+115 MHz power estimate and no new SRAM power shortfall measurement.
 Closed in release 2.1: 830 spare cells in 83 groups within 200 um of every
 logic cell for each function, tied off, fixed and held off the chains and
 out of repair; the ID register's revision as one tie cell for each bit with
@@ -347,16 +406,6 @@ The points below were not checked, or hold with a limitation:
   it again. The density configuration runs the main rules with the density
   deck and leaves out the extra rules, which the block's configuration
   runs on the same GDS.
-- The block's sign-off ends in SIGNOFF OPEN on one item: the sdc check's
-  input budget of scan_en in shift (pansharp:sdc:input_delay/shift, and
-  the early run's row of the same item). The locked limits give scan_en no
-  input budget, while release 2.1 asks for it timed in shift with an input
-  delay, so the limit misstates the release's requirement. The row also
-  covers the shift budgets of the scan ports, which passed before scan_en
-  was freed. `make scan-enable` checks scan_en's setup, hold and slew at
-  every load in its place. For the same reason `make signoff-release`,
-  whose bars allow nothing open, cannot pass until the limits give scan_en
-  a budget.
 - The scan_en tree is the chain of 1,667 small buffers and inverters that
   design repair builds, 11.9 ns from the port to the farthest load at slow,
   inside the 20 ns budget. A balanced tree was not tried.
@@ -365,23 +414,25 @@ The points below were not checked, or hold with a limitation:
   capture cycle, which the sign-off crossings check takes on that reason
   and does not verify.
 - With the fill and the kit's cell library 0.1.4, hold at fast reads
-  -0.005 ns (8 ps of TNS) on the scan paths into SCD pins, against +0.050 ns
-  in release 2.0; the flow's hold margin of 0.03 ns leaves them at
-  +0.035 ns at sign-off. The figure is reported; no target of the release
-  bounds it.
+  +0.001 ns in release 2.2 on lane 1's u_cov.next[17], a scan path into an
+  SCD pin that the metal change did not touch, and the next such paths keep
+  3 to 10 ps. The two paths that missed in release 2.1 (-0.005 ns) now pass
+  a spare buffer. The target of at least 0 is met with no margin.
 - The global-route estimate of release 2.1 reads about 1.0 ns below the
   routed extraction, and all but 36 ps of it lie on two branches that
   repair made and the incremental global route led round the west channel,
   where the router took the spine. No further estimate setting forecast the
   extraction better (run record trace-01, section 5), so the route log's
   figure after repair is no forecast of the extraction.
-- The spare cells are not exercised by any simulation, and no fix has been
-  drawn with them beyond the revision trial. Their leakage was not priced
-  on its own. Some groups stand beside SRAM pin edges, where the read
-  registers stand; moving them off those edges was not tried.
+- The spares that release 2.2 uses are simulated only by the sign-off
+  command's gate simulation, which has no cell delays, and the free ones by
+  none. Their leakage was not priced on its own. 28 groups stand 5 to 22 um
+  from SRAM pin edges, where the read registers stand, and three have no
+  logic within 200 um; both wait for a base-layer respin (integration
+  notes, section 16).
 - Release 2.0's power at 115 MHz (about 53.8 mW) is an estimate of the
   project's with sign-off's timer, and no figure at 115 MHz was made for
-  release 2.1.
+  releases 2.1 and 2.2.
 - The power tool prices the SRAMs at 10.97 mW, while their reads and writes
   on the workload run, priced at the kit's typical Liberty energies, come to
   24.95 mW: the tool multiplies the clock rises by the static probabilities
@@ -452,30 +503,23 @@ The points below were not checked, or hold with a limitation:
   crossing decides its outcome is judged by the outcome that the bench
   reads back (SNAPSHOT_COUNT, STRIPE_COUNT, IRQ_STATUS, the output), and
   everything after it is held to that one.
-- Seven stripe done cases run in a bench of their own (`make
+- Eight stripe done cases run in a bench of their own (`make
   stripe-done-cases`, tb/README.rst, section 10), outside the sign-off
-  bench. Six pass on the RTL of releases 1.4 to 2.1: a core reset just
-  after a held last output is accepted, presetn while the last output
-  waits, presetn while it waits with the next stripe's pixels already
-  taken, a core reset while the first or the second pass's last output
-  waits with two lanes, and the pclk cycle in which BUSY falls. Each failed
-  on release 1.1's RTL and on one-line faults (`make stripe-done-mutants`,
-  which needs the history back to commit 0377321). The BUSY case rests on
-  the reading that BUSY falls one pclk cycle before STRIPE_DONE is set,
-  stated in the interface specification (section 4.2), and the case with
-  the next stripe's pixels taken on the reading written in tb/README.rst,
-  which does not fix the clk edge at which the snapshot outcome changes.
-  The seventh, pass_apb_reset, fails on the RTL and stands as a listed miss
-  in signoff/pending: with two lanes, presetn while the first pass's last
-  output waits gives the second pass, when it is offered after the release,
-  the default set instead of the stripe's own snapshot, so bands 2 and 3 of
-  that stripe run on another set (interface specification, section 3.2).
-  The RTL takes a snapshot for each pass, so a plain commit during the
-  first pass would likely change bands 2 and 3 of the same stripe too;
-  that is not simulated. The RTL was not changed, since release 2.1 lifts
-  the freeze for the revision field alone. The make target matches the
-  miss by its first failure line, time included, so any RTL change that
-  moves that time needs the row updated.
+  bench, and all pass on the release 2.2 RTL: a core reset just after a
+  held last output is accepted, presetn while the last output waits,
+  presetn while it waits with the next stripe's pixels already taken, a
+  core reset while the first or the second pass's last output waits with
+  two lanes, presetn while either pass's last output waits with two lanes
+  (pass_apb_reset), a commit during the first pass with two lanes
+  (pass_commit), and the pclk cycle in which BUSY falls. pass_apb_reset and
+  pass_commit fail on the release 2.1 RTL, which took a snapshot for each
+  pass. The others failed on release 1.1's RTL and on one-line faults
+  (`make stripe-done-mutants`, which needs the history back to commit
+  0377321). The BUSY case rests on the reading that BUSY falls one pclk
+  cycle before STRIPE_DONE is set, stated in the interface specification
+  (section 4.2), and the case with the next stripe's pixels taken on the
+  reading written in tb/README.rst, which does not fix the clk edge at which
+  the snapshot outcome changes.
   The count-wrap run (`make bench-count-wrap`, 65,538 stripes) passed on
   the release 1.3 RTL (BENCH PASS after 4,874,732 us simulated, 188
   minutes on one simulator thread beside other jobs), so the wrap of
