@@ -212,12 +212,13 @@ model figures, the line-limit and two-lane bench runs, the timing with
 fill, the density report, the hand-off SDC (4 of 4 sessions), the bank hold
 check, the survivor check, the stripe done cases (six passed, and
 pass_apb_reset as its listed miss), the spare check and the scan enable
-check. The two sign-off runs ended as follows.
+check. The two sign-off runs ended as follows; the lock line gives the
+command's reason in other words.
 
 .. code-block:: text
 
    signoff/pansharp.toml --record
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy of the limits stood beside the clone)
    PASS  crossings    11 of 11 items passed, 156 s
    PASS  slack        42 of 42 items passed, 210 s
    OPEN  sdc          20 of 21 items passed, 353 s
