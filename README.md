@@ -105,9 +105,9 @@ placed DEF, the spare check on the placed DEF and its failure on a thinned
 copy, the equivalence proofs of the synthesized netlist against the RTL and
 of the placed netlist against the synthesized one, the scan shift
 simulation through all nine chains, the four-state reset check of the RTL
-and the utilization check. From an empty build folder it took 8.1
-minutes on 8 threads (clean clone of commit 4514204, empty HOME, beside the
-release build).
+and the utilization check. From an empty build folder it took 7.7
+minutes on 8 threads (clean clone of commit c8c0df5, empty HOME, alone on
+the machine).
 
 `make signoff` builds the current release from a clean checkout in three
 steps. It runs the flow from an empty folder on release 2.1's RTL
