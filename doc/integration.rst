@@ -68,10 +68,11 @@ its last pan pixel.
 
 MS row R of a stripe must be fully offered before the engine starts pan line
 4R + 9 of that stripe. A late row stalls the whole engine until it arrives,
-which costs throughput but never correctness. The engine takes MS row R no
-earlier than the start of pan line 4R + 1. The reader may therefore send MS
-up to eight pan lines ahead of its deadline, and must not make pan wait for
-MS or MS wait for pan.
+which costs throughput but never correctness. The engine stores MS row R
+once the last pixel of pan line 4R has entered the pipeline (interface
+specification, section 2.3). The reader may therefore send MS up to eight
+pan lines ahead of its deadline, and must not make pan wait for MS or MS
+wait for pan.
 
 4. Resets
 =========
@@ -93,14 +94,16 @@ An APB reset (presetn alone) returns the registers to their defaults. The
 stripe in flight finishes on its snapshot, and the next stripe takes the
 default set unless software commits a new one first.
 
-From release 1.2 on, STRIPE_DONE is recorded at the end of the clk cycle in
-which the stripe's last output (the one that carries out_eos) is accepted, and
-STATUS.BUSY stays high until then. With two band lanes it is recorded once,
-at the last output of the second pass. Once software sees STRIPE_DONE, or
-BUSY low after a stripe, every output of that stripe has left the engine,
-so it may assert rst_n or hand the compressor's channel to the next stripe
-without losing outputs. A core reset while the last output still waits for
-out_ready abandons the stripe, which is then not counted.
+From release 1.2 on, the stripe done event is raised at the end of the clk
+cycle in which the stripe's last output (the one that carries out_eos) is
+accepted, and recorded in IRQ_STATUS.STRIPE_DONE as the interface
+specification, section 4.2, gives; STATUS.BUSY stays high until then. With two
+band lanes it is raised once, at the last output of the second pass. Once
+software sees STRIPE_DONE, or BUSY low after a stripe, every output of that
+stripe has left the engine, so it may assert rst_n or hand the compressor's
+channel to the next stripe without losing outputs. A core reset while the last
+output still waits for out_ready abandons the stripe, which is then not
+counted.
 
 Release 1.1 and earlier record STRIPE_DONE one cycle after the stripe's last
 pixel enters the pipeline, and drop BUSY at the same point, while up to
@@ -111,13 +114,14 @@ before it resets the core or reuses the channel.
 5. Stripe gap
 =============
 
-A new stripe is accepted only after the last output pixel of the previous
-stripe has been written to the output buffer. Before its first pan pixel the
-engine takes a snapshot of the committed configuration over the clock-domain
-crossing, which takes a few cycles of each clock. A stripe of H lines
-therefore occupies the engine for 256 H + 5,460 advances plus the snapshot,
-and the reader may offer the next stripe's pixels at any time: they wait in
-the pan buffer.
+A new stripe enters the pipeline only after the last output pixel of the
+previous stripe has been written to the output buffer. Before the stripe's
+first pan pixel enters the pipeline the engine takes a snapshot of the
+committed configuration over the clock-domain crossing (interface
+specification, sections 2.2 and 4.3), which takes a few cycles of each clock.
+A stripe of H lines therefore occupies the engine for 256 H + 5,460 advances
+plus the snapshot, and the reader may offer the next stripe's pixels at any
+time: they wait in the pan buffer.
 
 6. Configuration
 ================

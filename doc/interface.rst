@@ -86,14 +86,14 @@ line 65,531 ends without pan_eos                         error, the stripe ends 
 =======================================================  =========================================
 
 The engine takes a snapshot of the committed configuration (section 4.3) as
-soon as the first pixel of a stripe is in the pan buffer and the previous
-stripe has finished, and the pixel enters the pipeline once the snapshot is
-complete. With LANES = 2 the snapshot is taken before the first pass, and
-the first pixel of the second pass enters the pipeline without one. The first pixel of a
-new stripe enters the pipeline only after the last output pixel of the
-previous stripe has been written to the output buffer. Until then up to three
-pixels of the new stripe wait in the pan buffer, so pan_ready can stay high
-for the first three pixels of a stripe while the previous one drains.
+soon as the first pixel of a stripe is in the pan buffer and the last output
+pixel of the previous stripe has been written to the output buffer, and the
+pixel enters the pipeline once the snapshot is complete, with its set final
+(section 4.3). With LANES = 2 the snapshot is taken before the first pass,
+and the first pixel of the second pass enters the pipeline without one.
+Until the first pixel enters, up to three pixels of the new stripe wait in
+the pan buffer, so pan_ready can stay high for the first three pixels of a
+stripe while the previous one drains.
 
 2.3 MS input
 ------------
@@ -101,11 +101,11 @@ for the first three pixels of a stripe while the previous one drains.
 MS pixels arrive in raster order, 64 to a row and M = H/4 rows to a stripe,
 with no markers. The engine counts them. MS row R of a stripe must be offered
 in full before the engine reaches pan line 4R + 9 of that stripe, or the
-engine stalls until it is. The engine stores MS row R no earlier than the
-start of pan line 4R + 1, and MS pixels of the next stripe only after the
-next stripe has started. Its MS FIFO holds four pixels, so at most the first
-four pixels of a row, or of the next stripe, are accepted ahead of those
-points. Within those bounds MS may run ahead of pan or lag behind it.
+engine stalls until it is. The engine stores MS row R once the last pixel of
+pan line 4R has entered the pipeline, and MS pixels of the next stripe only
+after the next stripe has started. Its MS FIFO holds four pixels, so at most
+the first four pixels of a row, or of the next stripe, are accepted ahead of
+those points. Within those bounds MS may run ahead of pan or lag behind it.
 
 2.4 Sharpened output
 --------------------
@@ -165,9 +165,10 @@ presetn asserted  Every APB register returns to its default, the committed set t
                   of a stripe run on the stripe's one snapshot, also when the second
                   pass starts after the release. A snapshot that was being taken
                   is taken again after the release, from the default set, and counted
-                  then. An event that the core had raised and the pclk side had not
-                  yet acknowledged is acknowledged after the release without being
-                  recorded again.
+                  then. An event whose request is raised when presetn is released is
+                  acknowledged after the release without being recorded, so no event
+                  is recorded twice. An event that the core holds behind an answered
+                  request (section 4.4) is recorded at most once.
 ================  ====================================================================
 
 4. Registers
@@ -249,28 +250,27 @@ irq is high while any bit of IRQ_STATUS is set together with its bit of
 IRQ_ENABLE, in the same pclk cycle. Reads of the shadow registers return the
 shadow values, and bits that the map does not name read 0 and ignore writes.
 STATUS.BUSY is high from the snapshot request of a stripe to the cycle in
-which its last output is accepted (section 2.4), seen through a
-synchronizer, so that BUSY falls with the stripe done event. BUSY reads 0
-from the pclk cycle before STRIPE_DONE is set in IRQ_STATUS, which is the
-second or third rising edge of pclk after the clk edge that accepts the last
-output, as the phase of the two clocks falls. With LANES = 2 it stays high
-between the two passes of a stripe. IRQ_STATUS.CORE_RESET is
-set once for each core reset that the pclk side sees while presetn is
-released. A core reset at
-power-up, or one already in progress when presetn is released, is not
-recorded.
+which its last output is accepted (section 2.4), seen through a synchronizer.
+BUSY falls on the second or third rising edge of pclk after the clk edge that
+accepts the last output, as the phase of the two clocks falls, and
+STRIPE_DONE is set in IRQ_STATUS on the next rising edge of pclk. Where the
+next stripe's snapshot is requested before that output is accepted, BUSY
+stays high. With LANES = 2 it stays high between the two passes of a stripe.
+IRQ_STATUS.CORE_RESET is set once for each core reset that the pclk side sees
+while presetn is released. A core reset at power-up, or one already in
+progress when presetn is released, is not recorded.
 
 4.3 Configuration and snapshot
 ------------------------------
 
 Software writes GAIN_LIMIT, VAR_FLOOR and DEFAULT_GAIN, which are shadow
 registers, and then writes CTRL.COMMIT. The commit copies all three at once
-into the committed set. Before accepting the first pan pixel of each stripe
-the core takes a snapshot of the committed set through a request and
+into the committed set. Before the first pan pixel of each stripe enters the
+pipeline the core takes a snapshot of the committed set through a request and
 acknowledge handshake, and the stripe runs on that snapshot. Each snapshot
-increments SNAPSHOT_COUNT. With LANES = 2 a stripe takes one snapshot,
-before its first pass, and both passes run on it, so a commit during the
-first pass takes effect from the next stripe.
+increments SNAPSHOT_COUNT, but for the rst_n cases below. With LANES = 2 a
+stripe takes one snapshot, before its first pass, and both passes run on it,
+so a commit during the first pass takes effect from the next stripe.
 
 The table gives the outcome where requests meet on one resource.
 
@@ -296,7 +296,9 @@ The core keeps a captured set as provisional until its synchronized
 acknowledge has stayed high for three more clk cycles. If the acknowledge
 falls first, the set is discarded and captured again after a new acknowledge.
 A snapshot that rst_n meets while its set is still provisional is abandoned
-and not counted. Once the set is final the snapshot counts, whatever follows.
+and not counted. A snapshot whose set is final counts, except that rst_n
+asserted before the fourth rising edge of pclk after the stripe's first
+pixel enters the pipeline can leave it uncounted.
 
 4.4 Events
 ----------
@@ -308,9 +310,11 @@ the error enters the pipeline.
 
 Each event of the core (stripe done, marker error) is passed to the pclk side
 as a level request answered by a level acknowledge, and counts when the pclk
-side sees its request rise. An event of a kind whose request is still
-outstanding is merged into it. IRQ_STATUS bits are set by events and cleared
-by writing 1.
+side sees its request rise. An event merges into a raised request of its
+kind whose acknowledge the core has not yet seen. One that comes after that
+acknowledge is held until the acknowledge has fallen and is then raised as
+an event of its own, and events held together are raised as one. IRQ_STATUS
+bits are set by events and cleared by writing 1.
 
 The table gives the outcome where an event meets a register access or a reset.
 
@@ -328,7 +332,8 @@ rst_n while an event is outstanding                           the request falls;
 presetn while an event is outstanding                         after the release the request is acknowledged
                                                               and not recorded; counting resumes once the
                                                               synchronizer, filled for two pclk cycles, has
-                                                              shown the request low
+                                                              shown the request low; an event held behind an
+                                                              answered request is recorded at most once
 ===========================================================  =================================================
 
 5. Test
@@ -362,11 +367,11 @@ Release  Change                                               Reason
 1.0      first release                                        -
 1.1      none at the interface (decap cells, fill, hand-off   the kit's density rules, and constraints that
          constraints for each mode and corner)                the top reads without the sign-off helper
-1.2      STRIPE_DONE is recorded at the end of the cycle in   up to 1.1 the event was recorded one cycle after
-         which the stripe's last output is accepted, and      the last advance, while up to three outputs could
-         STATUS.BUSY stays high until then (sections 2.4,     still wait in the output buffer for out_ready.
-         4.2 and 4.4); made as an ECO on the layout of        Software that reset the core or handed the output
-         release 1.1                                          channel on at the event lost those outputs
+1.2      the stripe done event is raised at the end of the    up to 1.1 the event was raised one cycle after
+         cycle in which the stripe's last output is           the last advance, while up to three outputs could
+         accepted, and STATUS.BUSY stays high until then      still wait in the output buffer for out_ready.
+         (sections 2.4, 4.2 and 4.4); made as an ECO on the   Software that reset the core or handed the output
+         layout of release 1.1                                channel on at the event lost those outputs
 1.3      none at the interface: the same function, latency,   power recovery: register banks that loaded values
          throughput, outline and pins, at lower power         that no later stage reads hold instead, and clock
          (implementation specification, section 10)           gates that share an enable are merged
