@@ -105,11 +105,12 @@ channel to the next stripe without losing outputs. A core reset while the last
 output still waits for out_ready abandons the stripe, which is then not
 counted.
 
-Release 1.1 and earlier record STRIPE_DONE one cycle after the stripe's last
-pixel enters the pipeline, and drop BUSY at the same point, while up to
-three outputs can still wait in the output buffer for out_ready. With those
-releases software must also wait for the compressor to receive out_eos
-before it resets the core or reuses the channel.
+Release 1.1 and earlier raise the stripe done event one cycle after the
+stripe's last advance, which writes its last output to the output buffer, and
+drop BUSY at the same point, while up to three outputs can still wait in the
+output buffer for out_ready. With those releases software must also wait for
+the compressor to receive out_eos before it resets the core or reuses the
+channel.
 
 5. Stripe gap
 =============
